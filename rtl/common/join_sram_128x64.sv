@@ -1,0 +1,41 @@
+// SRAM wrapper, 128 x 64
+
+module join_sram_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic       chip_enable;
+  logic [6:0] address;
+
+  // Share the single port
+  assign chip_enable = read_enable | write_enable;
+  assign address = write_enable ? write_address : read_address;
+
+  // Macro
+  fakeram7_128x64 u_macro (
+    .rd_out (read_data),
+    .addr_in(address),
+    .we_in  (write_enable),
+    .wd_in  (write_data),
+    .clk    (clk),
+    .ce_in  (chip_enable)
+  );
+
+`ifndef SYNTHESIS
+  // Check the port
+  // Known low enables pass, so that the cycles before reset do not fail.
+  property single_access;
+    @(posedge clk) (read_enable !== 1'b1) || (write_enable !== 1'b1);
+  endproperty
+
+  assert property (single_access)
+    else $error("join_sram_128x64 %m: read and write in one cycle");
+`endif
+
+endmodule
