@@ -1,0 +1,14 @@
+# Testbench cases from the reference model
+
+PYTHON ?= python3
+
+.PHONY: cases cases-check schedule-check
+
+cases:
+	$(PYTHON) model/generate_cases.py --out tests/cases
+
+cases-check:
+	$(PYTHON) model/generate_cases.py --out tests/cases --check
+
+schedule-check:
+	$(PYTHON) model/schedule.py
