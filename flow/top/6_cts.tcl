@@ -1,0 +1,33 @@
+# Top clock trees
+
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage 5_place
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5 rather than the platform's mean, which is far more resistive
+set_wire_rc -clock -layer M5
+
+# Build the trees of clk and ring_clk
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUFx4_ASAP7_75t_$primary_tag \
+  BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets
+
+# Time the port budgets from the built trees
+# The SDC reads its port delays again once the tree exists, against the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one, then legalize
+# Hold keeps 10 ps in hand, because flat timing across the partitions reads it a few ps worse.
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage_timing 6_cts
+save_stage 6_cts

@@ -1,0 +1,30 @@
+# Top routing
+
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage 6_cts
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# Route globally on M2 to M7 and repair on the estimated wires
+global_route -congestion_report_file $reports/7_route.congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_route.congestion.rpt
+
+# Route in detail
+detailed_route -output_drc $reports/7_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+check_placement -verbose
+
+save_stage 7_route
+
+# Time the extracted wires
+# The database is saved first, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage_timing 7_route

@@ -1,0 +1,165 @@
+# Top flow settings and shared steps
+
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set kit $::env(KIT_DIR)
+set partition_views $::env(PARTITION_VIEWS)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set vt_list $::env(PNR_VT)
+file mkdir $results $reports
+
+set vt_tags {LVT L RVT R SLVT SL}
+set primary_tag [dict get $vt_tags [lindex $vt_list 0]]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_$primary_tag
+
+# Take the staging macro from the release
+set staging_macro fakeram_256x64
+if {[catch {exec grep -qx $staging_macro $kit/macros.txt}]} {
+  error "common: $staging_macro is not in the release list $kit/macros.txt"
+}
+
+# Read the cell, macro and partition views at both corners
+# The staging macros have one typical view, which serves both corners with the SDC's 10% derate.
+proc read_libraries {} {
+  global platform kit vt_list staging_macro partition_views
+  set lib_dir $platform/lib/NLDM
+  define_corners slow fast
+  foreach {corner code} {slow SS fast FF} {
+    foreach vt $vt_list {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $kit/lib/$staging_macro.lib
+    read_liberty -corner $corner $partition_views/join_partition_$corner.lib
+  }
+}
+
+# Read the technology, cell, macro and partition abstracts
+proc read_abstracts {} {
+  global platform kit vt_list vt_tags staging_macro partition_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+  }
+  read_lef $kit/lef/$staging_macro.lef
+  read_lef $partition_views/join_partition.lef
+}
+
+# Bar cells without a scan twin and the platform's slow small cells
+proc set_cell_rules {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+}
+
+# Wire values and routing layers
+# The top routes signals on M1 to M7 and keeps M8 and M9 for the supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+proc set_wires {} {
+  global platform signal_layers clock_layers
+  source $platform/setRC.tcl
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+}
+
+# Open the database of an earlier stage with the functional constraints
+# The flow leaves the scan enable free, so that shift paths are timed and repaired for hold too.
+proc open_stage {name} {
+  global results
+  read_libraries
+  read_db $results/$name.odb
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  set_cell_rules
+  set_wires
+}
+
+# Save the stage's database, and a DEF for other tools
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+  puts "saved $results/$name.odb"
+}
+
+# Report slack at the slow corner for setup and at the fast corner for hold
+proc report_stage_timing {name} {
+  global reports
+  set file $reports/$name.timing.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $file
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $file
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -max]
+  puts [format "%s: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $name $setup $tns $hold]
+}
+
+# Derive the floorplan from the partition abstract
+proc derive_outline {} {
+  global partition_width partition_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster join_partition]
+  set partition_width [expr {double([$master getWidth]) / $dbu}]
+  set partition_height [expr {double([$master getHeight]) / $dbu}]
+  uplevel #0 [list source $::env(FLOW_DIR)/outline.tcl]
+}
+
+# Keep-out in database units
+proc keepout_box {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value $::keepout { expr {round($value * $dbu)} }
+}
+
+# Place the pins by interface
+# Error feedback faces ingest beside the staging stack, the links face the arbiter in the east strip,
+# and the ring, clocks, resets and scan sit on the south edge.
+proc place_top_pins {} {
+  global staging_y0 staging_stack
+  set south_ports {}
+  foreach pattern {ring_* clk ring_clk rst_n ring_rst_n scan_*} {
+    lappend south_ports {*}[get_ports $pattern]
+  }
+  set ef_low [expr {int($staging_y0)}]
+  set ef_high [expr {int($staging_y0 + $staging_stack)}]
+  set_io_pin_constraint -pin_names [get_ports ef_*] -region left:$ef_low-$ef_high
+  set_io_pin_constraint -pin_names [get_ports cs_*] -region right:*
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
+
+# Trace a register's clock pin back to its clock port, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
