@@ -3,7 +3,7 @@
 package join_pkg;
 
   // Sizing
-  localparam int LANES = 5;
+  localparam int LANES = 2;
   localparam int LANE_OPS_PER_TONE = 768;
   localparam int TONE_PERIOD = (LANE_OPS_PER_TONE + LANES - 1) / LANES;
 
