@@ -88,6 +88,17 @@ def bordered(p, col, row, join_line, pilot_code):
     return p + np.outer(x, y)
 
 
+def output_rounding(p):
+    """Exact matrix rounded to the output format alone (tight row exponents)."""
+    q = np.zeros_like(p)
+    for k in range(16):
+        peak = np.max(np.abs(np.concatenate([p[k].real, p[k].imag])))
+        e = max(extension.EXP_MIN, min(extension.EXP_MAX, int(np.floor(np.log2(peak))) + 1)) if peak > 0 else extension.EXP_MIN
+        scale = 2.0 ** (15 - e)
+        q[k] = (np.clip(np.round(p[k].real * scale), -32768, 32767) + 1j * np.clip(np.round(p[k].imag * scale), -32768, 32767)) / scale
+    return q
+
+
 def model_matrix(rows):
     p = np.zeros((16, 16), complex)
     for k, e, out in rows:
@@ -113,10 +124,12 @@ def main():
     parser.add_argument("--noise", type=float, default=0.0)
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
-    print("code crosstalk  cases  rms_arith  rms_sample  ratio_dB  max_arith  flags")
+    print(f"cases with noise {args.noise} and seed {args.seed}; rms over all 256 entries of every case")
+    print("code crosstalk  cases  rms_output  rms_arith  rms_sample  ratio_dB  max_arith  flags")
     for pilot_code in (0, 4):
         for crosstalk in (0.01, 0.05, 0.15):
             arith = []
+            output = []
             sample = []
             peak = 0.0
             flags = 0
@@ -139,11 +152,14 @@ def main():
                 ideal = bordered(p, col_f, row_f, j, pilot_code)
                 err = model_matrix(rows) - exact
                 arith.append(np.mean(np.abs(err) ** 2))
+                output.append(np.mean(np.abs(output_rounding(exact) - exact) ** 2))
                 sample.append(np.mean(np.abs(exact - ideal) ** 2))
                 peak = max(peak, np.max(np.abs(err)))
             ra = np.sqrt(np.mean(arith))
+            ro = np.sqrt(np.mean(output))
             rs = np.sqrt(np.mean(sample))
-            print(f"{pilot_code:4d} {crosstalk:9.2f} {args.cases:6d} {ra:10.3e} {rs:11.3e} {20*np.log10(ra/rs):9.1f} {peak:10.3e} {flags:6d}")
+            print(f"{pilot_code:4d} {crosstalk:9.2f} {args.cases:6d} {ro:11.3e} {ra:10.3e} {rs:11.3e} "
+                  f"{20*np.log10(ra/rs):9.1f} {peak:10.3e} {flags:6d}")
 
 
 if __name__ == "__main__":

@@ -12,26 +12,29 @@ LOCAL_TONES = 64
 SLOTS = 4
 BANKS = 4
 
-# Cycles of pass 1 of tone t that run before pass 2 of tone t - 1 in a frame,
-# which covers the Schur chain of tone t - 1.
-SCHUR_CYCLES = 17
+
+def pass2_cycle(lanes):
+    # Frame cycle in which pass 2 of tone t - 1 starts, after the Schur chain of tone t - 1.
+    return 20 if lanes == 5 else 19
 
 
 def tone_period(lanes):
     return -(-TONE_OPS // lanes)
 
 
-def pass2_offset(lanes, wait=SCHUR_CYCLES):
+def pass2_offset(lanes, wait=None):
+    wait = pass2_cycle(lanes) if wait is None else wait
     offset = wait * lanes
     if offset + PASS2_OPS > TONE_OPS:
         raise ValueError(f"pass 2 does not fit into the frame at {lanes} lanes")
     return offset
 
 
-def frames(lanes, ready=None, wait=SCHUR_CYCLES, tones=LOCAL_TONES):
+def frames(lanes, ready=None, wait=None, tones=LOCAL_TONES):
     # Return [(start cycle, pass-1 tone or None, pass-2 tone or None)] under the
     # frame start rules. ready[t] is the first cycle in which tone t is loaded
     # and its output slot is free.
+    wait = pass2_cycle(lanes) if wait is None else wait
     period = tone_period(lanes)
     drain_cycles = (pass2_offset(lanes, wait) + PASS2_OPS - 1) // lanes + 1
     ready = ready or [0] * tones
@@ -59,8 +62,9 @@ def frames(lanes, ready=None, wait=SCHUR_CYCLES, tones=LOCAL_TONES):
     return result
 
 
-def frame_operations(pass1_tone, pass2_tone, lanes, wait=SCHUR_CYCLES):
+def frame_operations(pass1_tone, pass2_tone, lanes, wait=None):
     # Yield (slot, pass, tone, op) of one frame
+    wait = pass2_cycle(lanes) if wait is None else wait
     offset = pass2_offset(lanes, wait)
     if pass1_tone is not None:
         for op in range(offset):
@@ -73,8 +77,9 @@ def frame_operations(pass1_tone, pass2_tone, lanes, wait=SCHUR_CYCLES):
             yield PASS2_OPS + op, 1, pass1_tone, op
 
 
-def build(lanes, wait=SCHUR_CYCLES, tones=LOCAL_TONES, ready=None):
+def build(lanes, wait=None, tones=LOCAL_TONES, ready=None):
     # Return {cycle: [(lane, pass, tone, op), ...]} for a whole extension
+    wait = pass2_cycle(lanes) if wait is None else wait
     table = {}
     for start, pass1_tone, pass2_tone in frames(lanes, ready, wait, tones):
         for slot, pass_number, tone, op in frame_operations(pass1_tone, pass2_tone, lanes, wait):
@@ -143,7 +148,8 @@ def pass_ends(seen, tones):
     return last_pass1, first_pass2, last_pass2
 
 
-def check(lanes, wait=SCHUR_CYCLES, tones=LOCAL_TONES, join_line=0, late_runs=6):
+def check(lanes, wait=None, tones=LOCAL_TONES, join_line=0, late_runs=6):
+    wait = pass2_cycle(lanes) if wait is None else wait
     period = tone_period(lanes)
     faults, seen = examine(build(lanes, wait, tones), tones, join_line)
     if faults:
@@ -191,8 +197,9 @@ def check(lanes, wait=SCHUR_CYCLES, tones=LOCAL_TONES, join_line=0, late_runs=6)
     }
 
 
-def describe_frame(lanes, wait=SCHUR_CYCLES):
+def describe_frame(lanes, wait=None):
     # Return table lines for the steady frame of tone t
+    wait = pass2_cycle(lanes) if wait is None else wait
     table = build(lanes, wait, tones=4)
     start = 2 * tone_period(lanes)
     groups = []
@@ -227,7 +234,7 @@ def describe_frame(lanes, wait=SCHUR_CYCLES):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the lane schedule")
-    parser.add_argument("--wait", type=int, default=SCHUR_CYCLES)
+    parser.add_argument("--wait", type=int, default=None)
     parser.add_argument("--describe", action="store_true")
     args = parser.parse_args()
     failed = False
