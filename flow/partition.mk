@@ -1,0 +1,138 @@
+# Partition flow
+
+PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PART_ROOT)/tools/tools.mk
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_DIR ?= $(PART_ROOT)/build/kit
+PART_BUILD ?= $(PART_ROOT)/build/part
+PART_FLOW := $(PART_ROOT)/flow/partition
+PART_RESULTS = $(PART_BUILD)/results
+PART_REPORTS = $(PART_BUILD)/reports
+PART_LOGS = $(PART_BUILD)/logs
+PART_HASH = $(PART_BUILD)/hash
+PART_SYNTH = $(PART_BUILD)/synth
+PART_DESIGN := join_partition
+PART_SDC_FUNC := $(PART_ROOT)/constraints/join_partition.func.sdc
+PART_SDC_SHIFT := $(PART_ROOT)/constraints/join_partition.shift.sdc
+
+# Process-monitor keep-out on the channel-facing edge, in local microns from the west die edge
+# Its west edge is a third of the top's width less 15 um and the west strip, 91.236 um at the first
+# estimate of the outline. It reaches 15 um less half the 11.976 um channel into the partition.
+KEEPOUT_X ?= 91.236
+KEEPOUT_WIDTH := 30
+KEEPOUT_DEPTH := 9.012
+
+# Layout settings
+PNR_VT ?= LVT RVT SLVT
+HOLD_SLACK_MARGIN ?= 10
+ROUTE_WNS_LIMIT ?= -50
+PLANNED_CELL_AREA ?=
+
+# Netlist of the first stage; a planned netlist may stand in while the RTL is incomplete
+PART_NETLIST ?= $(PART_SYNTH)/$(PART_DESIGN).v
+
+PART_RTL = $(sort $(wildcard $(PART_ROOT)/rtl/common/*.sv) $(wildcard $(PART_ROOT)/rtl/partition/*.sv))
+PART_COMMON = $(PART_FLOW)/common.tcl $(KIT_DIR)/macros.txt $(PART_SDC_FUNC) $(PART_SDC_SHIFT) \
+  $(SET_RC_TCL) $(POST_DETAIL_ROUTE_TCL)
+
+PART_ENV = DESIGN=$(PART_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
+  RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) FLOW_DIR=$(PART_FLOW) \
+  SDC_FUNC=$(PART_SDC_FUNC) SDC_SHIFT=$(PART_SDC_SHIFT) SYNTH_NETLIST=$(PART_NETLIST) \
+  PNR_VT="$(PNR_VT)" KEEPOUT_X=$(KEEPOUT_X) KEEPOUT_WIDTH=$(KEEPOUT_WIDTH) \
+  KEEPOUT_DEPTH=$(KEEPOUT_DEPTH) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) \
+  CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) \
+  SET_RC_TCL=$(SET_RC_TCL) POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
+
+# Settings that each stage's hash holds
+PART_COMMON_SETTINGS = $(PART_DESIGN) $(PLATFORM_DIR) $(KIT_DIR) PNR_VT=$(PNR_VT)
+PART_SETTINGS_synth = $(PART_DESIGN) $(PLATFORM_DIR) $(KIT_DIR) SYNTH_VT=$(SYNTH_VT)
+PART_SETTINGS_1_synth = $(PART_COMMON_SETTINGS)
+PART_SETTINGS_2_floorplan = $(PART_COMMON_SETTINGS) KEEPOUT=$(KEEPOUT_X),$(KEEPOUT_WIDTH),$(KEEPOUT_DEPTH) \
+  PLANNED_CELL_AREA=$(PLANNED_CELL_AREA)
+PART_SETTINGS_3_pdn = $(PART_SETTINGS_2_floorplan)
+PART_SETTINGS_4_scan_swap = $(PART_COMMON_SETTINGS)
+PART_SETTINGS_5_place = $(PART_SETTINGS_2_floorplan)
+PART_SETTINGS_6_cts = $(PART_COMMON_SETTINGS) CTS_ARGS=$(CTS_ARGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
+PART_SETTINGS_7_route = $(PART_COMMON_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT)
+PART_SETTINGS_8_finish = $(PART_COMMON_SETTINGS)
+
+.PHONY: part-kit part-synth part-floorplan part-pdn part-scan part-place part-cts part-route part-finish part-views part-picture part-clean FORCE
+FORCE:
+
+# Record a content hash of a stage's inputs and settings, rewritten only when it changes
+define record_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Kit
+part-kit: $(KIT_DIR)/macros.txt
+$(PART_HASH)/kit.sum: $(PART_ROOT)/flow/kit_setup.sh $(PART_ROOT)/flow/withdrawn_macros.txt FORCE
+	$(call record_hash,$(filter-out FORCE,$^),PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR))
+$(KIT_DIR)/macros.txt: $(PART_HASH)/kit.sum
+	@PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) $(PART_ROOT)/flow/kit_setup.sh
+
+# Synthesis
+part-synth: $(PART_RESULTS)/1_synth.odb
+$(PART_HASH)/synth.sum: $(PART_RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(PART_SDC_FUNC) $(KIT_DIR)/macros.txt FORCE
+	$(call record_hash,$(filter-out FORCE,$^),$(PART_SETTINGS_synth))
+$(PART_SYNTH)/$(PART_DESIGN).v: $(PART_HASH)/synth.sum
+	@mkdir -p $(PART_SYNTH)
+	@echo "synthesis: $(PART_DESIGN)"
+	@printf '%s\n' $(filter %/join_pkg.sv,$(PART_RTL)) $(filter-out %/join_pkg.sv,$(filter %_pkg.sv,$(PART_RTL))) \
+	  $(filter-out %_pkg.sv,$(PART_RTL)) > $(PART_SYNTH)/files.f
+	@$(call synthesize,$(PART_DESIGN),$(PART_SYNTH)/files.f,$(PART_SDC_FUNC),$(PART_SYNTH))
+	$(PART_ROOT)/flow/check_no_withdrawn.sh $@
+
+# Layout stages, each from the database of the one before
+define part_stage
+$(PART_HASH)/$(1).sum: $(PART_FLOW)/$(1).tcl $(PART_COMMON) $(2) FORCE
+	$$(call record_hash,$$(filter-out FORCE,$$^),$$(PART_SETTINGS_$(1)))
+$(PART_RESULTS)/$(1).odb: $(PART_HASH)/$(1).sum
+	@mkdir -p $(PART_RESULTS) $(PART_REPORTS) $(PART_LOGS)
+	@echo "stage $(1)"
+	@$(PART_ENV) $$(call place_route,$(PART_FLOW)/$(1).tcl,$(PART_LOGS)/$(1).log)
+endef
+$(eval $(call part_stage,1_synth,$(PART_NETLIST)))
+$(eval $(call part_stage,2_floorplan,$(PART_RESULTS)/1_synth.odb))
+$(eval $(call part_stage,3_pdn,$(PART_RESULTS)/2_floorplan.odb))
+$(eval $(call part_stage,4_scan_swap,$(PART_RESULTS)/3_pdn.odb))
+$(eval $(call part_stage,5_place,$(PART_RESULTS)/4_scan_swap.odb))
+$(eval $(call part_stage,6_cts,$(PART_RESULTS)/5_place.odb))
+$(eval $(call part_stage,7_route,$(PART_RESULTS)/6_cts.odb))
+$(eval $(call part_stage,8_finish,$(PART_RESULTS)/7_route.odb))
+
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-pdn: $(PART_RESULTS)/3_pdn.odb
+part-scan: $(PART_RESULTS)/4_scan_swap.odb
+part-place: $(PART_RESULTS)/5_place.odb
+part-cts: $(PART_RESULTS)/6_cts.odb
+part-route: $(PART_RESULTS)/7_route.odb
+part-finish: $(PART_BUILD)/final.def
+
+# Hand-off copies under the names that sign-off reads
+$(PART_BUILD)/final.def: $(PART_RESULTS)/8_finish.odb
+	@cp $(PART_SYNTH)/$(PART_DESIGN).v $(PART_BUILD)/synth.v
+	@cp $(PART_RESULTS)/$(PART_DESIGN).gds $(PART_BUILD)/final.gds
+	@cp $(PART_RESULTS)/8_finish.def $@
+	@echo "hand-off: $(PART_BUILD)/synth.v, final.def, final.gds"
+
+# Timing views, one session a corner
+PART_VIEW_CORNERS := slow typical fast
+part-views: $(foreach corner,$(PART_VIEW_CORNERS),$(PART_RESULTS)/$(PART_DESIGN)_$(corner).lib)
+$(PART_RESULTS)/$(PART_DESIGN)_%.lib: $(PART_RESULTS)/8_finish.odb $(PART_FLOW)/write_views.tcl
+	@echo "views: $*"
+	@$(PART_ENV) VIEW_CORNER=$* $(call place_route,$(PART_FLOW)/write_views.tcl,$(PART_LOGS)/views_$*.log)
+
+# Picture of the latest stage, drawn by OpenROAD from its DEF
+PART_PICTURE_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(PART_RESULTS)/[1-8]_*.def))))
+part-picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(PART_RESULTS)/$(PART_PICTURE_STAGE).def \
+	  PICTURE_FILE=$(PART_REPORTS)/$(PART_PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PART_FLOW)/picture.tcl > $(PART_LOGS)/picture.log 2>&1
+	@echo "picture: $(PART_REPORTS)/$(PART_PICTURE_STAGE).png"
+
+part-clean:
+	rm -rf $(PART_BUILD)/results $(PART_BUILD)/reports $(PART_BUILD)/logs $(PART_BUILD)/hash $(PART_BUILD)/synth

@@ -1,0 +1,50 @@
+# Partition finish
+
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage 7_route 1
+set block [ord::get_db_block]
+
+# Time the routed wires as extracted, before fill
+set extraction_rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
+report_stage_timing 8_finish_routed
+
+# Fill every row gap and join the new cells to the supplies
+# Each threshold flavour needs fillers of its own implant.
+set fill_cells {}
+foreach vt $vt_list {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_[dict get $vt_tags $vt]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extract and time the filled layout at both corners
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/$design.spef
+report_stage_timing 8_finish
+report_power -corner slow > $reports/8_finish.power.rpt
+
+# Write the layout, netlist and abstract
+write_verilog $results/$design.v
+write_abstract_lef -bloat_occupied_layers $results/$design.lef
+save_stage 8_finish
+
+# Merge the cells' layouts into the GDS
+set gds_files [lmap vt $vt_list {
+  string cat $platform/gds/asap7sc7p5t_28_ [dict get $vt_tags $vt] _220121a.gds
+}]
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_list {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach macro $macros {
+  lappend lef_files $kit/lef/$macro.lef
+}
+exec klayout -zz -r $::env(FLOW_DIR)/merge_gds.py \
+  -rd tech=$platform/KLayout/asap7.lyt -rd def_file=$results/8_finish.def -rd top=$design \
+  -rd lefs=[join $lef_files ,] -rd gds=[join $gds_files ,] -rd out=$results/$design.gds \
+  >@ stdout 2>@ stderr

@@ -1,0 +1,28 @@
+# Partition timing view of one corner
+
+source $::env(FLOW_DIR)/common.tcl
+
+# Load one corner alone, since a session with several mixes their clock-to-output times
+set corner $::env(VIEW_CORNER)
+set codes {slow SS typical TT fast FF}
+read_libraries [list $corner [dict get $codes $corner]]
+read_db $results/8_finish.odb
+
+# Read the constraints without the port drivers, which the model would count into every arc
+set sdc_copy $results/$design.views.sdc
+set source [open $::env(SDC_FUNC)]
+set copy [open $sdc_copy w]
+foreach line [split [read $source] "\n"] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+set_wires
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+puts "views: wrote $results/${design}_$corner.lib"
