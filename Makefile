@@ -1,0 +1,56 @@
+# Joining initializer
+
+ROOT := $(CURDIR)
+PART_BUILD := $(ROOT)/build/join_partition
+TOP_BUILD := $(ROOT)/build/join_initializer
+PARTITION_VIEWS := $(PART_BUILD)/results
+
+include tools/tools.mk
+include flow/partition.mk
+include flow/top.mk
+include tools/equiv.mk
+include model/cases.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: check-routed all ci bench unit layout signoff signoff-partition signoff-top early views handoff clean
+
+all: layout
+
+# Both levels through detailed routing and the partition's views
+layout: part-finish part-views top-route
+
+# Unit benches of the project's own, one simulator run each
+UNIT_BENCHES := sram_model partition_mem top_ring
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+unit-%:
+	@echo "unit: $*"
+	@mkdir -p build/unit
+	@$(call simulate,tests/unit/$*.f,$*_tb,1) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
+	@tail -2 build/unit/$*.log
+
+# Testbench on the RTL, as the sign-off command runs it
+bench:
+	$(SIGNOFF) run signoff/join_initializer.toml --only lock,design,bench --out build/bench
+
+# Constraints and taps of each level on its placed layout
+early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
+	$(SIGNOFF) run signoff/join_partition.toml --early $(PART_RESULTS)/5_place.def --out build/early/join_partition
+	$(SIGNOFF) run signoff/join_initializer.toml --early $(TOP_RESULTS)/5_place.def --out build/early/join_initializer
+
+# Continuous integration: every step runs, and the summary line counts them
+ci:
+	@bash scripts/ci.sh
+
+# Whole sign-off of both levels from this checkout, the partition first
+signoff: layout
+	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/join_partition
+	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) --out build/signoff/join_initializer
+
+clean:
+	rm -rf $(PART_BUILD) $(TOP_BUILD) build/unit build/bench build/early build/ci
+
+# Routed slack and router violations of both levels against the pending list
+check-routed:
+	python3 scripts/check_routed.py

@@ -1,0 +1,30 @@
+include = "signoff/join_partition.limits.toml"
+design = "designs/join_partition.json"
+patience = 4
+
+[files]
+synth = "build/join_partition/synth.v"
+def = "build/join_partition/final.def"
+gds = "build/join_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/join_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/join_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, so scan_en is held low to compare the functional mode"
