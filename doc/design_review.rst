@@ -1,0 +1,234 @@
+Design review
+=============
+
+The plan of the joining initializer was reviewed before any design work by
+reviewers who had no part in it and read only the requirements and the plan.
+They worked concrete cases through ordinary operation, limits with errors and
+mode changes, and the budgets of both levels, and reported only faults that
+they could show. The plan was then fixed. The last column of each table names
+the test or run that covers the case. The tests are listed in the
+verification plan of the `specification <specification.rst>`_, and the runs in
+``runs/runs.csv``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The 16 samples of a tone came on 16 consecutive cycles into one
+       single-port estimate bank, and the joining line's sample alone updated
+       eight words. The bank needed 46 cycles for 16 samples, and lines 2m and
+       2m+1 read a word before its write-back.
+     - serious
+     - Word k holds the row and column accumulators of line k. The joining
+       line's sample comes first and is held. The sample bus has a ready and
+       carries at most one sample every two cycles to a partition.
+     - Back-to-back samples on one estimate word in the partition memory
+       bench (``tests/unit/partition_mem_tb.sv``). Workload estimates checked
+       against the model.
+   * - 2
+     - In the first cycle of pass 2 a load write for input bank 0 met a pass
+       read of bank 0, and a load half row never found all four banks free.
+     - serious
+     - Pass reads have priority. Load words wait in a two-word queue for each
+       bank.
+     - Run with the load link at full rate during pass 2. Wrapper assertions
+       that no two accesses meet on one macro port.
+   * - 3
+     - The normalizer held all four output banks for 32 cycles a tone, so a
+       drain of one word a cycle had 122 cycles for 128 words and the tone
+       period grew to 160.
+     - serious
+     - The drain reads a half row (one word from each output bank) in one free
+       cycle and sends it over four link beats.
+     - Workload ``tone_cycles`` times ``lanes`` at most 775 (154 cycles at
+       five lanes, 384 at two).
+   * - 4
+     - With an identity pad in the store, pass 2 wrote P'_jj = 1 + 1/s, and a
+       departed line's coefficients were added into row and column j.
+     - serious
+     - The load engine writes zeros into row and column j as it loads.
+     - Bench cases with an identity pad and with stale coefficients in row and
+       column j.
+   * - 5
+     - The platform model of fakeram_256x64 ORs a write into the old word, so
+       an accumulator going from 3 to 4 was stored as 7, and an unknown array
+       stayed unknown.
+     - serious
+     - Own models of both macros with a plain write and a stated
+       read-during-write result.
+     - SRAM model bench (``tests/unit/sram_model_tb.sv``), which overwrites a
+       word with another pattern and reads it back. Testbench on both models.
+   * - 6
+     - A closed clock gate kept synchronously reset flops out of reset. The
+       normalizer's row-valid flop saw no edge, and a random row was drained
+       after reset.
+     - serious
+     - Every gate wrapper takes its domain's synchronized reset into the
+       enable. Each reset's minimum length counts the gate's cycle.
+     - Four-state reset simulation from a random start. Core reset while a
+       drain beat waits on credits.
+   * - 7
+     - Error feedback carried no symbol index. A lost beat left the previous
+       symbol's samples in staging, a lost symbol put the pilot signs one symbol
+       behind, and a late beat fell into the next symbol, all without a flag.
+     - serious
+     - ``ef_pilot`` carries the pilot index. Ingest keeps a map of the beats of
+       a symbol. An incomplete or already accumulated symbol is skipped and
+       counted, and every pilot index is accumulated exactly once.
+     - Bench runs with a missing beat, a repeated beat, a late beat and a lost
+       symbol, with the status counters checked.
+   * - 8
+     - At two and three lanes the Schur chain broke 28 cycles, because the
+       normalizer waited for the whole first row before it chose the exponent
+       (8 cycles at two lanes).
+     - serious
+     - Pass 2 writes row j first, whose exponent follows from s^-1 and the
+       largest \|y_k\|. The specification gives the budget for every lane
+       count.
+     - RTL assertion on the bound in every simulation (in
+       ``join_extend_core``). Chain length measured at the chosen ``LANES``.
+   * - 9
+     - The store links had no reset handshake and no commit. A core reset with
+       reads outstanding left credits and late responses out of step with the
+       store, and a reset in mid-join left the store half written without a
+       record.
+     - serious
+     - ``cs_link_up``, with credits held at zero until the store returns them.
+       Writes go to the store's inactive bank, and ``cs_commit`` follows only
+       when every tone is written without a flag.
+     - Core reset during extension with requests and credits outstanding. An
+       access in the first cycle after link-up. A flagged tone that is not
+       committed.
+   * - 10
+     - With their pins on one vertical M4 edge, the twelve partition macros
+       need 341 um of pin edge, against 283 um on the north and west edges of
+       a 180 x 120 um partition.
+     - serious
+     - Unrotated columns of one macro kind in the interior, each pin edge
+       facing the logic it serves. Halos and pin corridors are counted in the
+       outline.
+     - Partition placed with all twelve macros, and global route without
+       overflow at their pins.
+   * - 11
+     - If a lane cycle serves only one pass, the tone period is 155, not 154.
+     - minor
+     - Each lane has its own pass and tone select, and the model schedules the
+       same slots.
+     - Workload ``tone_cycles``.
+   * - 12
+     - Store tone = local tone + p wrote tone 1 twice and never tone 4.
+     - minor
+     - Store tone = 4m + p.
+     - The bench checks the store address of every beat.
+   * - 13
+     - A registered ``scan_en`` at the partition port put the partitions one
+       shift edge behind the top.
+     - minor
+     - clk, rst_n, scan_en and the scan ports are exempt from the
+       port-register rule.
+     - Scan shift simulation through every chain.
+   * - 14
+     - Per-tone cycle counts cannot match the model when the store withholds
+       credits.
+     - minor
+     - Counts are compared exactly in runs whose store never withholds
+       credits. Other runs check every coefficient and the order, and a count
+       may only be larger than the model's.
+     - Both kinds of run in the bench.
+   * - 15
+     - The keep-out reached 9 um into the partitions only if the horizontal
+       channel was centered.
+     - minor
+     - The channel is centered at half the height, and the partition blockage
+       is derived from the outline.
+     - Floorplan check.
+   * - 16
+     - Rows and grid rails still crossed the keep-out.
+     - minor
+     - Rows are removed under it, and the grids' M1 to M4 shapes stop at its
+       edge, at both levels.
+     - Floorplan check for any instance or M1 to M4 shape inside it, seen to
+       fail once.
+   * - 17
+     - The horizontal channel was short of tracks for the link buses of both
+       west partitions.
+     - minor
+     - The north-west links run along the north margin and the south-west
+       links along the south margin.
+     - Top global route without overflow.
+   * - 18
+     - At about 1.6 W/mm2 with point sources, the IR shares left the top no
+       margin.
+     - minor
+     - 0.5% inside a partition and 2.5% at the top, with pad-sized sources at a
+       bump pitch of 50 um or less.
+     - IR check at both levels.
+
+Two limits were carried into the design from the same round. The pilot length
+is capped at 256 to bound the accumulators, and a sample is sign-extended
+before it is negated, because the negative of -128 does not fit in 8 bits.
+
+Second round
+------------
+
+A second round worked five further cases on the specified design. The first
+four fixes are part of the design from its first RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - 19
+     - The diagonal d was taken from error samples without the direct signal.
+       The joining line's own error does not correlate with its pilot, so the
+       estimate gave d = 0 and s = -0.01 instead of 0.99.
+     - serious
+     - ``ef_`` samples are the received value minus the reference, scaled to
+       unit direct gain, and d = 1 + the normalized estimate of line j, in the
+       RTL and in the model.
+     - Case ``workload``, whose error samples are made that way, as are those
+       of every other case.
+   * - 20
+     - ``cs_commit`` could overtake the last writes still held in the store's
+       receive buffer.
+     - serious
+     - A returned write credit means that the beat is stored in its bank, and
+       ``cs_commit`` comes only after every write credit of the join has
+       returned.
+     - Bench store that delays its buffered writes.
+   * - 21
+     - An outage across a symbol boundary merged the beats of two symbols into
+       one map that looked complete.
+     - serious
+     - The pilot index is kept with the beat map. A beat with another pilot
+       index ends the unfinished symbol, which is skipped and counted.
+     - Case ``pilot32_faults`` (symbols 21 and 22, whose beats together
+       would fill one map).
+   * - 22
+     - Most pilot lengths from 16 to 256 are not orthogonal over the
+       Walsh-Hadamard signs.
+     - serious
+     - Only 16, 32, 64, 128 and 256 are allowed. A start with any other
+       length is refused and reported in the status register.
+     - Case ``refused_length`` (pilot code 5).
+   * - 23
+     - The top's IR analysis was given no power for the partitions.
+     - minor
+     - Open until the top's IR run. The sign-off command adds each hardened
+       block's own run power by default, and that run shows whether this
+       holds.
+     - Top IR run (not yet run).

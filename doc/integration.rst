@@ -1,0 +1,159 @@
+Integration notes
+=================
+
+The joining initializer is delivered as one hardened top level,
+``join_initializer``, which contains four placed copies of one hardened
+partition, ``join_partition``, and four staging macros. You integrate the top
+as one block in the ASAP7 kit. Its ports are listed in `Interface
+<interface.rst>`_, and the sizes below are derived in the `specification
+<specification.rst>`_.
+
+Hand-off views
+--------------
+
+Every view is built from a clean checkout by the Makefile and lands in
+``build/``. None of them is committed, and the sign-off configuration of
+each level (``signoff/join_partition.toml`` and
+``signoff/join_initializer.toml``) names the file of each view.
+
+=============  ==================================  ==================================
+view           partition                           top
+=============  ==================================  ==================================
+GDS            final layout                        final layout, partition merged in
+LEF            abstract with M6 supply pins        .
+Liberty        slow, typical and fast              .
+netlist        synthesized and routed              synthesized and routed
+SPEF           one a corner                        one a corner
+SDC            func and shift                      func and shift
+=============  ==================================  ==================================
+
+The SRAM views of the kit are typical only. Timing on a path through a macro
+is therefore an estimate, and both levels derate the macro arcs by 10%
+instead of the 5% OCV of the cells.
+
+Macros and the kit set-up
+-------------------------
+
+``flow/kit_setup.sh`` builds the release's macro list in
+``build/kit/macros.txt``. It takes every block of the platform that has both
+a LEF and a Liberty view, leaves out every macro named in
+``flow/withdrawn_macros.txt`` (fakeram_256x128) and copies the views that the
+flow reads into ``build/kit/``. ``flow/check_no_withdrawn.sh`` fails on any
+netlist or DEF that instantiates a withdrawn macro or an SRAM outside the
+list. The design uses two macros of the release:
+
+===============  ===================  =========  =====  ============
+macro            size (um)            level      count  IR power
+===============  ===================  =========  =====  ============
+fakeram7_128x64  16.72 x 21.6         partition  8      2 mW each
+fakeram_256x64   16.72 x 42.0         partition  4      3 mW each
+fakeram_256x64   16.72 x 42.0         top        4      3 mW each
+===============  ===================  =========  =====  ============
+
+That is 52 macros as placed. Every macro stands unrotated (R0), with its pins
+on M4 along its west edge. The platform ships no simulation model of
+fakeram7_128x64, and its model of fakeram_256x64 ORs each write into the old
+word. Simulate with the project's models in ``rtl/models/``.
+
+Placement
+---------
+
+The top is a 3:2 rectangle, wide east-west. The partition is placed four
+times:
+
+=============  ==========  ===========
+instance       corner      orientation
+=============  ==========  ===========
+u_partition0   north-west  R0
+u_partition1   north-east  R0
+u_partition2   south-east  MX
+u_partition3   south-west  MX
+=============  ==========  ===========
+
+Partition p holds the store tones n with n mod 4 = p. The channels between
+the partitions are at most 12 um wide. The outline and the origins follow from
+the partition's abstract, and the specification derives them (442.26 x
+294.84 um at the first estimate of 180 x 120 um a partition, final figures
+not yet run).
+
+The process-monitor keep-out is a 30 x 30 um square centered at a third of
+the top's width from its west edge and at half its height. It holds no cells,
+no rows and no routing or supply shapes on M1 to M4. You may route over it on
+M5 and above. Every copy of the partition carries a matching blockage on its
+channel-facing edge, so the keep-out is clear whichever copy it touches.
+
+============================================  =====  =====
+top pins                                      edge   layer
+============================================  =====  =====
+``ef_*``                                      west   M4
+``cs_*``                                      east   M4
+``ring_*``, clk, ring_clk, rst_n, ring_rst_n  south  M5
+``scan_en``, ``scan_in``, ``scan_out``        south  M5
+============================================  =====  =====
+
+The top routes signals on M1 to M7. M8 and M9 carry its supply mesh.
+
+Supplies
+--------
+
+The design has one supply, VDD and VSS, at 0.63 V at the slow corner. The top
+brings its mesh out on M8 and M9 and expects bumps on M9 at a pitch below
+45 um on each rail, the other rail half a pitch away. The partitions bring
+their supply out as M6 straps, which the top's M7 straps join. The static IR drop is
+at most 2.5% at the top and 0.5% inside each partition, 3% in all.
+
+Clocks and resets
+-----------------
+
+==========  ======  ======  =============================================
+port        func    shift   notes
+==========  ======  ======  =============================================
+clk         909 ps  10 ns   core and partitions
+ring_clk    8 ns    10 ns   ring node, asynchronous to clk
+rst_n       .       .       core reset, active low, asynchronous,
+                            synchronized inside
+ring_rst_n  .       .       ring reset, active low, asynchronous,
+                            synchronized inside
+scan_en     0       1       scan shift enable
+==========  ======  ======  =============================================
+
+Both resets may be asserted and released at any time, without a relation to
+either clock, and both clocks must run while either is low. ``rst_n`` must stay low
+for the longer of 16 clk and 8 ring_clk cycles (64 ns in the functional
+mode, 160 ns in shift mode), and ``ring_rst_n`` for 4 ring_clk cycles (32 ns
+and 40 ns). ``cs_link_up`` tells the store when the core is out of
+reset, and the store must return its credits after every rise of it. The
+ring master must not send a frame across the end of a ring reset.
+
+Port budgets
+------------
+
+The top's timing views assume these delays outside the block, with a
+BUFx4_ASAP7_75t_L driver on every input and a 4 fF load on every output.
+
+=====================================  ========  ========================
+ports                                  clock     input and output delay
+=====================================  ========  ========================
+``ef_*``                               clk       360 ps
+``cs_*``                               clk       450 ps
+``ring_in_*``, ``ring_out_*``          ring_clk  3.2 ns
+=====================================  ========  ========================
+
+Rebanked buffers
+----------------
+
+The memory release withdrew fakeram_256x128, on which both partition buffers
+were first planned. Both are rebanked, and the design keeps their cycle
+latencies. The measured latencies come from the testbench's per-tone counts
+and from timing of the read paths.
+
+================  ==========================  ================================  ==============
+buffer            shapes                      latency kept                      measured
+================  ==========================  ================================  ==============
+inverse buffer    8 x fakeram7_128x64, two    read data reaches the lane        not yet run
+                  batches of four banks       operand registers through the
+                                              bank select in the macro's read
+                                              cycle
+estimate buffer   4 x fakeram_256x64, one     two-cycle read-modify-write       not yet run
+                  bank per local tone mod 4
+================  ==========================  ================================  ==============

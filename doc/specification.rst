@@ -1,0 +1,813 @@
+Joining initializer specification
+=================================
+
+The joining initializer serves one 16-line G.fast vectoring group. When a
+line joins, it correlates the error feedback of all 16 lines against
+Walsh-Hadamard pilot sequences and estimates, for each of 256 tones, the
+crosstalk column from the joining line into the active lines, the crosstalk
+row from the active lines into it, and its direct gain. It then reads each
+tone's 15x15 precoder inverse from the coefficient store, extends it to 16x16
+by bordered inversion through the scalar Schur complement, and writes it back
+into the store's inactive bank. When all tones are written without a fault,
+it commits the join.
+
+The design is one top level, ``join_initializer``, with four instances of one
+hardened partition, ``join_partition`` (``u_partition0`` to
+``u_partition3``), in the ASAP7 kit at 1.1 GHz. Partition p holds the store
+tones n with n mod 4 = p, and its local tone m is store tone 4m + p. The
+ports and registers are listed in `Interface <interface.rst>`_, and the word
+lengths are derived in `Quantization <quantization.rst>`_.
+
+Function
+--------
+
+Estimation
+~~~~~~~~~~
+
+Each sync symbol arrives on the ``ef_`` port as 1,024 beats, one for each line
+and tone group, and each beat carries the error samples of four tones of one
+line. An error sample is the received value minus the reference, scaled to
+unit direct gain (value = code / 128). The beat also carries the symbol's
+pilot index t (0 to 255). The pilot sign of line k in that symbol is
+
+    s_k(t) = (-1)^popcount(k & (t mod 16))
+
+A symbol is accepted only when all 1,024 of its beats have arrived, its pilot
+index is below the pilot length L and it has not been accumulated before in
+this join. The top then sends its samples to the partitions, tone group by
+tone group, with the joining line j first and the other 15 lines in ascending
+order. For each sample e_k(t) of line k, the pilot correlator of the
+partition updates word k of the tone:
+
+- the column accumulator of line k adds s_j(t) e_k(t),
+- the row accumulator of line k adds s_k(t) e_j(t),
+- for k = j, both accumulators add s_j(t) e_j(t).
+
+The first accumulated symbol of a join writes the accumulators instead of
+adding to them. A sample is sign-extended before it is negated, because the
+negative of -128 does not fit in 8 bits. The joining line's sample of a tone
+is held from its arrival, so each later sample needs exactly one
+read-modify-write of one word. Estimation ends when each pilot index from 0
+to L-1 has been accumulated once. A 16-bit accumulator holds any
+sum of up to 256 products of at most 128 in magnitude, except 256 products
+of +128, which wraps (see Limits).
+
+The estimates of a tone follow from the accumulators by one normalization, a
+division by L and by the sample scale of 128:
+
+- b_k = the normalized column accumulator of line k, for k != j, and b_j = 0,
+- c_k = the normalized row accumulator of line k, for k != j, and c_j = 0,
+- d = 1 + the normalized column accumulator of word j.
+
+Extension
+~~~~~~~~~
+
+The load engine reads a tone's inverse from the store as a 16x16 matrix P
+and writes zeros into row j and column j as it loads, whatever the store
+holds there (an identity pad or a departed line's coefficients). The row
+exponent of row j is then -16. The extension of one tone has two passes over
+the 256 entries:
+
+1. Pass 1 reads each entry once and forms u = P b and w = c P, which is two
+   complex products for each entry.
+2. The Schur unit forms s = d - c u and s^-1, scales the extended column as
+   x = s^-1 (u with u_j = -1), and sets y = w with y_j = -1.
+3. Pass 2 writes P' = P + x y^T for all 256 entries, row j first.
+
+This single rank-one sweep gives the interior update, the new row
+(-s^-1 w_k), the new column (-s^-1 u_k) and P'_jj = s^-1. The reciprocal
+normalizes \|s\|^2, addresses a seed table with its leading bits as in the
+table-lookup divider of the TIES Narrowband Signal Conversion Unit Design
+Report (section 4.3, The Arctangent Demodulator), applies one Newton step
+and multiplies by the conjugate of s.
+
+The normalizer chooses each row's block exponent and writes 16-bit
+mantissas into the output batch, row j first.
+
+Number formats
+~~~~~~~~~~~~~~
+
+The word lengths are set so that the error in P' stays below the error that
+the 8-bit samples bring in, by the method of the report on Quantization
+Errors in Digital Signal Processors of Radar Systems. `Quantization
+<quantization.rst>`_ gives the analysis and the internal formats, and the
+reference model (``model/extension.py``) is bit exact to the RTL. The
+formats seen at the ports and in the buffers are these:
+
+=====================  =========================================================
+quantity               format
+=====================  =========================================================
+error sample           8-bit two's complement, value = code / 128
+accumulator            16-bit two's complement, wraps
+b_l, c_k               accumulator shifted left by 4 - code and saturated to 16
+                       bits, in units of 2^-15 (the division by 128 L)
+d                      2^15 + the shifted column accumulator of word j, in units
+                       of 2^-15, with the same shift for the imaginary part
+coefficient entry      16-bit two's complement mantissa, value = mantissa x
+                       2^(exp - 15)
+row exponent           5-bit two's complement, -16 to 15, and -16 for row j as
+                       loaded and for an all-zero row
+=====================  =========================================================
+
+The lanes work on one block exponent for a tone, the largest row exponent
+other than that of row j, and align c to it. The reciprocal seed table holds
+256 entries of 11 bits, SEED[i] = round(2^20 / (513 + 2i)), addressed by the
+eight bits after the leading one of \|s\|^2.
+
+Lane schedule
+-------------
+
+A tone costs 768 lane operations, 512 in pass 1 and 256 in pass 2, and a lane
+does one complex product with its accumulate or add in each cycle. Each lane
+has its own pass and tone select, so the cycle that ends one pass can start
+the other in its remaining lanes. The tone period T is 768 / ``LANES``,
+rounded up. ``LANES`` is set in ``join_pkg`` and is never overridden at
+instantiation. Any value from 2 to 5 is accepted, and the design uses 2,
+which brings the partition nearest its planned size of about 60,000 cells.
+Its tone period is 384 cycles, and 5 lanes would give 154.
+
+Pass 1 operation o (0 to 511) of a tone is o = 32k + 4cp + q and works on the
+input word of row k and column pair cp. Operations q = 0 and 1 are the u
+products of entries 2cp and 2cp+1 (P[k][l] b[l] into u[k]), and q = 2 and 3
+their w products (c[k] P[k][l] into w[l]). Pass 2 operation o (0 to 255)
+writes entry l = o mod 16 of the row at position o / 16 in the write order,
+which is row j and then the other rows in ascending order. An input word is
+read once, for its first operation, and is held for its other operations.
+Row j is not read in pass 2, because it holds zeros.
+
+A tone occupies a frame of T cycles, and slot s of a frame is lane
+s mod ``LANES`` in the frame's cycle s / ``LANES``. Pass 2 starts in frame
+cycle W, which is 20 at five lanes and 19 at two to four lanes, so the pass-2
+slot is A = W x ``LANES``. Frame t holds in slot order:
+
+1. pass-1 operations 0 to A-1 of tone t,
+2. all 256 pass-2 operations of tone t-1, if that pass is pending,
+3. pass-1 operations A to 511 of tone t,
+4. idle slots up to ``LANES`` x T (two at five lanes).
+
+W is chosen so that no pass-2 read meets a pass-1 read of another address on
+one input bank. The last pass-1 operation of a tone is in the last cycle of
+its frame, and the first pass-2 operation of that tone follows W + 1 cycles
+later.
+
+An operation is decoded in cycle c. Its input word is read in c+1 (the
+``in_rd_en`` and address outputs are registered), its operands stand in the
+lane operand registers in c+2, the multiplier takes c+3 and c+4, and the
+accumulation or alignment takes c+5 and c+6.
+
+The decision to start a frame is taken in the last cycle of a frame, or in any
+cycle while no frame runs, and frame cycle 0 is the next cycle. The next tone
+n can start when its input slot has been full for three cycles, its output
+slot is free and its 16 estimate words have been fetched. If the ending frame
+held pass 1, a frame always starts: a normal frame if tone n can start, and
+otherwise a drain frame that holds only the pass-2 slots (cycles 0 to
+(A + 255) / ``LANES``). The frame after tone 63 is such a drain frame, so the
+last tone keeps the timing of the others. The estimate words of tone n are
+read one a cycle (16 cycles) once the operands of tone n-1 are aligned (frame
+cycle 16) and stored, and those of tone 0 right after the start.
+
+======  ==========  =====  ===========  ============  ===============  ===========
+LANES   T (cycles)  W      pass-2 from  idle slots a  reload window    link load
+                           slot A       frame         (cycles)
+======  ==========  =====  ===========  ============  ===============  ===========
+2       384         19     38           0             1,006            33%
+3       256         19     57           0             664              50%
+4       192         19     76           0             494              67%
+5       154         20     100          2             391              83%
+======  ==========  =====  ===========  ============  ===============  ===========
+
+The reload window runs from the last pass-2 operation of tone t to the start
+of frame t+4, which is 3T less the last pass-2 cycle (A + 255) / ``LANES``. By
+then the load engine must have written all 32 half rows (128 load beats) of
+tone t+4 into the same input slot. A frame reads 128 words for pass 1 and 120
+for pass 2 (row j is skipped), and the load engine writes 128 words a tone
+into the same four banks. The link load is the share of cycles in which a
+partition's load or drain link, or the store's read or write link, carries a
+beat (128 beats a tone each way for a partition, and 128 half rows a tone
+period at the top). A load word waits in its bank's queue for a cycle
+without a pass read.
+
+The rows other than j are written as half 0 and then half 1 in two
+consecutive cycles, 4 to 5 cycles after their last entry leaves the lanes.
+``out_slot_written`` pulses with the last half-row write of the tone, in
+cycle (A + 255) / ``LANES`` + 12 of the next frame, and ``in_slot_release``
+pulses in the cycle after the read of the tone's last pass-2 operation.
+
+The reference model (``model/schedule.py``) schedules the same slots. With a
+store that answers each read within a fixed latency and never withholds
+credits, the completions of successive tones of one partition are exactly T
+cycles apart. The completion of a store tone is the cycle of its
+last ``cs_wr`` beat.
+
+Schur chain budget
+~~~~~~~~~~~~~~~~~~
+
+The Schur chain runs from the last pass-1 accumulation of a tone to the first
+write of its row j into the output batch. It must be at most 28 cycles
+(``SCHUR_CHAIN_MAX``) at every lane count, and an RTL assertion holds the
+bound in every simulation. The last accumulation of tone t is in cycle
+T - 1 + 6 of frame t, which is cycle 5 of frame t+1, and the first write of
+row j is in cycle W + 9 of frame t+1, so the chain is W + 4 cycles. Only W
+depends on the lane count.
+
+==========================================  ======  ======  ======  ======
+segment (cycles)                            2       3       4       5
+==========================================  ======  ======  ======  ======
+last accumulation to operand registers      16      16      16      17
+operand registers to the first write        7       7       7       7
+**chain** (W + 4)                           **23**  **23**  **23**  **24**
+margin to 28                                5       5       5       4
+==========================================  ======  ======  ======  ======
+
+The first segment runs from the last accumulation to the cycle in which the
+first pass-2 operands, x_j among them, stand in the operand registers. It
+holds the lane reduction and s = d - c u, the reciprocal and s^-1, and x_j.
+The second holds the two multiplier stages, the accumulate and align stages,
+the normalizer's shift and the write. The first segment holds the plan's
+budget of 6 cycles for the reduction and s and 10 for the reciprocal and
+s^-1, with one cycle to spare at five lanes.
+
+Row j is written first because its entries are -s^-1 y_l and s^-1, so its
+block exponent follows from s^-1 and the largest \|y_l\| before pass 2
+starts. Its first column pair (two products) leaves the lanes in the first
+pass-2 cycle at any lane count and is written at once.
+
+Units
+-----
+
+Top
+~~~
+
+=====================  ===========================================================
+unit                   function
+=====================  ===========================================================
+ingest                 accepts ``ef_`` beats, keeps the 1,024-bit beat map and the
+                       pilot index of the symbol in progress, writes the staging
+                       buffer
+staging buffer         one symbol of 16 lines x 256 tones x 16 bits
+sample distributor     reads the staging buffer tone group by tone group, line j
+                       first, and drives the sample bus under the four readies
+pilot generator        s_k(t) for the 16 lines from the symbol's pilot index
+join sequencer         start, estimation, extension, commit and status
+link arbiter           read and write links to the store, link-up, credits,
+                       round robin over the partitions, 64 to 256-bit conversion
+ring node, registers   16-bit register ring on ``ring_clk``, control and status
+                       registers, handshake synchronizers to the core
+=====================  ===========================================================
+
+Partition
+~~~~~~~~~
+
+=====================  ===========================================================
+unit                   function
+=====================  ===========================================================
+port registers         a flop on each port except the clock, reset and scan
+                       ports, with skid buffers on the handshakes
+pilot correlator       one read-modify-write of word k for each sample of line k
+estimate buffer        64 tones x 16 words, each word holding the row and column
+                       accumulators of one line
+inverse buffer         input batch (banks 0 to 3) and output batch (banks 4 to 7),
+                       four tone slots each, row exponents in flops
+load engine            requests half rows, zeroes row and column j, writes the
+                       input batch through a two-word queue for each bank
+MAC lanes              ``LANES`` complex multiply-accumulate lanes for both passes
+Schur unit             lane reduction of u, w and c u, reciprocal, scaling of x
+normalizer             block exponent of each row, 16-bit mantissas into the
+                       output batch
+drain engine           reads a half row in a cycle that the normalizer leaves
+                       free and sends it over four drain beats
+extend sequencer       operand fetch of b, c and d, pass interleave, batch slots
+=====================  ===========================================================
+
+Memories
+--------
+
+Each macro stands behind a wrapper module. The design holds 52 macros as
+placed.
+
+=========  ===============  ===============  =====  ====================================
+level      use              macro            count  bank and address
+=========  ===============  ===============  =====  ====================================
+partition  inverse buffer   fakeram7_128x64  8      bank = cp mod 4 (input 0 to 3, output
+                                                    4 to 7), address = slot x 32 +
+                                                    row x 2 + (cp >> 2)
+partition  estimate buffer  fakeram_256x64   4      bank = m mod 4, address =
+                                                    (m >> 2) x 16 + k
+top        staging buffer   fakeram_256x64   4      bank = line mod 4, address =
+                                                    (line >> 2) x 64 + group
+=========  ===============  ===============  =====  ====================================
+
+Here cp is the column pair (entries 2cp and 2cp+1 of a row), slot is the
+tone slot m mod 4, m the local tone and k the line. A word of the inverse
+buffer holds one column pair as {imag 2cp+1, real 2cp+1, imag 2cp, real 2cp},
+with the real part of entry 2cp in bits [15:0].
+
+Rebanked buffers
+~~~~~~~~~~~~~~~~
+
+The memory release withdraws the single-port fakeram_256x128, on which both
+partition buffers were first planned (one macro for each batch of the
+inverse buffer and two for the estimates). The kit set-up script drops it
+from the macro list, and no netlist instantiates it. Both buffers are
+rebanked on the shapes above, which triples the macros of a partition from
+four to twelve, and keeps both cycle latencies:
+
+- An inverse read reaches the lane operand registers through its bank select
+  in the macro's read cycle, with no register between the macro output and the
+  operand register. The bank select now lies in that SRAM-limited path.
+- The estimate buffer keeps its two-cycle read-modify-write (read in the first
+  cycle, add and write in the second).
+
+The batches keep four tones each. The input batch is read by both passes and
+written only by the load engine. Pass reads have priority, and a load word
+waits in a two-word queue for its bank. Pass 1 reads at most two words a
+cycle and pass 2 at most three (at five lanes). Each bank is read in 62
+cycles of a tone period and takes 32 load words, so the queues drain within
+the period, which is at least 154 cycles. The output batch is written only by the normalizer (a row of
+eight words over two cycles) and read only by the drain (a half row, one
+word from each bank, in one cycle), which is 32 write and 32 read cycles a
+tone.
+
+The platform ships no model of fakeram7_128x64, and its model of
+fakeram_256x64 ORs each write into the old word. The project's own models in
+``rtl/models/`` write plainly and state their read-during-write result.
+
+Clocks and modes
+----------------
+
+========  ==========================  ===========  =======  ================
+clock     source                      func         shift    domain
+========  ==========================  ===========  =======  ================
+clk       top port, to every          909 ps       10 ns    core, partitions
+          partition's clk pin         (1.1 GHz)
+ring_clk  top port, top level only    8 ns         10 ns    ring node
+========  ==========================  ===========  =======  ================
+
+The clocks are asynchronous to each other. Uncertainty is 25 ps for setup and
+10 ps for hold in both modes. Timing is closed at SS (0.63 V, 100 C) with 5%
+OCV, and checked at the fast corner. In shift mode ``scan_en`` is 1 and both
+clocks run at 100 MHz. The top has nine scan chains. Chains 0 to 7 are in the
+clk domain and run through the top's own flops and then partitions 0, 1, 2
+and 3 in order, eight chains in each partition. Chain 8 is in the ring_clk
+domain. No chain mixes clocks.
+
+Clock gates use the ICGx1_ASAP7_75t_R cell behind the ``join_clock_gate``
+wrapper, with ``scan_en`` on the test enable. The wrapper takes its domain's
+synchronized reset into the enable, so a gate is open while its domain is in
+reset and the synchronously reset flops behind it see clock edges.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at
+the pins. Each passes through its own two-flop reset synchronizer
+(``join_reset_sync``) at the top. The top pipelines the synchronized core
+reset to each partition's ``rst_n``, which the partition uses as a synchronous
+reset. No flop has an asynchronous reset, because no ASAP7 scan flop has one.
+
+No port accepts a transfer while the logic behind it is in reset. Both
+clocks must run during either reset, because the flops are reset
+synchronously and the synchronizers need edges. Each reset must stay low at
+its pin for at least the length below.
+
+==============  ===================================  =========  =========
+reset           minimum low time                     func       shift
+==============  ===================================  =========  =========
+``rst_n``       16 clk cycles and 8 ring_clk cycles  64 ns      160 ns
+``ring_rst_n``  4 ring_clk cycles                    32 ns      40 ns
+==============  ===================================  =========  =========
+
+The core reset must pass the synchronizer (2 cycles), two pipeline stages to
+every top unit and partition, one more flop inside the partition and the
+cycle in which the clock gates open, about 7 clk cycles, and 16 leave margin
+for the partitions. It must also reach the ring side of the
+handshakes (up to 3 ring_clk cycles through the synchronizer), which then
+drops its start request and status acknowledge (1 ring_clk cycle), and the
+core's synchronizers must see them low (3 clk cycles) before the core leaves
+reset. The ring reset covers its synchronizer (2), one reset edge and one
+cycle of margin, and at 8 ns a ring_clk cycle it also covers the 3 clk
+cycles in which the core sees the start request fall.
+
+===========  ================================================================
+reset        effect
+===========  ================================================================
+core alone   Any join in progress is aborted and never commits.
+             ``cs_link_up`` falls. The credits, tag queue, response and drain
+             buffers, beat map, accumulated pilot indices, counters and status
+             are cleared, and the staging contents are not. The ring side sees
+             the core in reset within 3 ring_clk cycles. Until the first status
+             copy after the reset, STATUS and 0x03 to 0x07 read 0x0000 (except
+             a refusal made on the ring side), and a start written meanwhile
+             is refused. No join runs after the reset until a new start, and
+             a start written once STATUS shows link up is never refused for
+             the reset.
+ring alone   The ring node pipeline, CONTROL, the ring side of the start
+             handshake and the ring copy of the status are cleared. A running
+             join goes on and still commits. A start caught in its handshake
+             runs at most once, and STATUS shows whether it ran.
+both         Everything above. The order in which they end does not matter.
+             STATUS reads 0x0000 until the first copy and then 0x0020 once the
+             link is up.
+===========  ================================================================
+
+What each port does during a transfer that a reset cuts is given in
+`Interface <interface.rst>`_.
+
+Link-up and commit
+------------------
+
+A join runs as follows:
+
+1. You write CONTROL with the start bit, the joining line j and the pilot
+   code. The start crosses to the core, which accepts it only when it is idle
+   and the code is 0 to 4. It then clears the status, the counters and the
+   set of accumulated pilot indices, and estimation begins.
+2. During estimation each beat is staged and each symbol is decided at its
+   last beat. Each accepted symbol is distributed to the four partitions.
+3. When L distinct pilot indices have been accepted, the top waits until the
+   last sample has left it and starts the extension in all four partitions.
+4. The partitions load, extend and drain their 64 tones each. The top
+   arbitrates their reads and writes on the store links.
+5. When all partitions are done and all write credits of the join have
+   returned, STATUS.done is set. If no tone was flagged, ``cs_commit`` pulses
+   in the same cycle and STATUS.committed is set. Otherwise STATUS.flagged
+   is set and FLAG_TONE holds the lowest flagged store tone.
+
+The join writes only the store's inactive bank, and ``cs_commit`` tells the
+store to make it active. A returned write credit means that its beat is
+stored in its bank, so the commit cannot overtake a write that the store
+still holds in its receive buffer. A reset or a flagged tone therefore
+leaves the active precoder untouched.
+
+The store links come up after each core reset. ``cs_link_up`` rises once
+all partitions are out of reset, both credit counters start at zero, and the
+initializer sends nothing until the store returns credits. While the link is
+down, responses and credits are ignored, so a store must restart its credits
+at each link-up. The store must grant its whole pool of write credits
+before the extension starts. The cycle-level rules are given in `Interface
+<interface.rst>`_.
+
+Limits
+------
+
+=============================  ==============================================================
+case                           behaviour
+=============================  ==============================================================
+pilot length                   L = 16 << code, with code 0 to 4 (16, 32, 64, 128 and 256).
+                               A length that is not a multiple of 16 is not orthogonal over
+                               the signs above, and for these five the division by L is a
+                               shift. A start with code 5, 6 or 7 is refused and reported in
+                               the status. It reads nothing, writes nothing and does not
+                               commit.
+pilot index at or above L      the complete symbol is skipped and counted as out of range
+sample at -128                 sign-extended before it is negated, so -(-128) = +128. The
+                               accumulators wrap at 16 bits, in the RTL and in the model. This
+                               is reachable only at L = 256 with all 256 products of one
+                               accumulator at +128.
+Schur complement below range   max(\|Re s\|, \|Im s\|) below 2^-6, or s = 0. The tone
+                               is computed with s = 2^-6 and written, ``ctl_flag`` is set
+                               and the first flagged tone is kept. The join is not
+                               committed.
+x or y out of range            a saturated x_k or y_l (k, l != j) sets ``ctl_flag``, and the
+                               tone is written with the saturated values
+row exponent above 15          clamped to 15 with saturated mantissas, and the tone is
+                               flagged
+row exponent below -16         clamped to -16, and the mantissas are rounded at that
+                               exponent without a flag
+joining line 0                 s_0(t) = +1 in every symbol, and row and column 0 are zeroed. Row
+                               j is written first, which is then also the natural row order.
+joining line 15                row 15 and column 15 (the last entry of half 1) are zeroed, and
+                               row 15 is written first.
+=============================  ==============================================================
+
+Floorplan and clocking
+----------------------
+
+Partition
+~~~~~~~~~
+
+The partition's outline is sized for 63% utilization on the final layout,
+counting standard cells and macros over the core. The core area is
+
+    A_core = (1.15 x 1.012 x (A_synth + A_scan) + A_macro) / 0.63
+
+where A_synth is the synthesized cell area, A_scan the growth of the flops
+into their scan twins, 1.15 the allowance for tree, repair and hold buffers,
+1.012 the tap cells and A_macro = 8 x 361.15 + 4 x 702.24 = 5,698 um2. The
+core is 1.5 times as wide as it is tall, on whole sites (0.054 um) and rows
+(0.27 um), with a margin of 1.08 um to the die edge. Halos and pin corridors
+are not counted as used area, so they are paid for by the 37% left free.
+
+The first estimate, 180 x 120 um, holds 13,200 um2 of cells and macros at 63%,
+which leaves about 7,500 um2 for the final standard cells. The floorplan
+script recomputes the outline from each synthesis.
+
+================================  ==================  ====================
+figure                            first estimate      from synthesis
+================================  ==================  ====================
+partition outline                 180 x 120 um        not yet run
+cells and macros at 63%           13,200 um2          not yet run
+final standard cells              7,500 um2           not yet run
+utilization on the final layout   63%                 not yet run
+================================  ==================  ====================
+
+The twelve macros stand unrotated in four columns of their own kind. Their
+pins lie on M4 along the west edge, and each column faces the logic that it
+serves. Twelve pin edges need 341 um, more than two partition edges give, so
+the columns stand in the interior. From west to east:
+
+=================  ===================  ============  ==============================
+column             macros               height (um)   logic in front (share of the
+                                                      free width)
+=================  ===================  ============  ==============================
+estimate west      2 x fakeram_256x64   84.0          correlator, sample port (13%)
+estimate east      2 x fakeram_256x64   84.0          correlator (13%)
+input batch        4 x fakeram7_128x64  86.4          lanes, load queues (30%)
+output batch       4 x fakeram7_128x64  86.4          Schur unit, normalizer (20%)
+=================  ===================  ============  ==============================
+
+The free width is the core width less four columns of 16.72 um with a 1 um
+halo on each side, 102.96 um at the first estimate, and the last 24% of it,
+east of the output batch, holds the load and drain engines and the link port
+registers. The columns hang from the north edge of the core, and a core
+height of at least 88.4 um holds the tallest one with its halos.
+
+Sample ports are on the local west edge and load and drain ports on the local
+east edge, both on M4. The control, clock, reset and scan ports are on the
+local south edge on M5, clear of the keep-out blockage. Signal pins lie on the
+kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset from the partition's
+origin). The partition routes on M1 to M6 and leaves M7 free for the top. Its
+supply pins are its M6 straps (VDD and VSS).
+
+Top
+~~~
+
+The top outline is a 3:2 rectangle, wide east-west, with the four partitions
+in a 2x2 grid. Its height is the larger of
+
+    2 H_p + 12 + 2 x 10    and    (2 W_p + 12 + 34.72 + 30) / 1.5
+
+rounded up to a whole number of row pairs (0.54 um) that is 2 mod 8, and its
+width is 1.5 times the height. W_p and H_p are the partition's width and
+height. The west strip is 34.72 um (14 um of ingest and distributor logic, a
+16.72 um staging macro and a 4 um corridor), the east strip at least 30 um
+for the link arbiter (16 um overflowed in global route), and the north and
+south margins at least 10 um each and equal, grown until the outline is 3:2.
+The row-pair count of 2 mod 8 centers the horizontal channel exactly at half
+the height. Every figure below follows from W_p and H_p alone, and the
+floorplan script recomputes them from the partition's abstract.
+
+=====================================  ==========================  =============
+figure                                 at 180 x 120 um partitions  final
+=====================================  ==========================  =============
+outline                                442.26 x 294.84 um          not yet run
+west strip / east strip                34.704 / 35.556 um          not yet run
+north and south margins                21.432 um                   not yet run
+vertical channel                       12.000 um                   not yet run
+horizontal channel                     11.976 um, center 147.42    not yet run
+=====================================  ==========================  =============
+
+The vertical channel is 12 um less the partition width modulo 0.048 um, and
+the horizontal channel is 11.976 um, an odd number of half track pitches, so
+that both the R0 and the MX copies have their pins on the top's tracks.
+
+=============  ==========  ===========  ======================
+instance       corner      orientation  origin at the estimate
+=============  ==========  ===========  ======================
+u_partition0   north-west  R0           34.704, 153.408
+u_partition1   north-east  R0           226.704, 153.408
+u_partition2   south-east  MX           226.704, 21.432
+u_partition3   south-west  MX           34.704, 21.432
+=============  ==========  ===========  ======================
+
+The copies run clockwise from the north-west, so the clk scan chains (top,
+then partitions 0, 1, 2 and 3) step between neighbours and end at the south
+edge. In each copy the local west edge faces the incoming samples, the local
+east edge the links and the local south edge the horizontal channel. The four
+staging macros stand in one column at the east side of the west strip (x
+13.984 at the estimate), pins west toward ingest. The sample slices for the
+east column cross the keep-out on M6. The link buses of u_partition0 run east
+along the north margin and those of u_partition3 along the south margin.
+
+Keep-out
+~~~~~~~~
+
+The process-monitor keep-out is 30 x 30 um, centered at a third of the width
+and half the height (x and y 132.42 to 162.42 um at the estimate). It holds
+no cells and no routing on M1 to M4. At both levels the rows under it are
+removed, the grids' M1 to M4 shapes stop at its edge and M1 to M4 are
+obstructed there. It reaches 15 - 11.976 / 2 = 9.012 um into both west-column
+partitions.
+
+Because the four copies are one design, each copy carries the blockage, at
+the same place in its own coordinates (MX flips y only):
+
+    local x0 = W_top / 3 - 15 - x_west,    local x1 = x0 + 30,    local y 0 to 9.012
+
+with x_west the west strip (34.704 um). At the estimate this is local x
+97.716 to 127.716 um. The partition's blockage is that box grown by 0.5 um
+on its three inner sides, so that a later snap to the grid cannot leave a
+sliver uncovered, and its south-edge pins stay clear of it. The east-column
+copies carry the same blockage unused.
+
+Pins, layers and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ======================================  =====
+top ports                                   edge                                    layer
+==========================================  ======================================  =====
+``ef_*``                                    west, within the staging column's span  M4
+``cs_*``                                    east                                    M4
+``ring_*``, clocks, resets, ``scan_*``      south                                   M5
+==========================================  ======================================  =====
+
+The top routes signals on M1 to M7 and crosses the partitions on M7. Its grid
+is M1 and M2 rails, M5 and M6 straps at 5.4 um in the strips, channels and
+margins, M7 straps of 0.544 um at 10.8 um over everything (joined to the
+partitions' M6 straps), and M8 and M9 straps of 1.6 um at 10.8 um. The
+sources model a bump array with a pitch below 45 um on each rail (10 x 7
+bumps a rail at the estimate, the other rail half a pitch away), each bump a
+16 um pad of points on the M9 straps.
+
+The drops of the two levels add, so the 3% static IR limit is divided into
+0.5% (3.15 mV at 0.63 V) inside a partition and 2.5% (15.75 mV) at the top. The
+IR analysis counts 2 mW for each fakeram7_128x64 and 3 mW for each
+fakeram_256x64, which is 28 mW of macros in a partition and 12 mW in the top.
+The partitions' own power in the top's analysis is open (design review,
+case 23).
+
+Clocking
+~~~~~~~~
+
+``clk`` and ``ring_clk`` enter on the south edge. The top's clk tree drives
+its own flops, the staging macros and the clk pin of each partition, which
+has its own tree. ``ring_clk`` drives only the ring node and the ring side of
+the synchronizers in the south margin. ``scan_en`` is distributed as a
+buffered tree, unregistered at the partition ports.
+
+Port budgets
+------------
+
+Each budget is an input or output delay outside the level, taken from the
+mean clock arrival, with a BUFx4_ASAP7_75t_L driver on each input and a
+4 fF load on each output. The share inside is what the level has left
+between its pin and its first or last flop, after the 25 ps setup
+uncertainty.
+
+=========  ==================================  ========  =========  =========
+level      ports                               clock     outside    inside
+=========  ==================================  ========  =========  =========
+top        ``ef_*``                            clk       360 ps     524 ps
+top        ``cs_*``                            clk       450 ps     434 ps
+top        ``ring_in_*``, ``ring_out_*``       ring_clk  3.2 ns     4.775 ns
+partition  all but clk and the scan ports        clk       545 ps     339 ps
+=========  ==================================  ========  =========  =========
+
+The partition ports are registered at both ends, so the top keeps 60% of
+the period (545 ps) for its own flop, the wire across the channel and its
+clock tree, and the partition keeps the rest between pin and register.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model in ``model/`` is written in Python from this
+specification and is bit exact to the RTL at the ports. It covers ingest and
+the symbol decisions (``ingest.py``), the sample order and the accumulators
+(``correlator.py``), the extension arithmetic (``extension.py``), the whole
+join at the ports (``initializer.py``), the lane schedule and the per-tone
+counts (``schedule.py``), and the port formats (``formats.py``).
+``model/README.rst`` lists every file. ``model/generate_cases.py`` writes the cases in
+``tests/cases/`` from fixed seeds, ``make cases`` regenerates them and ``make
+cases-check`` checks that a clean checkout reproduces them exactly. The case
+files are described in ``tests/cases/README.rst``.
+
+=================  ====================================================================
+case               what it exercises
+=================  ====================================================================
+workload           sustained traffic with ``ef_`` beats in every cycle, the throughput
+                   figure and the activity for power
+join_line_0        joining line 0 (all pilot signs positive) over an identity pad
+join_line_15       joining line 15, the last row and column, over stale coefficients
+pilot32_faults     pilot length 32 with missing, repeated, late and lost beats and
+                   symbols, an outage across a symbol boundary and an index out of range
+sample_minimum     samples at -128 negated by the pilot sign
+schur_flag         three tones whose Schur complement is zero, no commit
+refused_length     a start with pilot code 5
+=================  ====================================================================
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench ``tb/join_initializer_tb.sv`` is written from this
+specification and `Interface <interface.rst>`_, independently of the RTL. It
+drives a case, plays the coefficient store and the ring master, and
+checks:
+
+- each ``cs_wr`` beat (data, exponent, tone, row and half) and the store
+  after the join,
+- the order of the read requests and write beats within each partition,
+- the status registers, the flag and the first flagged tone, and
+  ``cs_commit``,
+- the per-tone counts, exactly in runs whose store answers within a fixed
+  latency and never withholds credits, and only as a lower bound in runs with
+  back-pressure.
+
+The workload run prints ``FIGURE tone_cycles N`` (the mean interval between
+the completions of successive tones of one partition, the largest over the
+four partitions) and ``FIGURE lanes N``. Their product must be at most 775,
+and it is 768 at two lanes (770 at five). The partitions are tested where
+they stand, in the top testbench.
+
+The bench has ten runs (at most twelve are allowed, under 40 seconds
+together), each named by its ``+test`` argument:
+
+==============  ==============================================================
+run             what it drives
+==============  ==============================================================
+workload        case workload with a store that answers in a fixed latency and
+                never withholds credits, and the figures
+backpressure    case join_line_15 with a store that withholds credits and
+                delays its buffered writes, and gaps on ``ef_`` and the ring
+lines           cases join_line_0 and join_line_15
+limits          cases schur_flag and refused_length
+review          case pilot32_faults with a store that answers at once with many
+                credits, so that the load link runs at full rate during pass 2
+ring            register access, reset values, read-only and unmapped registers
+reset_core      core reset during estimation and during extension with reads
+                outstanding, writes unstored and drain beats waiting
+reset_ring      ring reset while a frame is on its way and during a join
+reset_both      both resets during estimation and extension, in either order
+reset_sweep     each reset at its minimum length swept over the start handshake
+==============  ==============================================================
+
+Case sample_minimum is not yet driven by any run.
+
+Project checks
+~~~~~~~~~~~~~~
+
+=======================================  ===================================================
+check                                    what it holds
+=======================================  ===================================================
+SRAM model bench (``tests/unit/``)       plain write over a different pattern, read-during-
+                                         write result of both macro models
+RTL assertions                           Schur chain at most 28 cycles, no two accesses on
+                                         one macro port in a cycle
+scan shift simulation                    each chain shifts end to end in shift mode
+four-state reset simulation              no control output unknown after reset, from a
+                                         random start state
+reset runs                               each reset alone in mid-traffic, both together, at
+                                         the minimum length, and an access in the first
+                                         cycle after each reset ends
+flat timing                              the top with the partitions' parasitics, across
+                                         the hierarchy
+floorplan and scan check                 utilization, keep-out (no instance or M1 to M4
+                                         shape in it), pin sides, macro orientation, chains
+                                         and routing layers, seen to fail once
+withdrawn macro check                    no netlist or layout holds fakeram_256x128 or a
+                                         macro outside the release
+SLVT share                               at most 25% of the cells at each level
+=======================================  ===================================================
+
+Sign-off
+~~~~~~~~
+
+The sign-off command, ``signoff``, is configured in ``signoff/`` for the
+partition and for the top. On every landing CI runs ``signoff run --only
+lock,design,bench``, the flow at full size through detailed routing at both
+levels, the equivalence check of the last netlist against the RTL and
+``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
+from a clean checkout and runs the whole command and the checks above. The
+design is signed off only when that gives SIGNOFF PASS at both levels and the
+project's checks pass. Until then each miss stands in ``signoff/pending``
+with its figure.
+
+Measured figures
+----------------
+
+The figures below come from the runs listed in ``runs/runs.csv``, each named
+by its run. A cell that reads "not yet run" has no run behind it. The SRAM
+views are typical only, so a timing figure on a path through a macro is
+an estimate.
+
+=======================================  ============  ============  =========
+figure                                   target        measured      run
+=======================================  ============  ============  =========
+``FIGURE tone_cycles`` (workload)        384           not yet run
+``FIGURE lanes``                         2             not yet run
+Schur chain, longest in any run          <= 28 (23)    not yet run
+per-tone counts against the model        equal         not yet run
+partition cells                          about 60,000  not yet run
+top cells                                about 30,000  not yet run
+partition utilization                    63%           not yet run
+SLVT share, partition and top            <= 25%        not yet run
+partition WNS at SS, func                >= 0 ps       not yet run
+top WNS at SS, func                      >= 0 ps       not yet run
+inverse read to lane operand register    >= 0 ps       not yet run
+partition static IR drop                 <= 0.5%       not yet run
+top static IR drop                       <= 2.5%       not yet run
+macros as placed                         52            not yet run
+=======================================  ============  ============  =========
+
