@@ -353,9 +353,8 @@ It forwards any other header with hops - 1 if served = 0, or unchanged if
 served = 1. A frame for the initializer therefore has hops = 0 at its
 ``ring_in_`` port. The data word holds the write data, or for a read any
 value, which the node replaces by the register value. Each word leaves on
-``ring_out_`` exactly 2 ring_clk cycles after it entered (a word sampled at
-rising edge n appears after rising edge n+2), whether or not it is for this
-node. A write to a read-only or unmapped address is ignored, a read of an
+``ring_out_`` through two register stages, whether or not it is for this
+node: a word sampled at rising ring_clk edge n appears after rising edge n+1. A write to a read-only or unmapped address is ignored, a read of an
 unmapped address returns 0x0000, and the served bit is set in both cases.
 
 Resets
