@@ -19,14 +19,16 @@ module join_lane_multiplier #(
   localparam int ROWS = 2 * N + 2;
 
   // Partial products of a signed product in the modified Baugh-Wooley form
-  function automatic void add_rows(input logic [N-1:0] a, input logic [N-1:0] b, input int first, inout logic [M-1:0] rows [ROWS]);
+  function automatic logic [N-1:0][M-1:0] partial_rows(input logic [N-1:0] a, input logic [N-1:0] b);
+    logic [N-1:0][M-1:0] result;
+    logic [N-1:0]        field;
     for (int i = 0; i < N; i++) begin
-      logic [N-1:0] field;
       for (int j = 0; j < N; j++) begin
         field[j] = (a[j] & b[i]) ^ ((i == N - 1) != (j == N - 1));
       end
-      rows[first + i] = M'(field) << i;
+      result[i] = M'(field) << i;
     end
+    return result;
   endfunction
 
   // Reduce the rows to a sum and a carry word with 3:2 compressors
@@ -78,18 +80,28 @@ module join_lane_multiplier #(
   assign wide_b_re = N'(b_re);
   assign wide_b_im = N'(b_im);
 
+  // Partial products of each of the four real products
+  logic [N-1:0][M-1:0] re_first;
+  logic [N-1:0][M-1:0] re_second;
+  logic [N-1:0][M-1:0] im_first;
+  logic [N-1:0][M-1:0] im_second;
+
+  assign re_first = partial_rows(wide_a_re, wide_b_re);
+  assign re_second = partial_rows(~wide_a_im, wide_b_im);
+  assign im_first = partial_rows(wide_a_re, wide_b_im);
+  assign im_second = partial_rows(wide_a_im, wide_b_re);
+
   always_comb begin
-    for (int index = 0; index < ROWS; index++) begin
-      re_rows[index] = '0;
-      im_rows[index] = '0;
+    for (int index = 0; index < N; index++) begin
+      re_rows[index] = re_first[index];
+      re_rows[N + index] = re_second[index];
+      im_rows[index] = im_first[index];
+      im_rows[N + index] = im_second[index];
     end
-    add_rows(wide_a_re, wide_b_re, 0, re_rows);
-    add_rows(~wide_a_im, wide_b_im, N, re_rows);
     re_rows[2 * N] = M'({~wide_b_im[N-1], wide_b_im[N-2:0]});
     re_rows[2 * N + 1] = M'(3) << (N - 1);
-    add_rows(wide_a_re, wide_b_im, 0, im_rows);
-    add_rows(wide_a_im, wide_b_re, N, im_rows);
     im_rows[2 * N] = M'(1) << (N + 1);
+    im_rows[2 * N + 1] = '0;
   end
 
   // Carry-save words
