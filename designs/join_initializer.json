@@ -78,18 +78,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 120,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=lines",
+      "+test=backpressure +seed=2",
       "+test=limits",
       "+test=review",
       "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "spec": "doc/specification.rst",

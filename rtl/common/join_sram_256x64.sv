@@ -28,10 +28,18 @@ module join_sram_256x64 (
   );
 
 `ifndef SYNTHESIS
+  // Check only once the reset can have reached the enables, since flops may start at any value
+  logic [3:0] cycles_seen = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (cycles_seen != 4'd15)
+      cycles_seen <= cycles_seen + 4'd1;
+  end
+
   // Check the port
   // Known low enables pass, so that the cycles before reset do not fail.
   property single_access;
-    @(posedge clk) (read_enable !== 1'b1) || (write_enable !== 1'b1);
+    @(posedge clk) disable iff (cycles_seen != 4'd15) (read_enable !== 1'b1) || (write_enable !== 1'b1);
   endproperty
 
   assert property (single_access)

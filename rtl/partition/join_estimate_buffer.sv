@@ -61,9 +61,17 @@ module join_estimate_buffer (
   assign read_data = bank_data[read_bank_q];
 
 `ifndef SYNTHESIS
+  // Check only once the reset can have reached the enables, since flops may start at any value
+  logic [3:0] cycles_seen = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (cycles_seen != 4'd15)
+      cycles_seen <= cycles_seen + 4'd1;
+  end
+
   // Check the requesters
   property one_reader;
-    @(posedge clk) (core_read_enable !== 1'b1) || (correlator_read_enable !== 1'b1);
+    @(posedge clk) disable iff (cycles_seen != 4'd15) (core_read_enable !== 1'b1) || (correlator_read_enable !== 1'b1);
   endproperty
 
   assert property (one_reader)

@@ -307,12 +307,20 @@ module join_extend_core
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && chain_open) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && chain_open) begin
       assert (first_write || chain_count < 6'(join_pkg::SCHUR_CHAIN_MAX))
         else $error("join_extend_core: Schur chain longer than %0d cycles", join_pkg::SCHUR_CHAIN_MAX);
     end
-    if (rst_n && first_write) begin
+    if (reset_seen && rst_n && first_write) begin
       assert (scale_valid)
         else $error("join_extend_core: row j written before its scale factors");
     end

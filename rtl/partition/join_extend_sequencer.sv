@@ -187,11 +187,19 @@ module join_extend_sequencer
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the schedule never meets two addresses on one bank
   always_ff @(posedge clk) begin
     for (int first = 0; first < LANES; first++) begin
       for (int second = first + 1; second < LANES; second++) begin
-        if (rst_n && lane_read[first] && lane_read[second] && decode[first].entry[2:1] == decode[second].entry[2:1]) begin
+        if (reset_seen && rst_n && lane_read[first] && lane_read[second] && decode[first].entry[2:1] == decode[second].entry[2:1]) begin
           assert ({decode[first].slot, decode[first].row, decode[first].entry[3]} == {decode[second].slot, decode[second].row, decode[second].entry[3]})
             else $error("join_extend_sequencer: bank conflict in lanes %0d and %0d", first, second);
         end

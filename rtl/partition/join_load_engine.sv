@@ -199,9 +199,17 @@ module join_load_engine (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that every beat has a request
   property beat_expected;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (beat_valid !== 1'b1) || (outstanding != '0);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (beat_valid !== 1'b1) || (outstanding != '0);
   endproperty
 
   assert property (beat_expected)

@@ -51,9 +51,17 @@ module join_load_queue (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the depth
   property no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (push !== 1'b1) || (occupancy !== 2'd2) || (pop === 1'b1);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (push !== 1'b1) || (occupancy !== 2'd2) || (pop === 1'b1);
   endproperty
 
   assert property (no_overflow)

@@ -338,9 +338,17 @@ module join_normalizer
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that row j and a half row never meet in the rounders
   always_ff @(posedge clk) begin
-    if (rst_n && join_present) begin
+    if (reset_seen && rst_n && join_present) begin
       assert (!(|half_stage))
         else $error("join_normalizer: row j entry while a half row is rounded");
     end

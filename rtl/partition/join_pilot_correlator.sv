@@ -149,9 +149,17 @@ module join_pilot_correlator (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the queue
   property no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (sample_valid !== 1'b1) || (occupancy < 3'(DEPTH)) || (issue === 1'b1);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (sample_valid !== 1'b1) || (occupancy < 3'(DEPTH)) || (issue === 1'b1);
   endproperty
 
   assert property (no_overflow)

@@ -141,9 +141,17 @@ module join_drain_buffer #(
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the partition's flow control
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(beat_valid && int'(stored_beats) == CAPACITY))
         else $error("join_drain_buffer %m: drain beat without room");
       assert (!(pop && !head_valid))

@@ -53,9 +53,17 @@ module join_fifo #(
   assign head = storage[read_pointer];
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the flow control of the user
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(push && !pop && count == (POINTER_BITS+1)'(DEPTH)))
         else $error("join_fifo %m: push into a full FIFO");
       assert (!(pop && empty))

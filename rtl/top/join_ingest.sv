@@ -201,9 +201,17 @@ module join_ingest (
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that no beat arrives while a symbol is decided
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(beat_valid && (|decide_pipe || symbol_accept || distribute_busy)))
         else $error("join_ingest: beat taken while a symbol is decided or distributed");
     end

@@ -92,9 +92,17 @@ module join_load_buffer #(
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the reservation
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(push && !last_beat && stored == (POINTER_BITS+1)'(ENTRIES)))
         else $error("join_load_buffer %m: response without room");
     end

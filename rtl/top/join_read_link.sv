@@ -222,9 +222,17 @@ module join_read_link #(
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the store
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(response_seen && tag_empty))
         else $error("join_read_link: response without a request");
       assert (!(credit_seen && !issue && credits == 8'hFF))

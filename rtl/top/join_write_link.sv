@@ -123,9 +123,17 @@ module join_write_link #(
   end
 
 `ifndef SYNTHESIS
+  // Check only after a reset has acted, since flops may start at any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the store
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(credit_seen && !issue && credits == 8'hFF))
         else $error("join_write_link: write credit count overflow");
       assert (!(extend_start && issue))
