@@ -22,6 +22,11 @@ place_route = laypnr -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/
 # A bound on skew keeps the builder from spending skew on data paths, which the port budgets cannot follow.
 CTS_ARGS ?= -max_skew 30
 
+# Extraction for timing reports and views
+# With the list of couplings the router's timer read the partition's clock tree about 50 ps shorter
+# at the fast corner than sign-off's timer does, and hold 15 ps worse. Without the list the two agree.
+EXTRACT_TIMING_ARGS ?= -for_timing
+
 # Hooks that carry the router's own commands
 SET_RC_TCL := $(TOOLS_DIR)/hooks/set_rc.tcl
 POST_DETAIL_ROUTE_TCL := $(TOOLS_DIR)/hooks/post_detail_route.tcl
