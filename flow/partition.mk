@@ -16,12 +16,8 @@ PART_DESIGN := join_partition
 PART_SDC_FUNC := $(PART_ROOT)/constraints/join_partition.func.sdc
 PART_SDC_SHIFT := $(PART_ROOT)/constraints/join_partition.shift.sdc
 
-# Process-monitor keep-out on the channel-facing edge, in local microns from the west die edge
-# Its west edge is a third of the top's width less 15 um and the west strip, 91.236 um at the first
-# estimate of the outline. It reaches 15 um less half the 11.976 um channel into the partition.
-KEEPOUT_X ?= 91.236
-KEEPOUT_WIDTH := 30
-KEEPOUT_DEPTH := 9.012
+# Top outline, from which the floorplan derives the process-monitor keep-out for its own die size
+PART_OUTLINE := $(PART_ROOT)/flow/top/outline.tcl
 
 # Layout settings
 PNR_VT ?= LVT RVT SLVT
@@ -33,29 +29,27 @@ PLANNED_CELL_AREA ?=
 PART_NETLIST ?= $(PART_SYNTH)/$(PART_DESIGN).v
 
 PART_RTL = $(sort $(wildcard $(PART_ROOT)/rtl/common/*.sv) $(wildcard $(PART_ROOT)/rtl/partition/*.sv))
-PART_COMMON = $(PART_FLOW)/common.tcl $(KIT_DIR)/macros.txt $(PART_SDC_FUNC) $(PART_SDC_SHIFT) \
+PART_COMMON = $(PART_FLOW)/common.tcl $(PART_OUTLINE) $(KIT_DIR)/macros.txt $(PART_SDC_FUNC) $(PART_SDC_SHIFT) \
   $(SET_RC_TCL) $(POST_DETAIL_ROUTE_TCL)
 
 PART_ENV = DESIGN=$(PART_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
   RESULTS_DIR=$(PART_RESULTS) REPORTS_DIR=$(PART_REPORTS) FLOW_DIR=$(PART_FLOW) \
   SDC_FUNC=$(PART_SDC_FUNC) SDC_SHIFT=$(PART_SDC_SHIFT) SYNTH_NETLIST=$(PART_NETLIST) \
-  PNR_VT="$(PNR_VT)" KEEPOUT_X=$(KEEPOUT_X) KEEPOUT_WIDTH=$(KEEPOUT_WIDTH) \
-  KEEPOUT_DEPTH=$(KEEPOUT_DEPTH) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) \
+  PNR_VT="$(PNR_VT)" OUTLINE_TCL=$(PART_OUTLINE) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) \
   CTS_ARGS="$(CTS_ARGS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT) \
-  SET_RC_TCL=$(SET_RC_TCL) POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
+  SET_RC_TCL=$(SET_RC_TCL) POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) EXTRACT_TIMING_ARGS="$(EXTRACT_TIMING_ARGS)"
 
 # Settings that each stage's hash holds
 PART_COMMON_SETTINGS = $(PART_DESIGN) $(PLATFORM_DIR) $(KIT_DIR) PNR_VT=$(PNR_VT)
 PART_SETTINGS_synth = $(PART_DESIGN) $(PLATFORM_DIR) $(KIT_DIR) SYNTH_VT=$(SYNTH_VT)
 PART_SETTINGS_1_synth = $(PART_COMMON_SETTINGS)
-PART_SETTINGS_2_floorplan = $(PART_COMMON_SETTINGS) KEEPOUT=$(KEEPOUT_X),$(KEEPOUT_WIDTH),$(KEEPOUT_DEPTH) \
-  PLANNED_CELL_AREA=$(PLANNED_CELL_AREA)
+PART_SETTINGS_2_floorplan = $(PART_COMMON_SETTINGS) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA)
 PART_SETTINGS_3_pdn = $(PART_SETTINGS_2_floorplan)
 PART_SETTINGS_4_scan_swap = $(PART_COMMON_SETTINGS)
 PART_SETTINGS_5_place = $(PART_SETTINGS_2_floorplan)
 PART_SETTINGS_6_cts = $(PART_COMMON_SETTINGS) CTS_ARGS=$(CTS_ARGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
 PART_SETTINGS_7_route = $(PART_COMMON_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT)
-PART_SETTINGS_8_finish = $(PART_COMMON_SETTINGS)
+PART_SETTINGS_8_finish = $(PART_COMMON_SETTINGS) EXTRACT_TIMING_ARGS=$(EXTRACT_TIMING_ARGS)
 
 .PHONY: part-kit part-synth part-floorplan part-pdn part-scan part-place part-cts part-route part-finish part-views part-picture part-clean FORCE
 FORCE:
@@ -119,10 +113,14 @@ $(PART_BUILD)/final.def: $(PART_RESULTS)/8_finish.odb
 	@cp $(PART_RESULTS)/8_finish.def $@
 	@echo "hand-off: $(PART_BUILD)/synth.v, final.def, final.gds"
 
+# Abstract, written by the finish stage
+$(PART_RESULTS)/$(PART_DESIGN).lef: $(PART_RESULTS)/8_finish.odb
+	@test -f $@
+
 # Timing views, one session a corner
 PART_VIEW_CORNERS := slow typical fast
 part-views: $(foreach corner,$(PART_VIEW_CORNERS),$(PART_RESULTS)/$(PART_DESIGN)_$(corner).lib)
-$(PART_RESULTS)/$(PART_DESIGN)_%.lib: $(PART_RESULTS)/8_finish.odb $(PART_FLOW)/write_views.tcl
+$(PART_RESULTS)/$(PART_DESIGN)_%.lib: $(PART_RESULTS)/8_finish.odb $(PART_FLOW)/write_views.tcl $(PART_HASH)/8_finish.sum
 	@echo "views: $*"
 	@$(PART_ENV) VIEW_CORNER=$* $(call place_route,$(PART_FLOW)/write_views.tcl,$(PART_LOGS)/views_$*.log)
 

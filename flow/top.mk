@@ -35,7 +35,7 @@ TOP_COMMON = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/outline.tcl $(KIT_DIR)/macros.tx
 TOP_ENV = DESIGN=$(TOP_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
   PARTITION_VIEWS=$(PARTITION_VIEWS) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
   FLOW_DIR=$(TOP_FLOW) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) SYNTH_NETLIST=$(TOP_NETLIST) \
-  PNR_VT="$(TOP_PNR_VT)"
+  PNR_VT="$(TOP_PNR_VT)" CTS_ARGS="$(CTS_ARGS)" EXTRACT_TIMING_ARGS="$(EXTRACT_TIMING_ARGS)"
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route check-floorplan top-check \
   partition-check top-sources top-picture top-clean FORCE

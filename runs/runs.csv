@@ -1,1 +1,13 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,record
+r011,2026-12-24,join_partition,final,58.0,0.0,-3.1,0,0,19065,3699cd8,20261224_partition_keepout_sizing.rst
+r012,2026-12-24,join_initializer,cts,39.6,0.0,10.0,,,,3699cd8,20261224_top_on_partition_views.rst
+r013,2026-12-24,join_initializer,route,85.6,0.0,10.6,0,0,136392,3699cd8,20261224_top_on_partition_views.rst
+r014,2026-12-24,join_partition,final,58.0,0.0,-3.1,0,0,19915,3699cd8,20261224_partition_keepout_sizing.rst
+r015,2026-12-24,join_partition,place,,,,,,,3699cd8,20261224_early_signoff.rst
+r016,2026-12-24,join_initializer,place,,,,,,,3699cd8,20261224_early_signoff.rst
+r017,2026-12-24,join_initializer,place,,,,,,,3699cd8,20261224_early_signoff.rst
+r018,2026-12-24,join_initializer,place,,,,,,,3699cd8,20261224_early_signoff.rst
+r019,2026-12-24,join_partition,signoff,47.6,0.0,11.6,,,,3699cd8,20261224_extraction_for_timing.rst
+r020,2026-12-24,join_partition,final,36.0,0.0,11.8,0,0,19065,3699cd8,20261224_extraction_for_timing.rst
+r021,2026-12-24,join_initializer,route,84.5,0.0,6.0,0,0,136836,3699cd8,20261224_extraction_for_timing.rst
+r022,2026-12-24,join_initializer,place,,,,,,,3699cd8,20261224_early_signoff.rst

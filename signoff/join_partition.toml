@@ -15,6 +15,24 @@ sdc = ["constraints/join_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/join_partition.shift.sdc"]
 
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5454]
+output_ns = [0.0, 0.5454]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]

@@ -34,9 +34,10 @@ if {[info exists ::env(PLANNED_CELL_AREA)] && $::env(PLANNED_CELL_AREA) ne ""} {
 }
 
 # Size the core for the final utilization
-# Tree, repair and hold buffers come on top of the scan netlist; the growth is an estimate.
+# Tree, repair and hold buffers come on top of the scan netlist. A routed layout sized for 15% of
+# growth reached 61.3%, so they added about 10.5%, which is the allowance taken here.
 set utilization 0.63
-set growth 1.15
+set growth 1.105
 set aspect 1.5
 set row_height 0.270
 set site_width 0.054
@@ -114,6 +115,9 @@ if {$x > $margin + $core_width} {
 
 # Keep out the process monitor on the channel-facing edge
 # No cells, rows, M1 to M4 wires or grid shapes may lie in it.
+lassign [partition_keepout] keepout_x0 keepout_x1 keepout_depth
+puts [format "floorplan: keep-out at local x %.3f to %.3f um, %.3f um deep, from the top outline" \
+  $keepout_x0 $keepout_x1 $keepout_depth]
 set keepout [keepout_box]
 lassign $keepout keep_xl keep_yl keep_xh keep_yh
 odb::dbBlockage_create $block {*}$keepout

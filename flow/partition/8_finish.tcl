@@ -6,8 +6,10 @@ open_stage 7_route 1
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted, before fill
+# Timing reads the extraction as sign-off does; the SPEF keeps the couplings.
 set extraction_rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $extraction_rules
+set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
+extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 report_stage_timing 8_finish_routed
 
 # Fill every row gap and join the new cells to the supplies
@@ -25,6 +27,7 @@ check_placement -verbose
 # Extract and time the filled layout at both corners
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/$design.spef
+extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 report_stage_timing 8_finish
 report_power -corner slow > $reports/8_finish.power.rpt
 

@@ -116,20 +116,39 @@ proc report_stage_timing {name} {
     $name $setup $tns $hold $logic [expr {100.0 * $slvt / max($logic, 1)}]]
 }
 
+# Process-monitor keep-out in local microns {x0 x1 depth}, from the top outline for this die
+# The top outline follows the partition's size, so the box is derived afresh from the die area. The
+# outline script runs in an interpreter of its own, because its names (die_width, row_height and
+# others) are the top's and would overwrite the partition's.
+proc partition_keepout {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [interp create]
+  $outline eval [list set partition_width [expr {[$die dx] / double($dbu)}]]
+  $outline eval [list set partition_height [expr {[$die dy] / double($dbu)}]]
+  $outline eval [list source $::env(OUTLINE_TCL)]
+  set keepout [list [$outline eval set keepout_local_x0] [$outline eval set keepout_local_x1] \
+    [$outline eval {expr {max($keepout_depth_north, $keepout_depth_south)}}]]
+  interp delete $outline
+  return $keepout
+}
+
 # Process-monitor keep-out in database units, from the partition's south-west die corner
 # The box grows by 0.5 um on its three inner sides, so that no snap to the grid leaves a sliver uncovered.
 proc keepout_box {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [partition_keepout] x0 x1 depth
   set growth 0.5
-  list [expr {round(($::env(KEEPOUT_X) - $growth) * $dbu)}] 0 \
-    [expr {round(($::env(KEEPOUT_X) + $::env(KEEPOUT_WIDTH) + $growth) * $dbu)}] \
-    [expr {round(($::env(KEEPOUT_DEPTH) + $growth) * $dbu)}]
+  list [expr {round(($x0 - $growth) * $dbu)}] 0 [expr {round(($x1 + $growth) * $dbu)}] \
+    [expr {round(($depth + $growth) * $dbu)}]
 }
 
 # Place the pins by interface, clear of the keep-out
 proc place_partition_pins {} {
-  set from [expr {floor($::env(KEEPOUT_X) - 1)}]
-  set to [expr {ceil($::env(KEEPOUT_X) + $::env(KEEPOUT_WIDTH) + 1)}]
+  lassign [partition_keepout] x0 x1
+  set from [expr {floor($x0 - 1)}]
+  set to [expr {ceil($x1 + 1)}]
   set_io_pin_constraint -pin_names [get_ports sample_*] -region left:*
   set_io_pin_constraint -pin_names [get_ports {load_* drain_*}] -region right:*
   set_io_pin_constraint -pin_names [get_ports {ctl_* scan_* clk rst_n}] -region bottom:*

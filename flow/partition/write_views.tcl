@@ -23,6 +23,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_wires
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extract as sign-off times, so that the view's clock tree and arcs agree with a flat analysis
+set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 puts "views: wrote $results/${design}_$corner.lib"

@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5 rather than the platform's mean, which is far more resistive
 set_wire_rc -clock -layer M5
 
-# Build the trees of clk and ring_clk
+# Build the trees of clk and ring_clk, with a bounded skew
+# The builder balances each partition's clk pin against the registers with the partition's own tree
+# delay (max_clock_tree_path in its view) taken in.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUFx4_ASAP7_75t_$primary_tag \
-  BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets
+  BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
 # Time the port budgets from the built trees
 # The SDC reads its port delays again once the tree exists, against the registers' mean arrival.
@@ -28,6 +31,15 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew
+report_clock_skew -digits 1 > $reports/6_cts.skew.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $reports/6_cts.skew.rpt
+
+# Check that the partitions' registers are clocked with the top's
+# The partition's port budgets allow 30 ps between the two trees.
+set imbalance [report_partition_balance slow]
+if {$imbalance > 30.0} {
+  error [format "cts: partition registers clocked %.1f ps off the top's mean, over 30 ps" $imbalance]
+}
+
 report_stage_timing 6_cts
 save_stage 6_cts

@@ -26,5 +26,6 @@ save_stage 7_route
 
 # Time the extracted wires
 # The database is saved first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 report_stage_timing 7_route

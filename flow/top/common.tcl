@@ -163,3 +163,50 @@ proc clock_port {iterm} {
   }
   return ""
 }
+
+# Read a partition view's clock tree delay (max_clock_tree_path, rising) at a clock slew in ps
+proc partition_tree_delay {corner slew} {
+  global partition_views
+  set file [open $partition_views/join_partition_$corner.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "balance: no max_clock_tree_path in the $corner view of join_partition"
+  }
+  set start [string first "lu_table_template($template)" $text]
+  set first [expr {[string first "index_1(\"" $text $start] + 9}]
+  set slews [split [string range $text $first [expr {[string first "\"" $text $first] - 1}]] ,]
+  set values [split $values ,]
+  set last [expr {[llength $slews] - 1}]
+  for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] s0 s1
+  lassign [lrange $values $i [expr {$i + 1}]] v0 v1
+  expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+# Compare each partition's register clock arrival (its clk pin plus its own tree) with the top's registers
+proc report_partition_balance {corner} {
+  set arrivals {}
+  foreach cell [all_registers -clock clk -cells] {
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    set arrival [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "balance: %d top clk registers, mean arrival %.1f ps, %.1f to %.1f ps" [llength $arrivals] $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set worst 0.0
+  foreach cell [get_cells -filter "ref_name == join_partition" *] {
+    set pin [get_pins -of_objects $cell -filter "name == clk"]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    set inside [partition_tree_delay $corner $slew]
+    set offset [expr {$arrival + $inside - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    puts [format "balance: %s clk pin %.1f ps, slew %.1f ps, own tree %.1f ps, registers %+.1f ps from the top's mean" \
+      [get_full_name $cell] $arrival $slew $inside $offset]
+  }
+  return $worst
+}

@@ -18,13 +18,6 @@ if {![info exists ::env(PICTURE_GRID)]} {
   }
 }
 
-# Save the picture
-# save_image runs inside the viewer's own session, which it needs when there is no display.
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 4000}]
-set controls {"Layers/*" "Instances/*" "Misc/Instances/Pins" "Misc/Instances/Blockages" "Misc/Scale bar"}
-set commands [list {gui::set_display_controls "*" visible false}]
-foreach control $controls {
-  lappend commands "gui::set_display_controls \"$control\" visible true"
-}
-lappend commands gui::fit "save_image -width $width $::env(PICTURE_FILE)"
-gui::show [join $commands "; "] false
+# Save the picture with the viewer's default controls
+# Switching the controls off and back on by group hid the signal wires.
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.125}] $::env(PICTURE_FILE)
