@@ -307,11 +307,17 @@ module join_extend_core
   end
 
 `ifndef SYNTHESIS
-  // Check only after a reset has acted, since flops may start at any value
-  logic reset_seen = 1'b0;
+  // Check only after a reset of eight cycles or more has acted. Flops may start at any
+  // value, and the reset pipeline may first pass short pulses that clear only part of them.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (reset_cycles != 4'd15)
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles == 4'd8)
       reset_seen <= 1'b1;
   end
 
