@@ -3,7 +3,7 @@ design = "designs/join_partition.json"
 patience = 4
 
 [files]
-synth = "build/join_partition/synth.v"
+synth = "build/join_partition/synth/join_partition.v"
 def = "build/join_partition/final.def"
 gds = "build/join_partition/final.gds"
 
