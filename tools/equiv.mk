@@ -6,7 +6,8 @@ EQUIV_BUDGET_S ?= 3600
 EQUIV_JOB := $(TOOLS_DIR)/equiv_job.yaml
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
-# Netlists compared, by default the last of each level's flow as flow/checks.mk finds it
+# Netlists compared, by default the last of each level's flow as the project checks find it
+include $(EQUIV_ROOT)/flow/checks.mk
 EQUIV_PART_NETLIST ?= $(LAST_PART_NETLIST)
 EQUIV_TOP_NETLIST ?= $(LAST_TOP_NETLIST)
 
