@@ -1,0 +1,140 @@
+# Project checks beside sign-off
+
+ifndef CHECKS_ROOT
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS := $(CHECKS_ROOT)/flow/checks
+CHECK_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECK_SEED ?= 1
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/rtl/models/*.sv))
+
+# Last netlist of each level: the finished one, or else one written from the routed database
+# A netlist of any other stage can be named as $(CHECK_BUILD)/partition/STAGE.v or $(CHECK_BUILD)/top/STAGE.v,
+# which the rules below write.
+LAST_PART_NETLIST = $(or $(wildcard $(PART_RESULTS)/$(PART_DESIGN).v),$(CHECK_BUILD)/partition/7_route.v)
+LAST_TOP_NETLIST = $(or $(wildcard $(TOP_RESULTS)/$(TOP_DESIGN).v),$(CHECK_BUILD)/top/7_route.v)
+CHECK_PART_NETLIST ?= $(LAST_PART_NETLIST)
+CHECK_TOP_NETLIST ?= $(LAST_TOP_NETLIST)
+CHECK_PART_STITCH_LOG ?= $(PART_LOGS)/5_place.log
+CHECK_TOP_STITCH_LOG ?= $(TOP_LOGS)/5_place.log
+
+# Flat timing inputs
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/$(TOP_DESIGN).spef
+FLAT_PART_NETLIST ?= $(CHECK_PART_NETLIST)
+FLAT_PART_SPEF ?= $(PART_RESULTS)/$(PART_DESIGN).spef
+FLAT_MODES := func shift
+FLAT_VT ?= LVT RVT SLVT
+
+CHECK_DIR_partition = $(CHECK_BUILD)/partition
+CHECK_DIR_top = $(CHECK_BUILD)/top
+
+.PHONY: scan-shift-partition scan-shift-top reset-check-partition reset-check-partition-rtl \
+  reset-check-top reset-check-top-rtl flat-timing checks-partition checks-top
+
+# Cell models of every threshold flavour
+$(CHECK_BUILD)/cells.v: $(CHECKS)/cell_models.sh
+	@mkdir -p $(dir $@)
+	@$(CHECKS)/cell_models.sh $(CELL_MODEL_DIR) $@
+
+# Netlist of any stage's database, for checks ahead of the final one
+$(CHECK_BUILD)/partition/%.v: $(PART_RESULTS)/%.odb $(CHECKS)/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	@NETLIST_DB=$< NETLIST_FILE=$@ $(call place_route,$(CHECKS)/write_netlist.tcl,$(basename $@).netlist.log)
+	@echo "netlist: $@"
+$(CHECK_BUILD)/top/%.v: $(TOP_RESULTS)/%.odb $(CHECKS)/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	@NETLIST_DB=$< NETLIST_FILE=$@ $(call place_route,$(CHECKS)/write_netlist.tcl,$(basename $@).netlist.log)
+	@echo "netlist: $@"
+
+# Trace a level's chains, and compare its own flops with the stitching report where the flow wrote one
+# Arguments: level, netlist, stitching log, block cells with their chain reports
+define trace_chains
+	@mkdir -p $(CHECK_DIR_$(1))
+	@tclsh $(CHECKS)/scan_chains.tcl $(2) $(CHECK_DIR_$(1))/chains.txt $(4)
+	@if [ -f $(3) ]; then \
+	  stitched=$$(sed -n 's/^scan: .* in chains of //p' $(3) | tail -1 | tr -d ','); \
+	  traced=$$(cut -d' ' -f4 $(CHECK_DIR_$(1))/chains.txt | tr '\n' ' ' | sed 's/ $$//'); \
+	  if [ "$$traced" != "$$stitched" ]; then \
+	    echo "scan shift $(1): FAIL, flops of this level traced $$traced, stitching report '$$stitched'"; exit 1; fi; \
+	  echo "scan shift $(1): traced chains match the stitching report ($$stitched)"; \
+	else echo "scan shift $(1): no stitching report $(3), lengths from the netlist alone"; fi
+endef
+
+# Run one bench: level, file list, top, defines, plusargs
+define run_bench
+	@{ $(call simulate_cells,$(2),$(3),$(CHECK_SEED),$(4)) $(5) || echo $$? > $(2).status; } 2>&1 \
+	  | tee $(basename $(2)).log | grep -v 'warning'; \
+	test ! -f $(2).status || { rm -f $(2).status; exit 1; }
+endef
+
+# Scan shift through every chain of the partition
+scan-shift-partition: $(CHECK_BUILD)/cells.v $(CHECK_PART_NETLIST)
+	@echo "scan shift partition: $(CHECK_PART_NETLIST)"
+	@test -s $(CHECK_PART_NETLIST) || { echo "scan shift partition: FAIL, no netlist $(CHECK_PART_NETLIST)"; exit 1; }
+	$(call trace_chains,partition,$(CHECK_PART_NETLIST),$(CHECK_PART_STITCH_LOG),)
+	@printf '%s\n' $< $(SRAM_MODELS) $(CHECK_PART_NETLIST) $(CHECKS)/scan_shift_tb.sv > $(CHECK_DIR_partition)/scan_shift.f
+	$(call run_bench,partition,$(CHECK_DIR_partition)/scan_shift.f,scan_shift_tb,,+chains=$(CHECK_DIR_partition)/chains.txt)
+
+# Scan shift through the top, with each partition copy's chains in its own netlist
+scan-shift-top: $(CHECK_BUILD)/cells.v $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	@echo "scan shift top: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@test -s $(CHECK_TOP_NETLIST) || { echo "scan shift top: FAIL, no netlist $(CHECK_TOP_NETLIST)"; exit 1; }
+	@test -s $(CHECK_PART_NETLIST) || { echo "scan shift top: FAIL, no netlist $(CHECK_PART_NETLIST)"; exit 1; }
+	$(call trace_chains,partition,$(CHECK_PART_NETLIST),$(CHECK_PART_STITCH_LOG),)
+	$(call trace_chains,top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_STITCH_LOG),$(PART_DESIGN) $(CHECK_DIR_partition)/chains.txt)
+	@printf '%s\n' $< $(SRAM_MODELS) $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECKS)/scan_shift_tb.sv \
+	  > $(CHECK_DIR_top)/scan_shift.f
+	$(call run_bench,top,$(CHECK_DIR_top)/scan_shift.f,scan_shift_tb,LEVEL_TOP,+chains=$(CHECK_DIR_top)/chains.txt)
+
+# Reset from unknown clocks, resets and inputs, on the netlist and on the RTL
+check_rtl = $(filter %/join_pkg.sv,$(1)) $(filter-out %/join_pkg.sv,$(filter %_pkg.sv,$(1))) $(filter-out %_pkg.sv,$(1))
+
+reset-check-partition: $(CHECK_BUILD)/cells.v $(CHECK_PART_NETLIST)
+	@echo "reset check partition: $(CHECK_PART_NETLIST)"
+	@test -s $(CHECK_PART_NETLIST) || { echo "reset check partition: FAIL, no netlist $(CHECK_PART_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR_partition)
+	@printf '%s\n' $< $(SRAM_MODELS) $(CHECK_PART_NETLIST) $(CHECKS)/reset_check_tb.sv > $(CHECK_DIR_partition)/reset_netlist.f
+	$(call run_bench,partition,$(CHECK_DIR_partition)/reset_netlist.f,reset_check_tb,,)
+
+reset-check-partition-rtl: $(CHECK_BUILD)/cells.v
+	@echo "reset check partition: RTL"
+	@mkdir -p $(CHECK_DIR_partition)
+	@printf '%s\n' $(call check_rtl,$(PART_RTL)) $(SRAM_MODELS) $< $(CHECKS)/reset_check_tb.sv > $(CHECK_DIR_partition)/reset_rtl.f
+	$(call run_bench,partition,$(CHECK_DIR_partition)/reset_rtl.f,reset_check_tb,,)
+
+reset-check-top: $(CHECK_BUILD)/cells.v $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+	@echo "reset check top: $(CHECK_TOP_NETLIST) with $(CHECK_PART_NETLIST)"
+	@test -s $(CHECK_TOP_NETLIST) || { echo "reset check top: FAIL, no netlist $(CHECK_TOP_NETLIST)"; exit 1; }
+	@test -s $(CHECK_PART_NETLIST) || { echo "reset check top: FAIL, no netlist $(CHECK_PART_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR_top)
+	@printf '%s\n' $< $(SRAM_MODELS) $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) $(CHECKS)/reset_check_tb.sv \
+	  > $(CHECK_DIR_top)/reset_netlist.f
+	$(call run_bench,top,$(CHECK_DIR_top)/reset_netlist.f,reset_check_tb,LEVEL_TOP,)
+
+reset-check-top-rtl: $(CHECK_BUILD)/cells.v
+	@echo "reset check top: RTL"
+	@mkdir -p $(CHECK_DIR_top)
+	@printf '%s\n' $(call check_rtl,$(sort $(TOP_RTL) $(PART_RTL))) $(SRAM_MODELS) $< $(CHECKS)/reset_check_tb.sv \
+	  > $(CHECK_DIR_top)/reset_rtl.f
+	$(call run_bench,top,$(CHECK_DIR_top)/reset_rtl.f,reset_check_tb,LEVEL_TOP,)
+
+# Flat timing of the routed top with the partition's parasitics on each copy, one session a mode
+flat-timing: $(CHECK_TOP_NETLIST) $(FLAT_PART_NETLIST)
+	@mkdir -p $(CHECK_BUILD)/flat
+	@failed=0; for mode in $(FLAT_MODES); do \
+	  echo "flat timing $$mode: $(CHECK_TOP_NETLIST) with $(FLAT_PART_NETLIST)"; \
+	  ( FLAT_MODE=$$mode FLAT_SDC=$(CHECKS_ROOT)/constraints/$(TOP_DESIGN).$$mode.sdc FLAT_TOP=$(TOP_DESIGN) \
+	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_PART_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PART_SPEF) \
+	    FLAT_PARTITIONS="u_partition0 u_partition1 u_partition2 u_partition3" FLAT_REPORTS=$(CHECK_BUILD)/flat \
+	    FLAT_VT="$(FLAT_VT)" PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
+	    $(call place_route,$(CHECKS)/flat_timing.tcl,$(CHECK_BUILD)/flat/$$mode.log) ); \
+	  status=$$?; grep "^flat timing" $(CHECK_BUILD)/flat/$$mode.log; \
+	  if [ $$status -ne 0 ]; then grep -q "^flat timing $$mode: FAIL" $(CHECK_BUILD)/flat/$$mode.log \
+	    || echo "flat timing $$mode: FAIL, the session stopped, see $(CHECK_BUILD)/flat/$$mode.log"; failed=1; fi; \
+	done; exit $$failed
+
+checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl
+checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing
+
+endif
