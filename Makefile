@@ -18,8 +18,8 @@ SIGNOFF_JOBS ?= 4
 
 all: layout
 
-# Both levels through detailed routing and the partition's views
-layout: part-finish part-views top-route
+# Both levels to GDS, and the partition's views
+layout: part-finish part-views top-finish
 
 # Unit benches of the project's own, one simulator run each
 UNIT_BENCHES := sram_model partition_mem top_ring

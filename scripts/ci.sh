@@ -41,7 +41,7 @@ step function_partition signoff_only signoff/join_partition.toml lock,design,mut
 
 # Both levels at full size through detailed routing
 step layout_partition make part-finish part-views
-step layout_top make top-route
+step layout_top make top-finish
 
 # Constraints and taps of each level on its placed layout
 step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/5_place.def \

@@ -1,10 +1,10 @@
-include = "signoff/join_initializer.limits.toml"
+include = ["signoff/join_initializer.limits.toml", "signoff/join_initializer.power.toml"]
 design = "designs/join_initializer.json"
 patience = 4
 
 [files]
 synth = "build/join_initializer/synth/join_initializer.v"
-def = "build/join_initializer/results/7_route.def"
+def = "build/join_initializer/final.def"
 gds = "build/join_initializer/final.gds"
 
 [[mode]]
