@@ -207,15 +207,28 @@ def flag_case():
             overrides.setdefault(pilot, {})[(0, tone, 0)] = -128
             overrides.setdefault(pilot, {})[(0, tone, 1)] = 0
 
-    # Put d just below and just above the range on two more tones
+    # Put d just below and just above the range on more tones
     for pilot in range(16):
-        for tone, code in ((200, -126), (201, -125)):
+        for tone, code in ((200, -126), (201, -125), (204, -125), (207, -125)):
             overrides.setdefault(pilot, {})[(0, tone, 0)] = code
             overrides.setdefault(pilot, {})[(0, tone, 1)] = 0
     case = plain_case("schur_flag", 6, 0, 0, "stale",
                       "Schur complement of zero on store tones 37, 101 and 122 and at the edge of the "
-                      "range on tones 200 and 201, no commit",
+                      "range on tones 200, 201, 204 and 207, row exponents spread on tones 16 to 27 and "
+                      "204 to 207, no commit",
                       first_pilot=7, gap_probability=0.02, overrides=overrides)
+
+    # Move row exponents after the samples are drawn, so that the block exponent leaves 0 and 1
+    exponent = case.scenario.store_exp
+    for tone in range(16, 20):
+        exponent[tone, 5] += 2
+    for tone in range(20, 24):
+        exponent[tone, 1:] -= 2
+    for tone in range(24, 28):
+        exponent[tone, 9] += 6
+        exponent[tone, 2] -= 5
+    for tone in range(204, 208):
+        exponent[tone, 5] += 2
     case.expected_flagged = [37, 101, 122, 200]
     return case
 
