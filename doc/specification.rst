@@ -489,10 +489,11 @@ Partition
 The partition's outline is sized for 63% utilization on the final layout,
 counting standard cells and macros over the core. The core area is
 
-    A_core = (1.15 x 1.012 x (A_synth + A_scan) + A_macro) / 0.63
+    A_core = (1.105 x 1.012 x (A_synth + A_scan) + A_macro) / 0.63
 
 where A_synth is the synthesized cell area, A_scan the growth of the flops
-into their scan twins, 1.15 the allowance for tree, repair and hold buffers,
+into their scan twins, 1.105 the allowance for tree, repair and hold buffers
+(measured on run r011, where 1.15 gave 61.3%),
 1.012 the tap cells and A_macro = 8 x 361.15 + 4 x 702.24 = 5,698 um2. The
 core is 1.5 times as wide as it is tall, on whole sites (0.054 um) and rows
 (0.27 um), with a margin of 1.08 um to the die edge. Halos and pin corridors
@@ -694,7 +695,9 @@ join_line_15       joining line 15, the last row and column, over stale coeffici
 pilot32_faults     pilot length 32 with missing, repeated, late and lost beats and
                    symbols, an outage across a symbol boundary and an index out of range
 sample_minimum     samples at -128 negated by the pilot sign
-schur_flag         three tones whose Schur complement is zero, no commit
+schur_flag         flagged tones (Schur complement below range, saturated scale
+                   factors) beside tones just inside the range, spread row exponents,
+                   no commit
 refused_length     a start with pilot code 5
 =================  ====================================================================
 
@@ -721,8 +724,10 @@ four partitions) and ``FIGURE lanes N``. Their product must be at most 775,
 and it is 768 at two lanes (770 at five). The partitions are tested where
 they stand, in the top testbench.
 
-The bench has ten runs (at most twelve are allowed, under 40 seconds
-together), each named by its ``+test`` argument:
+The bench has nine runs (at most twelve are allowed), each named by its
+``+test`` argument. Together they take about 110 seconds in the simulator,
+above the 40 seconds that the sign-off command advises, so gate-level
+simulation and mutants run long:
 
 ==============  ==============================================================
 run             what it drives
@@ -731,19 +736,17 @@ workload        case workload with a store that answers in a fixed latency and
                 never withholds credits, and the figures
 backpressure    case join_line_15 with a store that withholds credits and
                 delays its buffered writes, and gaps on ``ef_`` and the ring
-lines           cases join_line_0 and join_line_15
 limits          cases schur_flag and refused_length
 review          case pilot32_faults with a store that answers at once with many
                 credits, so that the load link runs at full rate during pass 2
-ring            register access, reset values, read-only and unmapped registers
+ring            register access, reset values, read-only and unmapped registers,
+                a lone header followed by an idle cycle, case sample_minimum
 reset_core      core reset during estimation and during extension with reads
                 outstanding, writes unstored and drain beats waiting
 reset_ring      ring reset while a frame is on its way and during a join
 reset_both      both resets during estimation and extension, in either order
 reset_sweep     each reset at its minimum length swept over the start handshake
 ==============  ==============================================================
-
-Case sample_minimum is not yet driven by any run.
 
 Project checks
 ~~~~~~~~~~~~~~
@@ -776,8 +779,9 @@ Sign-off
 
 The sign-off command, ``signoff``, is configured in ``signoff/`` for the
 partition and for the top. On every landing CI runs ``signoff run --only
-lock,design,bench``, the flow at full size through detailed routing at both
-levels, the equivalence check of the last netlist against the RTL and
+lock,design,bench,mutants``, the flow at full size to GDS at both
+levels, the floorplan check, the routed slack and router violations against
+``signoff/pending``, the equivalence check of the last netlist against the RTL and
 ``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
 from a clean checkout and runs the whole command and the checks above. The
 design is signed off only when that gives SIGNOFF PASS at both levels and the

@@ -11,3 +11,5 @@ r019,2026-12-24,join_partition,signoff,47.6,0.0,11.6,,,,3699cd8,20261224_extract
 r020,2026-12-24,join_partition,final,36.0,0.0,11.8,0,0,19065,3699cd8,20261224_extraction_for_timing.rst
 r021,2026-12-24,join_initializer,route,84.5,0.0,6.0,0,0,136836,3699cd8,20261224_extraction_for_timing.rst
 r022,2026-12-24,join_initializer,place,,,,,,,3699cd8,20261224_early_signoff.rst
+r023,2026-12-24,join_partition,signoff,47.6,0.0,11.6,0,0,13220,fba886a,20261224_partition_signoff.rst
+r024,2026-12-24,join_initializer,finish,84.4,0.0,6.0,0,0,,fba886a,20261224_partition_signoff.rst
