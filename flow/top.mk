@@ -29,7 +29,7 @@ TOP_PNR_VT ?= $(SYNTH_VT)
 
 TOP_NETLIST ?= $(TOP_SYNTH)/$(TOP_DESIGN).v
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
-TOP_COMMON = $(TOP_FLOW)/common.tcl $(TOP_FLOW)/outline.tcl $(KIT_DIR)/macros.txt $(PARTITION_FILES) \
+TOP_COMMON = $(TOP_FLOW)/common.tcl $(TOP_ROOT)/flow/remove_unloaded.tcl $(TOP_FLOW)/outline.tcl $(KIT_DIR)/macros.txt $(PARTITION_FILES) \
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 
 TOP_ENV = DESIGN=$(TOP_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \

@@ -1,6 +1,7 @@
 # Partition placement
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/../remove_unloaded.tcl
 
 open_stage 4_scan_swap
 set block [ord::get_db_block]
@@ -50,8 +51,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
+
+  # Remove the tie-off that drove scan_out, and any buffer after it, since a dangling
+  # net of the port's name would drive the port a second time in the written netlist
+  remove_unloaded $tie_net
   lappend chain_lengths [llength $order]
 }
 puts "scan: $count flops in chains of [join $chain_lengths {, }]"

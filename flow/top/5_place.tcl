@@ -1,6 +1,7 @@
 # Top placement
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/../remove_unloaded.tcl
 
 open_stage 4_scan_swap
 derive_outline
@@ -92,8 +93,13 @@ if {$net eq "NULL"} {
   $scan_in connect $net
 }
 set scan_out [$block findBTerm "scan_out\[8\]"]
+set tie_net [$scan_out getNet]
 $scan_out disconnect
 $scan_out connect [stitch $net $order]
+
+# Remove the tie-off that drove scan_out[8], since a dangling net of the port's name would
+# drive the port a second time in the written netlist
+remove_unloaded $tie_net
 lappend chain_lengths [llength $order]
 puts "scan: [expr {$count + [llength $order]}] top flops in chains of [join $chain_lengths {, }]"
 

@@ -172,6 +172,17 @@ module join_drain_engine (
   always_ff @(posedge clk) begin
     if (send) begin
       drain_data <= buffer_word[send_pointer][send_beat];
+    end
+  end
+
+  // Reset the tags, so that every control output of the partition is known after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_tone <= '0;
+      drain_row <= '0;
+      drain_half <= 1'b0;
+      drain_exp <= '0;
+    end else if (send) begin
       drain_tone <= buffer_tag[send_pointer].tone;
       drain_row <= buffer_tag[send_pointer].row;
       drain_half <= buffer_tag[send_pointer].half;

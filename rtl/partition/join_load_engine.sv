@@ -80,7 +80,11 @@ module join_load_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (!rst_n) begin
+      load_req_tone <= '0;
+      load_req_row <= '0;
+      load_req_half <= 1'b0;
+    end else if (issue) begin
       load_req_tone <= request_tone[5:0];
       load_req_row <= request_row;
       load_req_half <= request_half;
