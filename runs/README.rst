@@ -46,3 +46,9 @@ unchecked. Layout pictures go in ``images/`` and are named after the run.
 
 Rows and records are added as runs are made and are never rewritten. A run
 that is repeated after a fix gets a new row.
+
+Run r025 is a rehearsal of ``.ci/run`` on a clean clone with no home folder,
+on commit 7b39011: all 11 steps passed in 40 minutes (testbench and mutants of
+the top 16 minutes, mutants of the partition 10, both levels to GDS 5.5, the
+early sign-off of both levels 5.6, equivalence of both levels under a minute).
+Its routed slacks are the router's own extraction.

@@ -13,3 +13,5 @@ r021,2026-12-24,join_initializer,route,84.5,0.0,6.0,0,0,136836,3699cd8,20261224_
 r022,2026-12-24,join_initializer,place,,,,,,,3699cd8,20261224_early_signoff.rst
 r023,2026-12-24,join_partition,signoff,47.6,0.0,11.6,0,0,13220,fba886a,20261224_partition_signoff.rst
 r024,2026-12-24,join_initializer,finish,84.4,0.0,6.0,0,0,,fba886a,20261224_partition_signoff.rst
+r025,2026-12-24,join_partition,route,17.1,0.0,11.7,0,0,,7b39011,
+r025,2026-12-24,join_initializer,route,84.9,0.0,0.9,0,0,,7b39011,
