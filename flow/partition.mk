@@ -91,7 +91,7 @@ $(PART_RESULTS)/$(1).odb: $(PART_HASH)/$(1).sum
 endef
 $(eval $(call part_stage,1_synth,$(PART_NETLIST)))
 $(eval $(call part_stage,2_floorplan,$(PART_RESULTS)/1_synth.odb))
-$(eval $(call part_stage,3_pdn,$(PART_RESULTS)/2_floorplan.odb))
+$(eval $(call part_stage,3_pdn,$(PART_RESULTS)/2_floorplan.odb $(PART_FLOW)/grid.tcl))
 $(eval $(call part_stage,4_scan_swap,$(PART_RESULTS)/3_pdn.odb))
 $(eval $(call part_stage,5_place,$(PART_RESULTS)/4_scan_swap.odb))
 $(eval $(call part_stage,6_cts,$(PART_RESULTS)/5_place.odb))
