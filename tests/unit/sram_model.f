@@ -1,3 +1,3 @@
-../../rtl/models/fakeram7_128x64.sv
-../../rtl/models/fakeram_256x64.sv
-sram_model_tb.sv
+rtl/models/fakeram7_128x64.sv
+rtl/models/fakeram_256x64.sv
+tests/unit/sram_model_tb.sv
