@@ -119,17 +119,17 @@ reset-check-top-rtl: $(CHECK_BUILD)/cells.v
 	$(call run_bench,top,$(CHECK_DIR_top)/reset_rtl.f,reset_check_tb,LEVEL_TOP,)
 
 # Flat timing of the routed top with the partition's parasitics on each copy, one session a mode
-flat-timing: $(CHECK_TOP_NETLIST) $(FLAT_PART_NETLIST)
+flat-timing: $(CHECK_TOP_NETLIST) $(FLAT_PART_NETLIST) $(CHECKS)/flat_timing.tcl $(CHECKS)/clock_tree.tcl
 	@mkdir -p $(CHECK_BUILD)/flat
 	@failed=0; for mode in $(FLAT_MODES); do \
 	  echo "flat timing $$mode: $(CHECK_TOP_NETLIST) with $(FLAT_PART_NETLIST)"; \
 	  ( FLAT_MODE=$$mode FLAT_SDC=$(CHECKS_ROOT)/constraints/$(TOP_DESIGN).$$mode.sdc FLAT_TOP=$(TOP_DESIGN) \
 	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_PART_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PART_SPEF) \
-	    FLAT_PARTITIONS="u_partition0 u_partition1 u_partition2 u_partition3" FLAT_REPORTS=$(CHECK_BUILD)/flat \
+	    FLAT_PARTITIONS="u_partition0 u_partition1 u_partition2 u_partition3" FLAT_REPORTS=$(CHECK_BUILD)/flat FLAT_CLOCK_TREE=$(CHECKS)/clock_tree.tcl \
 	    FLAT_VT="$(FLAT_VT)" PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
 	    $(call place_route,$(CHECKS)/flat_timing.tcl,$(CHECK_BUILD)/flat/$$mode.log) ); \
-	  status=$$?; grep "^flat timing" $(CHECK_BUILD)/flat/$$mode.log; \
+	  status=$$?; grep -E "^(flat timing|clock tree)" $(CHECK_BUILD)/flat/$$mode.log; \
 	  if [ $$status -ne 0 ]; then grep -q "^flat timing $$mode: FAIL" $(CHECK_BUILD)/flat/$$mode.log \
 	    || echo "flat timing $$mode: FAIL, the session stopped, see $(CHECK_BUILD)/flat/$$mode.log"; failed=1; fi; \
 	done; exit $$failed

@@ -20,7 +20,7 @@ proc fail {message} {
 
 # Check every input before reading any
 set macro_list $kit/macros.txt
-foreach file [list $sdc_file $top_netlist $top_spef $partition_netlist $partition_spef $macro_list] {
+foreach file [list $::env(FLAT_CLOCK_TREE) $sdc_file $top_netlist $top_spef $partition_netlist $partition_spef $macro_list] {
   if {![file readable $file] || [file size $file] == 0} {
     fail "cannot read $file"
   }
@@ -130,6 +130,10 @@ read_sdc $sdc_file
 set sram_cells [get_lib_cells -quiet [lmap macro $macros {string cat */ $macro}]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Measure the clock trees across the hierarchy
+set tree_corners {slow fast}
+source $::env(FLAT_CLOCK_TREE)
 
 # Report the worst setup and hold slack of each corner, with the ports and without them
 # The constraints count port budgets from the mean clock arrival of the registers, which in a flat
