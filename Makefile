@@ -14,7 +14,7 @@ include model/cases.mk
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: check-routed all ci bench unit layout signoff signoff-partition signoff-top early views handoff clean
+.PHONY: check-routed all ci bench simulate-list targets unit layout signoff signoff-partition signoff-top early views handoff clean
 
 all: layout
 
@@ -29,6 +29,14 @@ unit-%:
 	@mkdir -p build/unit
 	@$(call simulate,tests/unit/$*.f,$*_tb,1) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
 	@tail -2 build/unit/$*.log
+
+# One simulator run of a file list, for the project's own scripts
+simulate-list:
+	@$(call simulate,$(LIST),$(TOP),$(or $(SEED),1)) $(PLUSARGS)
+
+# Targets that the sign-off command does not measure
+targets:
+	@bash scripts/targets.sh
 
 # Testbench on the RTL, as the sign-off command runs it
 bench:

@@ -35,9 +35,12 @@ signoff_only() {
 # Model and cases
 step cases make cases-check
 
-# Testbench, coverage of the protocol cases and mutants, on the RTL
-step function_top signoff_only signoff/join_initializer.toml lock,design,bench,mutants build/ci/function_top
+# Testbench, line and branch coverage and mutants, on the RTL
+step function_top signoff_only signoff/join_initializer.toml lock,design,bench,coverage,mutants build/ci/function_top
 step function_partition signoff_only signoff/join_partition.toml lock,design,mutants build/ci/function_partition
+
+# Tone period, per-tone counts, Schur chain and rebanked buffers
+step targets make targets
 
 # Both levels at full size through detailed routing
 step layout_partition make part-finish part-views
