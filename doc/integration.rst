@@ -144,16 +144,23 @@ Rebanked buffers
 
 The memory release withdrew fakeram_256x128, on which both partition buffers
 were first planned. Both are rebanked, and the design keeps their cycle
-latencies. The measured latencies come from the testbench's per-tone counts
-and from timing of the read paths.
+latencies. The cycle latencies are checked by the partition memory bench and
+by the per-tone counts of the testbench's workload run, which equal the
+reference model's. The read paths are timed on the partition's final layout
+at the slow corner by ``make rebank-paths``.
 
-================  ==========================  ================================  ==============
-buffer            shapes                      latency kept                      measured
-================  ==========================  ================================  ==============
-inverse buffer    8 x fakeram7_128x64, two    read data reaches the lane        not yet run
-                  batches of four banks       operand registers through the
-                                              bank select in the macro's read
-                                              cycle
-estimate buffer   4 x fakeram_256x64, one     two-cycle read-modify-write       not yet run
-                  bank per local tone mod 4
-================  ==========================  ================================  ==============
+================  ==========================  ================================  ==============================
+buffer            shapes                      latency kept                      measured (run r026)
+================  ==========================  ================================  ==============================
+inverse buffer    8 x fakeram7_128x64, two    read data reaches the lane        met: worst path from an SRAM
+                  batches of four banks       operand registers through the     clock pin to a lane operand
+                                              bank select in the macro's read   register has +242.3 ps of
+                                              cycle                             slack
+estimate buffer   4 x fakeram_256x64, one     two-cycle read-modify-write       met: read, add and write-back
+                  bank per local tone mod 4                                     path has +51.5 ps of slack;
+                                                                                back-to-back samples on one
+                                                                                word pass the memory bench
+================  ==========================  ================================  ==============================
+
+These figures rest on the SRAMs' typical-only views, derated by 10%, and are
+estimates.

@@ -29,7 +29,7 @@ CHECK_DIR_partition = $(CHECK_BUILD)/partition
 CHECK_DIR_top = $(CHECK_BUILD)/top
 
 .PHONY: scan-shift-partition scan-shift-top reset-check-partition reset-check-partition-rtl \
-  reset-check-top reset-check-top-rtl flat-timing checks-partition checks-top
+  reset-check-top reset-check-top-rtl flat-timing rebank-paths checks-partition checks-top
 
 # Cell models of every threshold flavour
 $(CHECK_BUILD)/cells.v: $(CHECKS)/cell_models.sh
@@ -134,7 +134,14 @@ flat-timing: $(CHECK_TOP_NETLIST) $(FLAT_PART_NETLIST) $(CHECKS)/flat_timing.tcl
 	    || echo "flat timing $$mode: FAIL, the session stopped, see $(CHECK_BUILD)/flat/$$mode.log"; failed=1; fi; \
 	done; exit $$failed
 
-checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl
+# Read paths of the rebanked buffers on the partition's final layout
+rebank-paths: $(PART_RESULTS)/8_finish.odb $(CHECKS)/rebank_paths.tcl
+	@mkdir -p $(CHECK_DIR_partition)
+	@$(PART_ENV) REBANK_DB=$< REBANK_SPEF=$(PART_RESULTS)/$(PART_DESIGN).spef REBANK_REPORTS=$(CHECK_DIR_partition) \
+	  $(call place_route,$(CHECKS)/rebank_paths.tcl,$(CHECK_DIR_partition)/rebank.log); \
+	  status=$$?; grep "^rebank" $(CHECK_DIR_partition)/rebank.log; exit $$status
+
+checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths
 checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing
 
 endif
