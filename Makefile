@@ -51,10 +51,18 @@ early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout, the partition first
+# Whole sign-off of both levels from this checkout, the partition first, then the project's own scripts
+# Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
 signoff: layout
-	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/join_partition
-	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) --out build/signoff/join_initializer
+	@failed=0; \
+	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || failed=1; \
+	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; failed=1; }; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) build/unit build/bench build/early build/ci
