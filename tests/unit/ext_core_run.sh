@@ -36,19 +36,12 @@ for lanes in $lanes_list; do
     echo "$root/tests/unit/ext_core_tb.sv"
   } > "$work/files.f"
 
-  echo "ext_core_run: building LANES $lanes"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-TIMESCALEMOD -Wno-INITIALDLY -j 4 \
-    -f "$work/files.f" --top-module ext_core_tb -Mdir "$work/obj" > "$work/build.log" 2>&1 || {
-    echo "ext_core_run: LANES $lanes does not build, see $work/build.log"
-    failures=$((failures + 1))
-    continue
-  }
-
   # Run every case, and one with slow loads and drains
   for name in j3_c4 j15_c2 j0_c0 j7_c1 j9_c3 plain; do
     for delays in "+load_delay=8 +drain_delay=40" "+load_delay=150 +drain_delay=500"; do
       log="$work/$name.$(echo "$delays" | tr -cd '0-9').log"
-      "$work/obj/Vext_core_tb" "+case=$build/$name" $delays > "$log" 2>&1
+      make --no-print-directory -C "$root" simulate-list LIST="$work/files.f" TOP=ext_core_tb \
+        PLUSARGS="+case=$build/$name $delays" > "$log" 2>&1
       status=$?
       if [ $status -eq 0 ] && grep -q "ext_core_tb: PASS" "$log"; then
         echo "ext_core_run: LANES $lanes $name $delays PASS ($(grep -o 'Schur chain.*cycles' "$log"))"
