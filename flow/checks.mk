@@ -29,7 +29,7 @@ CHECK_DIR_partition = $(CHECK_BUILD)/partition
 CHECK_DIR_top = $(CHECK_BUILD)/top
 
 .PHONY: scan-shift-partition scan-shift-top reset-check-partition reset-check-partition-rtl \
-  reset-check-top reset-check-top-rtl flat-timing rebank-paths checks-partition checks-top
+  reset-check-top reset-check-top-rtl flat-timing rebank-paths ir-estimate checks-partition checks-top
 
 # Cell models of every threshold flavour
 $(CHECK_BUILD)/cells.v: $(CHECKS)/cell_models.sh
@@ -140,6 +140,14 @@ rebank-paths: $(PART_RESULTS)/8_finish.odb $(CHECKS)/rebank_paths.tcl
 	@$(PART_ENV) REBANK_DB=$< REBANK_SPEF=$(PART_RESULTS)/$(PART_DESIGN).spef REBANK_REPORTS=$(CHECK_DIR_partition) \
 	  $(call place_route,$(CHECKS)/rebank_paths.tcl,$(CHECK_DIR_partition)/rebank.log); \
 	  status=$$?; grep "^rebank" $(CHECK_DIR_partition)/rebank.log; exit $$status
+
+# Static drop estimate of the partition's grid, with the workload's instance power of the last sign-off run if there is one
+IR_POWER ?= $(wildcard $(CHECKS_ROOT)/build/signoff/join_partition/power/instances.tsv)
+ir-estimate: $(PART_RESULTS)/8_finish.odb $(CHECKS)/ir_estimate.tcl
+	@mkdir -p $(CHECK_DIR_partition)
+	@$(PART_ENV) IR_DB=$< IR_OUT=$(CHECK_DIR_partition) IR_POWER=$(IR_POWER) \
+	  $(call place_route,$(CHECKS)/ir_estimate.tcl,$(CHECK_DIR_partition)/ir_estimate.log); \
+	  status=$$?; grep -E "^ir estimate|Percentage drop" $(CHECK_DIR_partition)/ir_estimate.log; exit $$status
 
 checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths
 checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing
