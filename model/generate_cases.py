@@ -214,8 +214,8 @@ def flag_case():
             overrides.setdefault(pilot, {})[(0, tone, 1)] = 0
     case = plain_case("schur_flag", 6, 0, 0, "stale",
                       "Schur complement of zero on store tones 37, 101 and 122 and at the edge of the "
-                      "range on tones 200, 201, 204 and 207, row exponents spread on tones 16 to 27 and "
-                      "204 to 207, no commit",
+                      "range on tones 200, 201, 204 and 207, row exponents spread on tones 16 to 27, "
+                      "40 to 43, 52 to 55 and 204 to 207, no commit",
                       first_pilot=7, gap_probability=0.02, overrides=overrides)
 
     # Move row exponents after the samples are drawn, so that the block exponent leaves 0 and 1
@@ -227,7 +227,7 @@ def flag_case():
     for tone in range(24, 28):
         exponent[tone, 9] += 6
         exponent[tone, 2] -= 5
-    for tone in range(204, 208):
+    for tone in list(range(40, 44)) + list(range(52, 56)) + list(range(204, 208)):
         exponent[tone, 5] += 2
     case.expected_flagged = [37, 101, 122, 200]
     return case
