@@ -1,0 +1,18 @@
+name,figure,value
+join_partition,bench_lanes,2
+join_partition,bench_power_from_ns,46101
+join_partition,bench_power_to_ns,68207
+join_partition,bench_tone_cycles,384
+join_partition,cell_area_um2,13368.4
+join_partition,core_area_um2,30461.9
+join_partition,die_area_um2,31236.1
+join_partition,excepted_endpoints,0
+join_partition,exceptions,2
+join_partition,hold_slack_ns,0.011239
+join_partition,lane_cycles_per_tone,768
+join_partition,period_ns,0.909
+join_partition,power_mw,88.287
+join_partition,setup_slack_ns,0.051839
+join_partition,synth_cells,67875
+join_partition,timed_endpoints,68992
+join_partition,wire_length_um,580256
