@@ -15,3 +15,8 @@ r023,2026-12-24,join_partition,signoff,47.6,0.0,11.6,0,0,13220,fba886a,20261224_
 r024,2026-12-24,join_initializer,finish,84.4,0.0,6.0,0,0,,fba886a,20261224_partition_signoff.rst
 r025,2026-12-24,join_partition,route,17.1,0.0,11.7,0,0,,7b39011,
 r025,2026-12-24,join_initializer,route,84.9,0.0,0.9,0,0,,7b39011,
+r026,2026-12-24,join_partition,final,42.2,0.0,11.7,0,0,19066,78770a3,20261224_partition_drop.rst
+r026,2026-12-24,join_initializer,final,73.4,0.0,8.7,0,0,,78770a3,20261224_partition_drop.rst
+r027,2026-12-24,join_partition,signoff,,,,,,,78770a3,20261224_partition_drop.rst
+r028,2026-12-24,join_initializer,signoff,80.8,0.0,8.3,,0,,78770a3+,20261224_top_signoff.rst
+r029,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19067,77aa274,20261224_partition_drop.rst
