@@ -80,7 +80,7 @@ $(TOP_RESULTS)/$(1).odb: $(TOP_HASH)/$(1).sum
 endef
 $(eval $(call top_stage,1_synth,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_floorplan,$(TOP_RESULTS)/1_synth.odb))
-$(eval $(call top_stage,3_pdn,$(TOP_RESULTS)/2_floorplan.odb))
+$(eval $(call top_stage,3_pdn,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/grid.tcl))
 $(eval $(call top_stage,4_scan_swap,$(TOP_RESULTS)/3_pdn.odb))
 $(eval $(call top_stage,5_place,$(TOP_RESULTS)/4_scan_swap.odb))
 $(eval $(call top_stage,6_cts,$(TOP_RESULTS)/5_place.odb))

@@ -12,35 +12,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the cell rails and straps of the strips, channels and margins, and the mesh above
-# M1, M2, M5 and M6 stop at the partitions, whose M1 to M6 are their own; M7 crosses them.
-# The cut pitches keep the vias above M6 at the deck's spacing.
-define_pdn_grid -name core -voltage_domains CORE
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# Drop the M7 straps onto each partition's M6 supply pins
-define_pdn_grid -name partition -macro -cells {join_partition} -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
-
-# Cross each staging macro's M4 supply pins with M5 straps, joined to the M6 straps above
-define_pdn_grid -name staging -macro -cells [list $staging_macro] -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
-add_pdn_stripe -grid staging -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid staging -layers {M4 M5}
-add_pdn_connect -grid staging -layers {M5 M6}
-
-pdngen
+source $::env(FLOW_DIR)/grid.tcl
 
 # Check that no M1 to M4 grid shape lies in the keep-out
 lassign [keepout_box] keep_xl keep_yl keep_xh keep_yh
