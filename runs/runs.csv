@@ -20,3 +20,8 @@ r026,2026-12-24,join_initializer,final,73.4,0.0,8.7,0,0,,78770a3,20261224_partit
 r027,2026-12-24,join_partition,signoff,,,,,,,78770a3,20261224_partition_drop.rst
 r028,2026-12-24,join_initializer,signoff,80.8,0.0,8.3,,0,,78770a3+,20261224_top_signoff.rst
 r029,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19067,77aa274,20261224_partition_drop.rst
+r030,2026-12-24,join_initializer,signoff,80.8,0.0,8.3,0,0,,c0d6391,20261224_top_signoff.rst
+r031,2026-12-24,join_initializer,route,,,,0,0,,c0d6391,
+r032,2026-12-24,join_initializer,final,46.3,0.0,6.5,0,0,,05d3b48,20261224_top_signoff.rst
+r033,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,05d3b48,20261224_top_signoff.rst
+r034,2026-12-24,join_initializer,route,,,,0,0,,09e38af,20261224_top_signoff.rst

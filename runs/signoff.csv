@@ -1,4 +1,22 @@
 name,figure,value
+join_initializer,bench_lanes,2
+join_initializer,bench_power_from_ns,46101
+join_initializer,bench_power_to_ns,68207
+join_initializer,bench_tone_cycles,384
+join_initializer,cell_area_um2,8793.02
+join_initializer,core_area_um2,175816
+join_initializer,die_area_um2,175816
+join_initializer,excepted_endpoints,368
+join_initializer,exceptions,18
+join_initializer,hold_slack_ns,0.007374
+join_initializer,lane_cycles_per_tone,768
+join_initializer,max_delays_ns,0.909
+join_initializer,period_ns,0.909
+join_initializer,power_mw,386.513
+join_initializer,setup_slack_ns,0.055822
+join_initializer,synth_cells,29168
+join_initializer,timed_endpoints,65072
+join_initializer,wire_length_um,602003
 join_partition,bench_lanes,2
 join_partition,bench_power_from_ns,46101
 join_partition,bench_power_to_ns,68207
