@@ -228,7 +228,6 @@ four fixes are part of the design from its first RTL.
    * - 23
      - The top's IR analysis was given no power for the partitions.
      - minor
-     - Open until the top's IR run. The sign-off command adds each hardened
-       block's own run power by default, and that run shows whether this
-       holds.
-     - Top IR run (not yet run).
+     - Fixed. The top's sign-off analysis counts each partition copy at its
+       own run's power (88.3 mW, run r029) at its M6 pins.
+     - Top IR run r033: 1.70% on VDD, 1.31% on VSS.
