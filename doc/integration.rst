@@ -72,9 +72,9 @@ u_partition3   south-west  MX
 
 Partition p holds the store tones n with n mod 4 = p. The channels between
 the partitions are at most 12 um wide. The outline and the origins follow from
-the partition's abstract, and the specification derives them (442.26 x
-294.84 um at the first estimate of 180 x 120 um a partition, final figures
-not yet run).
+the partition's abstract, and the specification derives them. With the
+final partition of 215.838 x 144.72 um the top is 513.54 x 342.36 um, and the
+channels are 11.970 um (vertical) and 11.976 um (horizontal) wide (run r026).
 
 The process-monitor keep-out is a 30 x 30 um square centered at a third of
 the top's width from its west edge and at half its height. It holds no cells,

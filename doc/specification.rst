@@ -503,14 +503,14 @@ The first estimate, 180 x 120 um, holds 13,200 um2 of cells and macros at 63%,
 which leaves about 7,500 um2 for the final standard cells. The floorplan
 script recomputes the outline from each synthesis.
 
-================================  ==================  ====================
-figure                            first estimate      from synthesis
-================================  ==================  ====================
-partition outline                 180 x 120 um        not yet run
-cells and macros at 63%           13,200 um2          not yet run
-final standard cells              7,500 um2           not yet run
-utilization on the final layout   63%                 not yet run
-================================  ==================  ====================
+================================  ==================  ==========================
+figure                            first estimate      r026
+================================  ==================  ==========================
+partition outline                 180 x 120 um        215.838 x 144.72 um
+cells and macros at 63%           13,200 um2          17,749 um2, with scan
+final standard cells              7,500 um2           13,368 um2
+utilization on the final layout   63%                 63.1%
+================================  ==================  ==========================
 
 The twelve macros stand unrotated in four columns of their own kind. Their
 pins lie on M4 along the west edge, and each column faces the logic that it
@@ -558,15 +558,15 @@ The row-pair count of 2 mod 8 centers the horizontal channel exactly at half
 the height. Every figure below follows from W_p and H_p alone, and the
 floorplan script recomputes them from the partition's abstract.
 
-=====================================  ==========================  =============
-figure                                 at 180 x 120 um partitions  final
-=====================================  ==========================  =============
-outline                                442.26 x 294.84 um          not yet run
-west strip / east strip                34.704 / 35.556 um          not yet run
-north and south margins                21.432 um                   not yet run
-vertical channel                       12.000 um                   not yet run
-horizontal channel                     11.976 um, center 147.42    not yet run
-=====================================  ==========================  =============
+=====================================  ==========================  ========================
+figure                                 at 180 x 120 um partitions  r026
+=====================================  ==========================  ========================
+outline                                442.26 x 294.84 um          513.54 x 342.36 um
+west strip / east strip                34.704 / 35.556 um          34.704 / 35.19 um
+north and south margins                21.432 um                   20.472 um
+vertical channel                       12.000 um                   11.970 um
+horizontal channel                     11.976 um, center 147.42    11.976 um, center 171.18
+=====================================  ==========================  ========================
 
 The vertical channel is 12 um less the partition width modulo 0.048 um, and
 the horizontal channel is 11.976 um, an odd number of half track pitches, so
@@ -792,26 +792,26 @@ Measured figures
 ----------------
 
 The figures below come from the runs listed in ``runs/runs.csv``, each named
-by its run. A cell that reads "not yet run" has no run behind it. The SRAM
+by its run, or by the make target that measures it. The SRAM
 views are typical only, so a timing figure on a path through a macro is
 an estimate.
 
 =======================================  ============  ============  =========
 figure                                   target        measured      run
 =======================================  ============  ============  =========
-``FIGURE tone_cycles`` (workload)        384           not yet run
-``FIGURE lanes``                         2             not yet run
-Schur chain, longest in any run          <= 28 (23)    not yet run
-per-tone counts against the model        equal         not yet run
-partition cells                          about 60,000  not yet run
-top cells                                about 30,000  not yet run
-partition utilization                    63%           not yet run
-SLVT share, partition and top            <= 25%        not yet run
-partition WNS at SS, func                >= 0 ps       not yet run
-top WNS at SS, func                      >= 0 ps       not yet run
-inverse read to lane operand register    >= 0 ps       not yet run
-partition static IR drop                 <= 0.5%       not yet run
-top static IR drop                       <= 2.5%       not yet run
-macros as placed                         52            not yet run
+``FIGURE tone_cycles`` (workload)        384           384           r029
+``FIGURE lanes``                         2             2             r029
+Schur chain, longest in any run          <= 28 (23)    23            targets
+per-tone counts against the model        equal         equal         targets
+partition cells                          about 60,000  67,875        r026
+top cells                                about 30,000  29,168        r026
+partition utilization                    63%           63.1%         r029
+SLVT share, partition and top            <= 25%        22.5%, 1.8%   r032
+partition WNS at SS, func                >= 0 ps       +51.8 ps      r029
+top WNS at SS, func                      >= 0 ps       +55.8 ps      r033
+inverse read to lane operand register    >= 0 ps       +242.3 ps     r026
+partition static IR drop                 <= 0.5%       0.37%         r029
+top static IR drop                       <= 2.5%       1.70%         r033
+macros as placed                         52            52            r032
 =======================================  ============  ============  =========
 
