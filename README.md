@@ -30,7 +30,7 @@ Figures are from the runs in `runs/runs.csv` (the commit of each is named there)
 
 ## Status
 
-Both levels are signed off. The sign-off command gave SIGNOFF PASS for `join_partition` (run r029) and for `join_initializer` (run r033, on the same partition GDS and RTL), and the project's own scripts passed on that layout (floorplan, routed results, scan shift, reset checks, flat timing with the clock trees, rebanked read paths and targets, runs r032 and r034). The figures that rest on the SRAMs' typical-only views are estimates.
+Both levels are signed off. The sign-off command gave SIGNOFF PASS for `join_partition` (run r029) and for `join_initializer` (run r033, on the same partition GDS and RTL), and the project's own scripts passed on that layout (floorplan, routed results, scan shift, reset checks, flat timing with the clock trees, rebanked read paths and targets, on the partition of r026 and the top of r032, and in the CI rehearsal r034). The figures that rest on the SRAMs' typical-only views are estimates.
 
 The RTL is frozen at commit 7b39011. From then on an RTL change names, in its commit message, the report, review finding or failing test that calls for it.
 
