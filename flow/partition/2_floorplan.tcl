@@ -33,24 +33,27 @@ if {[info exists ::env(PLANNED_CELL_AREA)] && $::env(PLANNED_CELL_AREA) ne ""} {
   puts "floorplan: planned cell area $cell_area um2 in place of the netlist's"
 }
 
-# Size the core for the final utilization
+# Estimate the utilization that the netlist will reach on the frozen core
 # Tree, repair and hold buffers come on top of the scan netlist. A routed layout sized for 15% of
 # growth reached 61.3%, so they added about 10.5%, which is the allowance taken here.
-set utilization 0.63
 set growth 1.105
-set aspect 1.5
-set row_height 0.270
-set site_width 0.054
 set tap_share 0.012
 set final_cells [expr {($cell_area + $scan_growth) * $growth * (1.0 + $tap_share)}]
-set core_area [expr {($final_cells + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# Set the frozen outline
+# The core was sized once for 63% utilization from the synthesis of the frozen RTL, and stays
+# fixed, so that the abstract, the top outline and its channels no longer follow the cell count.
+set row_height 0.270
+set site_width 0.054
+set core_width 213.678
+set core_height 142.560
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set expected [expr {100.0 * ($final_cells + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $scan_growth $macro_area $core_width $core_height]
+puts [format "floorplan: expected final utilization %.1f%% of the frozen core" $expected]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
