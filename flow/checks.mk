@@ -135,7 +135,7 @@ flat-timing: $(CHECK_TOP_NETLIST) $(FLAT_PART_NETLIST) $(CHECKS)/flat_timing.tcl
 	done; exit $$failed
 
 # Read paths of the rebanked buffers on the partition's final layout
-rebank-paths: $(PART_RESULTS)/8_finish.odb $(CHECKS)/rebank_paths.tcl
+rebank-paths: $(PART_RESULTS)/9_finish.odb $(CHECKS)/rebank_paths.tcl
 	@mkdir -p $(CHECK_DIR_partition)
 	@$(PART_ENV) REBANK_DB=$< REBANK_SPEF=$(PART_RESULTS)/$(PART_DESIGN).spef REBANK_REPORTS=$(CHECK_DIR_partition) \
 	  $(call place_route,$(CHECKS)/rebank_paths.tcl,$(CHECK_DIR_partition)/rebank.log); \
@@ -143,7 +143,7 @@ rebank-paths: $(PART_RESULTS)/8_finish.odb $(CHECKS)/rebank_paths.tcl
 
 # Static drop estimate of the partition's grid, with the workload's instance power of the last sign-off run if there is one
 IR_POWER ?= $(wildcard $(CHECKS_ROOT)/build/signoff/join_partition/power/instances.tsv)
-ir-estimate: $(PART_RESULTS)/8_finish.odb $(CHECKS)/ir_estimate.tcl
+ir-estimate: $(PART_RESULTS)/9_finish.odb $(CHECKS)/ir_estimate.tcl
 	@mkdir -p $(CHECK_DIR_partition)
 	@$(PART_ENV) IR_DB=$< IR_OUT=$(CHECK_DIR_partition) IR_POWER=$(IR_POWER) \
 	  $(call place_route,$(CHECKS)/ir_estimate.tcl,$(CHECK_DIR_partition)/ir_estimate.log); \

@@ -49,9 +49,10 @@ PART_SETTINGS_4_scan_swap = $(PART_COMMON_SETTINGS)
 PART_SETTINGS_5_place = $(PART_SETTINGS_2_floorplan)
 PART_SETTINGS_6_cts = $(PART_COMMON_SETTINGS) CTS_ARGS=$(CTS_ARGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)
 PART_SETTINGS_7_route = $(PART_COMMON_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_WNS_LIMIT=$(ROUTE_WNS_LIMIT)
-PART_SETTINGS_8_finish = $(PART_COMMON_SETTINGS) EXTRACT_TIMING_ARGS=$(EXTRACT_TIMING_ARGS)
+PART_SETTINGS_8_eco = $(PART_COMMON_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) EXTRACT_TIMING_ARGS=$(EXTRACT_TIMING_ARGS)
+PART_SETTINGS_9_finish = $(PART_COMMON_SETTINGS) EXTRACT_TIMING_ARGS=$(EXTRACT_TIMING_ARGS)
 
-.PHONY: part-kit part-synth part-floorplan part-pdn part-scan part-place part-cts part-route part-finish part-views part-picture part-clean FORCE
+.PHONY: part-kit part-synth part-floorplan part-pdn part-scan part-place part-cts part-route part-eco part-finish part-views part-picture part-clean FORCE
 FORCE:
 
 # Record a content hash of a stage's inputs and settings, rewritten only when it changes
@@ -96,7 +97,8 @@ $(eval $(call part_stage,4_scan_swap,$(PART_RESULTS)/3_pdn.odb))
 $(eval $(call part_stage,5_place,$(PART_RESULTS)/4_scan_swap.odb))
 $(eval $(call part_stage,6_cts,$(PART_RESULTS)/5_place.odb))
 $(eval $(call part_stage,7_route,$(PART_RESULTS)/6_cts.odb))
-$(eval $(call part_stage,8_finish,$(PART_RESULTS)/7_route.odb))
+$(eval $(call part_stage,8_eco,$(PART_RESULTS)/7_route.odb $(PART_ROOT)/flow/eco.tcl))
+$(eval $(call part_stage,9_finish,$(PART_RESULTS)/8_eco.odb))
 
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-pdn: $(PART_RESULTS)/3_pdn.odb
@@ -104,28 +106,29 @@ part-scan: $(PART_RESULTS)/4_scan_swap.odb
 part-place: $(PART_RESULTS)/5_place.odb
 part-cts: $(PART_RESULTS)/6_cts.odb
 part-route: $(PART_RESULTS)/7_route.odb
+part-eco: $(PART_RESULTS)/8_eco.odb
 part-finish: $(PART_BUILD)/final.def
 
 # Hand-off copies under the names that sign-off reads
-$(PART_BUILD)/final.def: $(PART_RESULTS)/8_finish.odb
+$(PART_BUILD)/final.def: $(PART_RESULTS)/9_finish.odb
 	@cp $(PART_SYNTH)/$(PART_DESIGN).v $(PART_BUILD)/synth.v
 	@cp $(PART_RESULTS)/$(PART_DESIGN).gds $(PART_BUILD)/final.gds
-	@cp $(PART_RESULTS)/8_finish.def $@
+	@cp $(PART_RESULTS)/9_finish.def $@
 	@echo "hand-off: $(PART_BUILD)/synth.v, final.def, final.gds"
 
 # Abstract, written by the finish stage
-$(PART_RESULTS)/$(PART_DESIGN).lef: $(PART_RESULTS)/8_finish.odb
+$(PART_RESULTS)/$(PART_DESIGN).lef: $(PART_RESULTS)/9_finish.odb
 	@test -f $@
 
 # Timing views, one session a corner
 PART_VIEW_CORNERS := slow typical fast
 part-views: $(foreach corner,$(PART_VIEW_CORNERS),$(PART_RESULTS)/$(PART_DESIGN)_$(corner).lib)
-$(PART_RESULTS)/$(PART_DESIGN)_%.lib: $(PART_RESULTS)/8_finish.odb $(PART_FLOW)/write_views.tcl $(PART_HASH)/8_finish.sum
+$(PART_RESULTS)/$(PART_DESIGN)_%.lib: $(PART_RESULTS)/9_finish.odb $(PART_FLOW)/write_views.tcl $(PART_HASH)/9_finish.sum
 	@echo "views: $*"
 	@$(PART_ENV) VIEW_CORNER=$* $(call place_route,$(PART_FLOW)/write_views.tcl,$(PART_LOGS)/views_$*.log)
 
 # Picture of the latest stage, drawn by OpenROAD from its DEF
-PART_PICTURE_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(PART_RESULTS)/[1-8]_*.def))))
+PART_PICTURE_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(PART_RESULTS)/[1-9]_*.def))))
 part-picture:
 	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(PART_RESULTS)/$(PART_PICTURE_STAGE).def \
 	  PICTURE_FILE=$(PART_REPORTS)/$(PART_PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \

@@ -37,7 +37,7 @@ TOP_ENV = DESIGN=$(TOP_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
   FLOW_DIR=$(TOP_FLOW) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) SYNTH_NETLIST=$(TOP_NETLIST) \
   PNR_VT="$(TOP_PNR_VT)" CTS_ARGS="$(CTS_ARGS)" EXTRACT_TIMING_ARGS="$(EXTRACT_TIMING_ARGS)"
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-finish check-floorplan top-check \
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-finish check-floorplan top-check \
   partition-check top-sources top-picture top-clean FORCE
 FORCE:
 
@@ -85,7 +85,8 @@ $(eval $(call top_stage,4_scan_swap,$(TOP_RESULTS)/3_pdn.odb))
 $(eval $(call top_stage,5_place,$(TOP_RESULTS)/4_scan_swap.odb))
 $(eval $(call top_stage,6_cts,$(TOP_RESULTS)/5_place.odb))
 $(eval $(call top_stage,7_route,$(TOP_RESULTS)/6_cts.odb))
-$(eval $(call top_stage,8_finish,$(TOP_RESULTS)/7_route.odb $(TOP_FLOW)/merge_gds.py $(PARTITION_VIEWS)/join_partition.gds))
+$(eval $(call top_stage,8_eco,$(TOP_RESULTS)/7_route.odb $(TOP_ROOT)/flow/eco.tcl))
+$(eval $(call top_stage,9_finish,$(TOP_RESULTS)/8_eco.odb $(TOP_FLOW)/merge_gds.py $(PARTITION_VIEWS)/join_partition.gds))
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-pdn: $(TOP_RESULTS)/3_pdn.odb
@@ -93,19 +94,20 @@ top-scan: $(TOP_RESULTS)/4_scan_swap.odb
 top-place: $(TOP_RESULTS)/5_place.odb
 top-cts: $(TOP_RESULTS)/6_cts.odb
 top-route: $(TOP_RESULTS)/7_route.odb
+top-eco: $(TOP_RESULTS)/8_eco.odb
 top-finish: $(TOP_BUILD)/final.def
 
 # Hand-off copies under the names that sign-off reads
-$(TOP_BUILD)/final.def: $(TOP_RESULTS)/8_finish.odb
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/9_finish.odb
 	@cp $(TOP_RESULTS)/$(TOP_DESIGN).gds $(TOP_BUILD)/final.gds
 	@cp $(TOP_RESULTS)/$(TOP_DESIGN).v $(TOP_BUILD)/final.v
-	@cp $(TOP_RESULTS)/8_finish.def $@
+	@cp $(TOP_RESULTS)/9_finish.def $@
 	@echo "hand-off: $(TOP_BUILD)/final.def, final.gds, final.v"
 
 # Floorplan and scan targets, each level on its latest layout from placement on, read by OpenROAD from its DEF
 # A level with no placed layout fails, as the check does on any file it cannot read.
-TOP_CHECK_DEF ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[5-8]_*.def)))
-PARTITION_CHECK_DEF ?= $(lastword $(sort $(wildcard $(PART_RESULTS)/[5-8]_*.def)))
+TOP_CHECK_DEF ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[5-9]_*.def)))
+PARTITION_CHECK_DEF ?= $(lastword $(sort $(wildcard $(PART_RESULTS)/[5-9]_*.def)))
 check-floorplan: top-check partition-check
 top-check:
 	@mkdir -p $(TOP_LOGS)
@@ -128,7 +130,7 @@ top-sources: $(TOP_RESULTS)/3_pdn.def
 	@echo "sources: $(TOP_SOURCES_FILE)"
 
 # Picture of the latest stage
-TOP_PICTURE_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(TOP_RESULTS)/[1-8]_*.def))))
+TOP_PICTURE_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(TOP_RESULTS)/[1-9]_*.def))))
 top-picture:
 	$(TOP_ENV) PICTURE_DEF=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).def PICTURE_FILE=$(TOP_REPORTS)/$(TOP_PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1

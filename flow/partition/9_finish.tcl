@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage 7_route 1
+open_stage 8_eco 1
 set block [ord::get_db_block]
 
 # Time the routed wires as extracted, before fill
@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set extraction_rules $platform/rcx_patterns.rules
 set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
 extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
-report_stage_timing 8_finish_routed
+report_stage_timing 9_finish_routed
 
 # Fill every row gap and join the new cells to the supplies
 # Each threshold flavour needs fillers of its own implant.
@@ -28,13 +28,13 @@ check_placement -verbose
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/$design.spef
 extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
-report_stage_timing 8_finish
-report_power -corner slow > $reports/8_finish.power.rpt
+report_stage_timing 9_finish
+report_power -corner slow > $reports/9_finish.power.rpt
 
 # Write the layout, netlist and abstract
 write_verilog $results/$design.v
 write_abstract_lef -bloat_occupied_layers $results/$design.lef
-save_stage 8_finish
+save_stage 9_finish
 
 # Merge the cells' layouts into the GDS
 set gds_files [lmap vt $vt_list {
@@ -48,6 +48,6 @@ foreach macro $macros {
   lappend lef_files $kit/lef/$macro.lef
 }
 exec klayout -zz -r $::env(FLOW_DIR)/merge_gds.py \
-  -rd tech=$platform/KLayout/asap7.lyt -rd def_file=$results/8_finish.def -rd top=$design \
+  -rd tech=$platform/KLayout/asap7.lyt -rd def_file=$results/9_finish.def -rd top=$design \
   -rd lefs=[join $lef_files ,] -rd gds=[join $gds_files ,] -rd out=$results/$design.gds \
   >@ stdout 2>@ stderr

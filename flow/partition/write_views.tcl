@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 set corner $::env(VIEW_CORNER)
 set codes {slow SS typical TT fast FF}
 read_libraries [list $corner [dict get $codes $corner]]
-read_db $results/8_finish.odb
+read_db $results/9_finish.odb
 
 # Read the constraints without the port drivers, which the model would count into every arc
 set sdc_copy $results/$design.views.sdc

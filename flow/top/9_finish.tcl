@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage 7_route
+open_stage 8_eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
@@ -23,7 +23,7 @@ check_placement -verbose
 # Write the layout and netlist
 # Both are written ahead of extraction, which drops the router's patches.
 write_verilog $results/$design.v
-save_stage 8_finish
+save_stage 9_finish
 
 # Extract and time the filled layout at both corners
 set extraction_rules $platform/rcx_patterns.rules
@@ -31,10 +31,10 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/$design.spef
 set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
 extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
-report_stage_timing 8_finish
+report_stage_timing 9_finish
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
-    set file $reports/8_finish.$corner.$check.rpt
+    set file $reports/9_finish.$corner.$check.rpt
     report_checks -path_delay $delay -scenes $corner -group_path_count 10 -digits 1 > $file
     set handle [open $file]
     set slacks [lmap {line slack} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} [read $handle]] {set slack}]
@@ -42,10 +42,10 @@ foreach corner {slow fast} {
     if {![llength $slacks]} {
       error "finish: no $check slack at the $corner corner in $file"
     }
-    puts [format "8_finish %s %s: worst slack %.1f ps" $corner $check [tcl::mathfunc::min {*}$slacks]]
+    puts [format "9_finish %s %s: worst slack %.1f ps" $corner $check [tcl::mathfunc::min {*}$slacks]]
   }
 }
-report_power -corner slow > $reports/8_finish.power.rpt
+report_power -corner slow > $reports/9_finish.power.rpt
 
 # Merge the cells' and the partition's layouts into the GDS
 # The staging macros have no layout and keep their LEF abstracts.
@@ -58,6 +58,6 @@ foreach vt $vt_list {
 }
 lappend lef_files $kit/lef/$staging_macro.lef $partition_views/join_partition.lef
 puts [exec klayout -zz -r $::env(FLOW_DIR)/merge_gds.py \
-  -rd tech=$platform/KLayout/asap7.lyt -rd def_file=$results/8_finish.def -rd top=$design \
+  -rd tech=$platform/KLayout/asap7.lyt -rd def_file=$results/9_finish.def -rd top=$design \
   -rd lefs=[join $lef_files ,] -rd gds=[join $gds_files ,] -rd blocks=$partition_views/join_partition.gds \
   -rd out=$results/$design.gds 2>@1]
