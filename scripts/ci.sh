@@ -5,22 +5,19 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
 
-# Run one step, log it and count it
+# Run one step, log it and record its outcome
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "ci: $name"
+  echo "ci: $name started"
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed > "$out/$name.status"
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo failed > "$out/$name.status"
     tail -25 "$out/$name.log"
     echo "ci: $name FAILED in $((SECONDS - start)) s"
   fi
@@ -32,34 +29,52 @@ signoff_only() {
   signoff run "$config" --only "$only" -j 4 --out "$folder"
 }
 
-# Model and cases
-step cases make cases-check
+# Check every netlist and layout of both levels for withdrawn macros
+withdrawn() {
+  flow/check_no_withdrawn.sh build/join_partition/synth/join_partition.v build/join_partition/results/join_partition.v \
+    build/join_partition/results/[5-9]_*.def build/join_initializer/synth/join_initializer.v \
+    build/join_initializer/results/join_initializer.v build/join_initializer/results/[5-9]_*.def
+}
 
-# Testbench, line and branch coverage and mutants, on the RTL
-step function_top signoff_only signoff/join_initializer.toml lock,design,bench,coverage,mutants build/ci/function_top
-step function_partition signoff_only signoff/join_partition.toml lock,design,mutants build/ci/function_partition
+# Simulation group: model, testbench, coverage, mutants and targets, on four jobs
+simulation() {
+  step cases make cases-check
+  step function_top signoff_only signoff/join_initializer.toml lock,design,bench,coverage,mutants build/ci/function_top
+  step function_partition signoff_only signoff/join_partition.toml lock,design,mutants build/ci/function_partition
+  step targets make targets
+}
 
-# Tone period, per-tone counts, Schur chain and rebanked buffers
-step targets make targets
+# Layout group: both levels at full size through detailed routing and the checks on them, on four threads
+layout() {
+  step layout_partition make part-finish part-views
+  step layout_top make top-finish
+  step withdrawn withdrawn
+  step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/5_place.def \
+    --out build/ci/early_partition
+  step early_top signoff run signoff/join_initializer.toml --early build/join_initializer/results/5_place.def \
+    --out build/ci/early_top
+  step floorplan make check-floorplan
+  step routed make check-routed
+  step equiv_partition make equiv-partition
+  step equiv_top make equiv-top
+}
 
-# Both levels at full size through detailed routing
-step layout_partition make part-finish part-views
-step layout_top make top-finish
+# Run the two groups side by side
+simulation &
+simulation_pid=$!
+layout &
+layout_pid=$!
+wait $simulation_pid $layout_pid
 
-# Constraints and taps of each level on its placed layout
-step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/5_place.def \
-  --out build/ci/early_partition
-step early_top signoff run signoff/join_initializer.toml --early build/join_initializer/results/5_place.def \
-  --out build/ci/early_top
-
-# Floorplan, scan and layer targets, and the routed results against the pending list
-step floorplan make check-floorplan
-step routed make check-routed
-
-# Last netlists of the flow against the RTL
-step equiv_partition make equiv-partition
-step equiv_top make equiv-top
-
-echo "ci: failed steps: ${failures[*]:-none}"
+# Count the outcomes
+passed=$(grep -l passed "$out"/*.status 2>/dev/null | wc -l)
+failures=$(grep -l failed "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
+failed=$(echo $failures | wc -w)
+expected=15
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "ci: $((passed + failed)) of $expected steps reported an outcome"
+  failed=$((failed + 1))
+fi
+echo "ci: failed steps: ${failures:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
