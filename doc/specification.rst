@@ -500,11 +500,19 @@ core is 1.5 times as wide as it is tall, on whole sites (0.054 um) and rows
 are not counted as used area, so they are paid for by the 37% left free.
 
 The first estimate, 180 x 120 um, holds 13,200 um2 of cells and macros at 63%,
-which leaves about 7,500 um2 for the final standard cells. The floorplan
-script recomputes the outline from each synthesis.
+which leaves about 7,500 um2 for the final standard cells. At RTL freeze the
+outline was derived once from the synthesis of run r026 (10,890 um2 of cells,
+1,160 um2 of scan growth), which asks for 30,434 um2 of core. On whole sites
+and rows at 3:2 that is a core of 213.678 x 142.56 um and a die of
+215.838 x 144.72 um (31,236 um2, against the goal of 31,240 um2). The core is
+now a fixed setting of ``flow/partition/2_floorplan.tcl``, so the abstract,
+the top outline and its channels no longer move with the cell count. The
+floorplan stage prints the utilization that the netlist is expected to reach
+on it, and the floorplan check fails where the final layout is more than 3
+points from 63%.
 
 ================================  ==================  ==========================
-figure                            first estimate      r026
+figure                            first estimate      frozen (r026)
 ================================  ==================  ==========================
 partition outline                 180 x 120 um        215.838 x 144.72 um
 cells and macros at 63%           13,200 um2          17,749 um2, with scan
@@ -774,13 +782,29 @@ withdrawn macro check                    no netlist or layout holds fakeram_256x
 SLVT share                               at most 25% of the cells at each level
 =======================================  ===================================================
 
+Post-route ECO
+~~~~~~~~~~~~~~
+
+Each level has an ECO stage, ``8_eco``, between routing and finish, which
+``make layout`` and ``make signoff`` run. It opens the routed database,
+extracts it as the finish stage does, and reads setup at the slow corner,
+hold at the fast corner and the slew, capacitance and fanout limits. A clean
+database is copied through unchanged, and the stage says so in its log and in
+``reports/8_eco.changes.rpt``. Otherwise the stage repairs on incremental
+global routes, legalizes only the new and resized cells, unroutes every net
+whose pins changed and routes those nets again in detail. It moves no macro,
+pin or outline, fails where the SLVT share passes 25%, and lists every
+changed cell with the slack before and after.
+
 Sign-off
 ~~~~~~~~
 
 The sign-off command, ``signoff``, is configured in ``signoff/`` for the
-partition and for the top. On every landing CI runs ``signoff run --only
-lock,design,bench,mutants``, the flow at full size to GDS at both
-levels, the floorplan check, the routed slack and router violations against
+partition and for the top. On every landing CI runs two groups side by side,
+each on four threads. The first runs ``signoff run --only
+lock,design,bench,coverage,mutants`` and ``make targets``. The second runs the
+flow at full size to GDS at both levels, the withdrawn macro check on every
+netlist and DEF, the floorplan check, the routed slack and router violations against
 ``signoff/pending``, the equivalence check of the last netlist against the RTL and
 ``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
 from a clean checkout and runs the whole command and the checks above. The
