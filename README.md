@@ -17,7 +17,7 @@ Figures are from the runs in `runs/runs.csv` (the commit of each is named there)
 | port budgets (`ef_` 360 ps, `cs_` 450 ps, `ring_` 3.2 ns) | as written in the SDC | met at the top's sign-off, ports clocked within the command's bar | r033 |
 | clock trees, flat | not set | clk 490 to 656 ps insertion at SS, 296 to 405 ps at FF; largest clock slew 75.5 ps (`make flat-timing`) | r032 |
 | SLVT cells | at most 25% | partition 22.5%, top 1.8% | r032 |
-| partition utilization | 63% | 63.1% | r026 |
+| partition utilization | 63% (outline frozen at 215.838 x 144.72 um) | 63.1% | r026 |
 | top channels between partitions | at most 12 um | 11.970 um and 11.976 um | r032 |
 | routing layers | partition M1-M6, top M1-M7, supply M8-M9 | held by the floorplan check and the routing check | r032 |
 | static IR drop | 0.5% in a partition, 2.5% at the top, 3% in all | partition 0.37% (VDD); top 1.70% (VDD) and 1.31% (VSS), each partition at its own run's power | r029, r033 |
@@ -30,7 +30,7 @@ Figures are from the runs in `runs/runs.csv` (the commit of each is named there)
 
 ## Status
 
-Both levels are signed off. The sign-off command gave SIGNOFF PASS for `join_partition` (run r029) and for `join_initializer` (run r033, on the same partition GDS and RTL), and the project's own scripts passed on that layout (floorplan, routed results, scan shift, reset checks, flat timing with the clock trees, rebanked read paths and targets, on the partition of r026 and the top of r032, and in the CI rehearsal r034). The figures that rest on the SRAMs' typical-only views are estimates.
+The design is not yet signed off at one commit. Each level has passed the sign-off command on its own, the partition in run r029 (commit 77aa274) and the top in run r033 (commit 05d3b48), and the project's own scripts passed on the partition of r026 and the top of r032. The design counts as signed off only when one `make signoff` from a clean checkout at one commit gives SIGNOFF PASS at both levels and every own script passes. The figures that rest on the SRAMs' typical-only views are estimates.
 
 The RTL is frozen at commit 7b39011. From then on an RTL change names, in its commit message, the report, review finding or failing test that calls for it.
 
@@ -44,7 +44,7 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 
 | command | what it does |
 |---|---|
-| `make layout` | both levels from synthesis to GDS, and the partition's LEF and per-corner Liberty views |
+| `make layout` | both levels from synthesis through routing, the post-route ECO stage and finish to GDS, and the partition's LEF and per-corner Liberty views |
 | `make signoff` | `make layout`, a whole sign-off run of the partition and then of the top, and then the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make ci` | the checks of a landing (see below) |
 | `make targets` | tone period, per-tone counts, Schur chain and memory bench on the RTL |
