@@ -10,6 +10,7 @@ include flow/partition.mk
 include flow/top.mk
 include tools/equiv.mk
 include model/cases.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
