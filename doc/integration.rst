@@ -11,25 +11,103 @@ as one block in the ASAP7 kit. Its ports are listed in `Interface
 Hand-off views
 --------------
 
-Every view is built from a clean checkout by the Makefile and lands in
-``build/``. None of them is committed, and the sign-off configuration of
-each level (``signoff/join_partition.toml`` and
-``signoff/join_initializer.toml``) names the file of each view.
+You build every view of both levels from a clean checkout with ``make
+handoff``. It runs ``make layout`` first and then writes one folder a level,
+``build/handoff/join_partition`` and ``build/handoff/join_initializer``. None
+of the views is committed. ``build/handoff/MANIFEST`` lists each file with its
+SHA-256 checksum and the commit that built it (``git describe --always
+--dirty``). The sign-off configuration of each level
+(``signoff/join_partition.toml`` and ``signoff/join_initializer.toml``) reads
+the same layouts from the flow's own folders.
 
-=============  ==================================  ==================================
-view           partition                           top
-=============  ==================================  ==================================
-GDS            final layout                        final layout, partition merged in
-LEF            abstract with M6 supply pins        .
-Liberty        slow, typical and fast              .
-netlist        synthesized and routed              synthesized and routed
-SPEF           one a corner                        one a corner
-SDC            func and shift                      func and shift
-=============  ==================================  ==================================
+=============  ====================================  ====================================
+view           partition                             top
+=============  ====================================  ====================================
+GDS            final layout                          final layout, with the partition's
+                                                     own layout in all four copies
+LEF            abstract with M6 supply pins          abstract with M9 supply pins
+Liberty        slow, typical and fast                slow, typical and fast
+netlist        routed, with fill                     routed, with fill
+SPEF           slow, typical and fast                slow, typical and fast
+SDC            func and shift                        func and shift
+database       ``.odb`` and DEF                      ``.odb`` and DEF
+macro list     ``macros.txt``                        ``macros.txt``
+=============  ====================================  ====================================
+
+Each file is named after its level, for example ``join_initializer_fast.lib``
+and ``join_initializer.shift.sdc``. Both folders hold the same
+``macros.txt``, the release's list from ``build/kit/macros.txt``. The top
+instantiates ``join_partition`` beside it, whose views are in the partition's
+folder.
+
+The Liberty views are written one corner to a session, from the functional
+SDC without its ``set_driving_cell`` line, so that the port driver is not
+counted into every arc. The top's views leave out the SDC's bounds and hold
+exceptions between clk and ring_clk, because the model writer drops every
+exception given with -to or -through. A path from a port across the two clocks can
+therefore read tighter in the view than the SDC asks. Both SDC files source
+the sign-off command's helper ``/opt/signoff/sdc.tcl`` for their port budgets,
+so you need it to read them.
+
+The kit has one extraction rules file (``rcx_patterns.rules``), and it holds
+one model. Each corner's SPEF is extracted from that model in its own pass over
+the final database, with couplings. The three files of a level are therefore
+equal apart from their names, and the corner's delays come from the Liberty
+that you read with them.
+
+The top's grid names no pin layer, so its database and DEF carry only short
+supply pins where the M1, M2, M6 and M8 straps meet the die edge. The top's
+abstract is written in a session that replaces these pins with every M9 strap
+of each rail (95 a rail, 1.6 um wide), where the bumps land. That session
+changes only its copy of the database in memory and never saves it, so the
+signed-off layout, its DEF and the GDS are not changed.
 
 The SRAM views of the kit are typical only. Timing on a path through a macro
 is therefore an estimate, and both levels derate the macro arcs by 10%
 instead of the 5% OCV of the cells.
+
+Reading the views back
+----------------------
+
+``make handoff-check`` reads every view in ``build/handoff`` back in the tool
+that consumes it. It builds nothing, so a missing view fails, and it runs
+every check and ends with a line that counts the checks passed and failed. Use
+``HANDOFF_DIR=`` to check another folder.
+
+=============  ==============  =================================================
+view           tool            check
+=============  ==============  =================================================
+all            make, shell     every view is present and not empty, and every
+                               file matches its checksum in ``MANIFEST``
+LEF, DEF,      OpenROAD        the cells and every listed macro are read, then
+macro list                     the DEF and the level's own abstract. The DEF's
+                               blocks must be on the list (the top's four
+                               copies of the partition from the partition's
+                               hand-off abstract). The abstract must match the
+                               DEF's die size and port names, with VDD and VSS
+                               on M6 (partition) or M9 (top) only
+GDS            KLayout         one top cell of the level's name. In the top,
+                               four instances of ``join_partition`` whose cell
+                               holds exactly the shapes and instances of the
+                               partition's own GDS
+Liberty, SDC   OpenSTA         each corner's view is linked in a wrapper with
+                               the netlist's ports, all of which it must have,
+                               and timed in each mode's SDC, which must give
+                               constrained setup and hold paths
+netlist, SPEF  the router's    the netlist is linked, each corner's SPEF is
+               timer           read at its corner, and setup and hold are timed
+                               at each corner in the functional SDC
+database       the router      the ``.odb`` holds the block with the DEF's
+                               instance and net counts
+=============  ==============  =================================================
+
+On the views of the first hand-off every check passed. The netlist checks
+found 41 (partition) and 3 (top) drivers without parasitics. All are
+full-adder outputs (CON, and SN twice in the partition) that drive no load,
+so they have no routed metal. A copy of the folder with the
+partition's LEF cut short after 20,000 bytes and the top's fast SPEF removed
+failed 5 of the 12 checks (the file list, the checksums, both abstract reads,
+which stop on the LEF parser's error, and the top's netlist read).
 
 Macros and the kit set-up
 -------------------------
