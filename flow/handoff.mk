@@ -22,10 +22,10 @@ handoff: layout $(HANDOFF_FILES)
 
 # Top abstract and timing views, one session a corner
 top-views: $(TOP_RESULTS)/$(TOP_DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/$(TOP_DESIGN)_$(corner).lib)
-$(TOP_RESULTS)/$(TOP_DESIGN).lef: $(TOP_RESULTS)/8_finish.odb $(TOP_FLOW)/write_abstract.tcl
+$(TOP_RESULTS)/$(TOP_DESIGN).lef: $(TOP_RESULTS)/9_finish.odb $(TOP_FLOW)/write_abstract.tcl
 	@echo "abstract: $(TOP_DESIGN)"
 	@$(TOP_ENV) $(call place_route,$(TOP_FLOW)/write_abstract.tcl,$(TOP_LOGS)/abstract.log)
-$(TOP_RESULTS)/$(TOP_DESIGN)_%.lib: $(TOP_RESULTS)/8_finish.odb $(TOP_FLOW)/write_views.tcl $(TOP_SDC_FUNC) \
+$(TOP_RESULTS)/$(TOP_DESIGN)_%.lib: $(TOP_RESULTS)/9_finish.odb $(TOP_FLOW)/write_views.tcl $(TOP_SDC_FUNC) \
   $(PARTITION_VIEWS)/$(PART_DESIGN)_%.lib
 	@echo "views top: $*"
 	@$(TOP_ENV) VIEW_CORNER=$* $(call place_route,$(TOP_FLOW)/write_views.tcl,$(TOP_LOGS)/views_$*.log)
@@ -41,15 +41,15 @@ endef
 
 # Views of one level from its results folder, with its parasitics written afresh for each corner
 define handoff_level
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(2)/$(1).gds,$(2)/8_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(2)/$(1).v,$(2)/8_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).def,$(2)/8_finish.def,$(2)/8_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).odb,$(2)/8_finish.odb,$(2)/8_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(2)/$(1).gds,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(2)/$(1).v,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).def,$(2)/9_finish.def,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).odb,$(2)/9_finish.odb,$(2)/9_finish.odb)
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(2)/$(1).lef,$(2)/$(1).lef)
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib))
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc,$(ROOT)/constraints/$(1).$(mode).sdc,$(ROOT)/constraints/$(1).$(mode).sdc))
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/macros.txt,$(KIT_DIR)/macros.txt,$(KIT_DIR)/macros.txt)
-$(HANDOFF_DIR)/$(1)/$(1)_slow.spef: $(2)/8_finish.odb $(HANDOFF_FLOW)/write_spef.tcl
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef: $(2)/9_finish.odb $(HANDOFF_FLOW)/write_spef.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(3)
 	@echo "handoff: $(1) parasitics"
 	@DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(2) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \

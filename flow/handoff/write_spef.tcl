@@ -4,7 +4,7 @@ set design $::env(DESIGN)
 set output $::env(HANDOFF_LEVEL_DIR)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir $output
-read_db $::env(RESULTS_DIR)/8_finish.odb
+read_db $::env(RESULTS_DIR)/9_finish.odb
 
 # Extract every corner from model 0
 # The kit's rules hold one model, so the three files carry the same values under each corner's name.

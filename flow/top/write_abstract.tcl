@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $results/8_finish.odb
+read_db $results/9_finish.odb
 set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 

@@ -16,7 +16,7 @@ foreach vt $vt_list {
 }
 read_liberty $kit/lib/$staging_macro.lib
 read_liberty $partition_views/join_partition_$corner.lib
-read_db $results/8_finish.odb
+read_db $results/9_finish.odb
 
 # Read the constraints without the port drivers, which the model would count into every arc
 set sdc_copy $results/$design.views_$corner.sdc
