@@ -279,6 +279,88 @@ drain engine           reads a half row in a cycle that the normalizer leaves
 extend sequencer       operand fetch of b, c and d, pass interleave, batch slots
 =====================  ===========================================================
 
+Registers
+~~~~~~~~~
+
+At two lanes synthesis gives the partition 15,913 registers and the top
+15,498. Most of them hold vectors that the lanes can read in any cycle, or
+half rows in flight between the store links and the partitions. A macro that
+gives one word a cycle can serve neither, so they stand in flops. The rest
+are pipeline stages for the 909 ps clock. The counts below are from the
+synthesized netlists, and the run record Size by unit gives them with the
+cells of each unit.
+
+=========================  =========  ==================================================
+partition unit             registers  what they hold, and why
+=========================  =========  ==================================================
+Schur unit, reciprocal     3,798      u of two tones (2 x 16 x 44 bits), because x of one
+and scaling                           tone is scaled while pass 1 of the next forms its
+                                      own u. x of the tone in pass 2 (16 x 36 bits),
+                                      which any lane reads in any pass-2 cycle. The
+                                      stages of the multipliers for c u, the Newton step,
+                                      the scaling and row j's exponent bound, which the
+                                      909 ps clock needs.
+Schur unit, lane           2,829      the 16 accumulators of w = c P (2 x 16 x 27 bits),
+reduction                             which sum down the columns over the whole of pass
+                                      1, and y (16 x 36 bits) for pass 2
+normalizer                 2,822      two row buffers of 16 entries x 64 bits, one for
+                                      each row parity, because a row's block exponent
+                                      needs all 16 entries before the first is rounded,
+                                      while the next row already leaves the lanes. The
+                                      shift stage and the write data of four banks.
+lane operands              2,581      b of two tones (2 x 16 x 32 bits), because the
+                                      fetch of the next tone's estimates overlaps the
+                                      frame. c as fetched and as aligned to the block
+                                      exponent (16 x 32 and 16 x 36 bits), and d. The
+                                      estimate buffer gives one word a cycle, and a lane
+                                      can need any b_l or c_k in every cycle.
+MAC lanes                  643 each   the two multiplier stages and the accumulate and
+                                      align stages (cycles c+3 to c+6)
+drain engine               671        two half rows (2 x 4 x 64 bits), so that a half row
+                                      is read in any cycle that the normalizer leaves
+                                      free and sent over four beats
+inverse buffer, row        640        the 5-bit exponent of every row of both batches
+exponents                             (2 x 4 x 16 x 5 bits). The operand stage takes the
+                                      largest of all rows of a slot at once, and the
+                                      drain sends a row's exponent with each half row.
+inverse buffer, queues     584        the two-word load queue of each input bank
+                                      (4 x 2 x 64 bits)
+load engine                192        the tags of up to 16 outstanding half-row requests
+                                      and the slot state
+pilot correlator           187        a four-sample queue in front of the two-cycle
+                                      read-modify-write, and the joining line's sample
+port registers             131        a flop on each port
+extend sequencer and core  190        frame and slot counters, the operation of each
+                                      lane, the held start, line and code
+estimate buffer            2          the bank of the read in flight
+=========================  =========  ==================================================
+
+=========================  =========  ==================================================
+top unit                   registers  what they hold, and why
+=========================  =========  ==================================================
+read link                  9,523      eight response entries of 256 bits and an exponent
+                                      for each partition, which keeps up to eight half
+                                      rows in flight (see `Interface <interface.rst>`_).
+                                      The request queues, the tag queue and the response
+                                      register.
+drain buffers              3,632      three half rows of four drain beats for each
+                                      partition, held until the write link grants it.
+                                      Ready is registered, so it falls while three beats
+                                      of room are left.
+ingest                     1,515      the 1,024-bit beat map of the symbol in progress,
+                                      the 256-bit set of accumulated pilot indices and
+                                      the beat register
+write link                 312        the 256-bit write beat and the credit counters
+start and status           186        the 78-bit status held on the core side and its
+handshakes                            snapshot on the ring side, and the start request
+sample distributor         137        the sample bus register and the read position
+join sequencer             98         state, counters and the lowest flagged tone
+ring node and registers    52         the frame in progress and the CONTROL register
+reset control and          27         the reset pipeline to every unit and partition
+synchronizers
+pilot generator            16         the signs of the 16 lines
+=========================  =========  ==================================================
+
 Memories
 --------
 
