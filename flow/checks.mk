@@ -22,6 +22,8 @@ CHECK_TOP_STITCH_LOG ?= $(TOP_LOGS)/5_place.log
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/$(TOP_DESIGN).spef
 FLAT_PART_NETLIST ?= $(CHECK_PART_NETLIST)
 FLAT_PART_SPEF ?= $(PART_RESULTS)/$(PART_DESIGN).spef
+FLAT_TOP_DEF ?= $(TOP_RESULTS)/8_finish.def
+FLAT_PART_LEF ?= $(PART_RESULTS)/$(PART_DESIGN).lef
 FLAT_MODES := func shift
 FLAT_VT ?= LVT RVT SLVT
 
@@ -127,6 +129,7 @@ flat-timing: $(CHECK_TOP_NETLIST) $(FLAT_PART_NETLIST) $(CHECKS)/flat_timing.tcl
 	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_PART_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PART_SPEF) \
 	    FLAT_PARTITIONS="u_partition0 u_partition1 u_partition2 u_partition3" FLAT_REPORTS=$(CHECK_BUILD)/flat FLAT_CLOCK_TREE=$(CHECKS)/clock_tree.tcl \
+	    FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_PARTITION_LEF=$(FLAT_PART_LEF) \
 	    FLAT_VT="$(FLAT_VT)" PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
 	    $(call place_route,$(CHECKS)/flat_timing.tcl,$(CHECK_BUILD)/flat/$$mode.log) ); \
 	  status=$$?; grep -E "^(flat timing|clock tree)" $(CHECK_BUILD)/flat/$$mode.log; \
