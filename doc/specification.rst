@@ -736,6 +736,64 @@ has its own tree. ``ring_clk`` drives only the ring node and the ring side of
 the synchronizers in the south margin. ``scan_en`` is distributed as a
 buffered tree, unregistered at the partition ports.
 
+The clk port stands on the south edge at x 152.4 um, and the root buffer in
+the south margin 33 um east of it. The trunk runs north up the vertical
+channel to the crossing of the two channels at the center of the die, where
+the tree splits into three branches:
+
+- The west branch runs along the horizontal channel. One buffer drives the
+  clk pins of ``u_partition0`` and ``u_partition3``, which face the channel
+  from either side, and the rest drive the west strip (ingest, the staging
+  macros, the sample distributor) and the registers placed in the channel's
+  west half.
+- The east branch does the same for ``u_partition1`` and ``u_partition2`` and
+  for the east strip (read link, drain buffers and write link).
+- A short branch returns to the south margin for the handshake and reset
+  registers and a few ingest and drain buffer registers placed there.
+
+Each partition's clk pin feeds the partition's own tree, about 235 ps deep at
+SS. The tree builder takes that depth from the partition's timing view, so
+the four pins are clocked about 240 ps ahead of the top's registers and the
+partitions' registers land with the top's. The ``ring_clk`` port stands at x
+72.1 um, and its root and 23 more buffers in and near the south margin drive
+its 150 registers.
+
+The figures below are measured in the functional mode by ``make flat-timing``
+on the routed layout of the run record Clock branches, with extracted
+parasitics and 5% OCV. Insertion runs from the earliest early arrival to the
+latest late one, as the timer counts skew. The partition rows count each
+copy's registers and macros.
+
+=====================  =======  ================  =======  ================  =======
+branch                 sinks    insertion at SS   spread   insertion at FF   spread
+                                (ps)              (ps)     (ps)              (ps)
+=====================  =======  ================  =======  ================  =======
+partition clk pins     4        317.3 to 357.8    40.5     190.7 to 215.6    24.9
+``u_partition0``       15,925   491.2 to 607.1    115.9    296.3 to 367.7    71.4
+``u_partition1``       15,925   489.9 to 605.9    116.0    297.5 to 369.2    71.7
+``u_partition2``       15,925   490.1 to 606.1    116.0    297.6 to 369.3    71.7
+``u_partition3``       15,925   491.3 to 607.3    116.0    296.4 to 367.8    71.4
+west strip             1,341    510.3 to 598.5    88.2     307.7 to 363.2    55.5
+east strip             12,385   514.2 to 619.8    105.6    314.2 to 380.7    66.5
+channels and margins   1,626    504.9 to 655.7    150.8    296.2 to 405.3    109.1
+**clk, all sinks**     79,052   489.9 to 655.7    165.8    296.2 to 405.3    109.1
+``ring_clk``           150      102.1 to 128.7    26.6     58.7 to 75.3      16.6
+=====================  =======  ================  =======  ================  =======
+
+The derate alone puts about 10% of the insertion between the early and the
+late arrival at one pin (about 70 ps at a west strip register at SS), so the
+late arrivals of all clk sinks span only 100 ps (555.6 to 655.7 ps at SS).
+The top of that range is a tail of 14 read link and drain buffer registers
+placed in the channels and margins, at 620 to 656 ps.
+
+The spread does not limit the paths between the top and the partitions, and
+balancing the branches would not help them. The worst such path has 169.4 ps
+of setup slack at SS and 33.0 ps of hold slack at FF. On the worst setup and
+hold paths the launch and the capture register arrive within 13 ps of each
+other at the same derate. The rest of the skew between them is the derate on
+the part of the tree that they do not share (about 440 ps of it at SS on the
+worst setup path), which balancing leaves as it is.
+
 Port budgets
 ------------
 
