@@ -38,6 +38,8 @@ UNITS = {
     ],
 }
 SHARED = "shared by several units"
+PORTS = "logic between ports alone"
+unit_rank = {PORTS: (100, ""), SHARED: (101, "")}
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
@@ -129,10 +131,6 @@ def read_log_totals(path):
     if set(totals) != {"cells", "registers"}:
         fail(f"no cell and register totals in {path}")
     return totals
-
-
-PORTS = "logic between ports alone"
-unit_rank = {PORTS: (100, ""), SHARED: (101, "")}
 
 
 def unit_of(level, name):
