@@ -279,6 +279,25 @@ drain engine           reads a half row in a cycle that the normalizer leaves
 extend sequencer       operand fetch of b, c and d, pass interleave, batch slots
 =====================  ===========================================================
 
+Size
+~~~~
+
+The first estimates were about 60,000 cells a partition and 30,000 at the
+top, about 270,000 cells as placed. Synthesis at two lanes, the least that
+the design accepts, gives 67,875 cells a partition and 29,168 at the top
+(run r026), and the synthesis at five lanes gave about 95,000 cells a
+partition. A lane therefore costs about 9,000 cells with its share of the
+operands and the reduction, on a base of about 49,800. The estimate of the
+partition is thus corrected, not missed, and the planned size is the
+measured one: 67,875 cells a partition and 29,168 at the top, about 300,000
+cells in all (4 x 67,875 + 29,168 = 300,668), with 52 macros.
+
+The sign-off limits set a ceiling of 120,000 cells for the partition and
+60,000 for the top, twice the first estimates, because synthesis settings
+alone can move a count by half. The project holds each level to its own
+synthesized count, which ``runs/runs.csv`` and the run records give for every
+run, and nothing is added or removed to move it.
+
 Registers
 ~~~~~~~~~
 

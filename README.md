@@ -25,7 +25,7 @@ Figures are from the runs in `runs/runs.csv` (the commit of each is named there)
 | tone period | 768/lanes rounded up, at most 775 lane cycles a tone | 384 cycles at two lanes, 768 lane cycles | `make targets` |
 | per-tone cycle counts | equal to the reference model's | 252 intervals equal in the workload run | `make targets` |
 | buffer latencies after the rebank | unchanged | inverse read reaches the lane operand registers in the macro's read cycle (+242.3 ps); estimate read-modify-write in two cycles (+51.5 ps); memory bench passes | `make rebank-paths`, `make targets` |
-| cells | about 60,000 a partition, 30,000 top | partition 67,875 synthesized (80,273 routed), top 29,168 (45,926 routed) | r026, r032 |
+| cells | estimate about 60,000 a partition and 30,000 top (270,000 in all); corrected plan 67,875 a partition at two lanes and 29,168 top (about 300,000 in all) | partition 67,875 synthesized (80,273 routed), top 29,168 (45,926 routed) | r026, r032 |
 | SRAMs as placed | 52 | 52 (12 in each partition, 4 at the top) | r032 |
 
 ## Status
