@@ -255,7 +255,10 @@ read request                sent only with a read credit and a free response ent
 read response               in request order, routed to its partition by an in-order
                             tag queue. A response with no request outstanding is an
                             error (an assertion fails) and is ignored.
-write beat                  sent only with a write credit
+write beat                  sent only with a write credit. Credits are spent in the
+                            order of their pulses, and a credit pulsed in cycle c is
+                            spent in cycle c+3 at the earliest. A half row that waits
+                            in the top for that credit alone is sent in exactly c+3.
 write credit                returned by the store when the beat is stored in its bank
 write pool                  the write-credit count at ``ctl_start`` is the store's pool.
                             The store must have granted its whole pool by then and must

@@ -883,7 +883,10 @@ checks:
   ``cs_commit``,
 - the per-tone counts, exactly in runs whose store answers within a fixed
   latency and never withholds credits, and only as a lower bound in runs with
-  back-pressure.
+  back-pressure,
+- the write-credit latency of `Interface <interface.rst>`_ (Store links). No
+  beat spends a credit early, and in the backpressure run beats are also seen
+  at exactly that latency.
 
 The workload run prints ``FIGURE tone_cycles N`` (the mean interval between
 the completions of successive tones of one partition, the largest over the
