@@ -220,25 +220,63 @@ ports                                  clock     input and output delay
 Rebanked buffers
 ----------------
 
-The memory release withdrew fakeram_256x128, on which both partition buffers
-were first planned. Both are rebanked, and the design keeps their cycle
-latencies. The cycle latencies are checked by the partition memory bench and
-by the per-tone counts of the testbench's workload run, which equal the
-reference model's. The read paths are timed on the partition's final layout
-at the slow corner by ``make rebank-paths``.
+The memory release withdrew fakeram_256x128 (256 words of 128 bits), on which
+both partition buffers were first planned: one macro for each batch of the
+inverse buffer and two for the estimates. Both buffers are rebanked on
+shapes of the release, and each keeps its cycle latency. The latencies are
+measured by the partition memory bench (``tests/unit/partition_mem_tb.sv``,
+run by ``make targets``) and by the testbench's per-tone counts, which equal
+the reference model's. The read paths are timed at the slow corner on the
+partition's final layout by ``make rebank-paths``. Every figure below comes
+from the release run r036, and the slacks rest on the SRAMs' typical-only
+views, derated by 10%, so they are estimates.
 
-================  ==========================  ================================  ==============================
-buffer            shapes                      latency kept                      measured (run r026)
-================  ==========================  ================================  ==============================
-inverse buffer    8 x fakeram7_128x64, two    read data reaches the lane        met: worst path from an SRAM
-                  batches of four banks       operand registers through the     clock pin to a lane operand
-                                              bank select in the macro's read   register has +242.3 ps of
-                                              cycle                             slack
-estimate buffer   4 x fakeram_256x64, one     two-cycle read-modify-write       met: read, add and write-back
-                  bank per local tone mod 4                                     path has +51.5 ps of slack;
-                                                                                back-to-back samples on one
-                                                                                word pass the memory bench
-================  ==========================  ================================  ==============================
+Inverse buffer
+~~~~~~~~~~~~~~
 
-These figures rest on the SRAMs' typical-only views, derated by 10%, and are
-estimates.
+==========================  ===========================================================
+item                        value
+==========================  ===========================================================
+withdrawn shape             2 x fakeram_256x128, one a batch
+new shape                   8 x fakeram7_128x64 (128 words of 64 bits), two batches of
+                            four banks, input batch in banks 0 to 3 and output batch in
+                            banks 4 to 7
+bank                        cp mod 4, where cp is the column pair (entries 2cp and 2cp+1)
+address                     slot x 32 + row x 2 + (cp >> 2), where slot is the tone
+                            slot m mod 4
+word                        {imag 2cp+1, real 2cp+1, imag 2cp, real 2cp}, real part of
+                            entry 2cp in bits [15:0]
+read latency                one cycle: the address is registered at one edge and the
+                            word reaches the lane operand register through the bank
+                            select at the next. The memory bench compares every read
+                            one cycle after it (16,384 input words, all equal).
+write latency               one cycle: a word written at one edge is read back from
+                            the next. The load engine writes the input batch, and the
+                            normalizer writes the output batch, a row of eight words
+                            over two cycles.
+per-tone counts             tone period 384 cycles at two lanes, 252 per-tone intervals
+                            of the workload run equal to the model's
+read path at SS             +242.3 ps from an SRAM clock pin to a lane operand
+                            register (estimate)
+==========================  ===========================================================
+
+Estimate buffer
+~~~~~~~~~~~~~~~
+
+==========================  ===========================================================
+item                        value
+==========================  ===========================================================
+withdrawn shape             2 x fakeram_256x128
+new shape                   4 x fakeram_256x64 (256 words of 64 bits)
+bank                        m mod 4, where m is the local tone
+address                     (m >> 2) x 16 + k, where k is the line
+word                        the column and row accumulators of line k at one tone,
+                            each complex, in four 16-bit fields
+read-modify-write latency   two cycles: the word is read in the first cycle, and the
+                            sum is added and written in the second. Back-to-back
+                            samples on one word and three symbols at the full sample
+                            rate pass the memory bench (1,024 estimate words checked).
+read latency, core port     one cycle (every estimate word read through the core port
+                            is compared one cycle after its read)
+read, add and write at SS   +51.5 ps (estimate)
+==========================  ===========================================================

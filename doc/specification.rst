@@ -962,9 +962,10 @@ Sign-off
 ~~~~~~~~
 
 The sign-off command, ``signoff``, is configured in ``signoff/`` for the
-partition and for the top. On every landing CI runs two groups side by side,
-each on four threads. The first runs ``signoff run --only
-lock,design,bench,coverage,mutants`` and ``make targets``. The second runs the
+partition and for the top. On every landing CI runs three groups side by side,
+each on four threads. The first runs the top's ``signoff run --only
+lock,design,bench,coverage,mutants``. The second runs the model's case check,
+the partition's mutants and ``make targets``. The third runs the
 flow at full size to GDS at both levels, the withdrawn macro check on every
 netlist and DEF, the floorplan check, the routed slack and router violations against
 ``signoff/pending``, the equivalence check of the last netlist against the RTL and

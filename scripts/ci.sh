@@ -36,10 +36,14 @@ withdrawn() {
     build/join_initializer/results/join_initializer.v build/join_initializer/results/[5-9]_*.def
 }
 
-# Simulation group: model, testbench, coverage, mutants and targets, on four jobs
-simulation() {
-  step cases make cases-check
+# Testbench group: the top's testbench, coverage and mutants, on four jobs
+testbench() {
   step function_top signoff_only signoff/join_initializer.toml lock,design,bench,coverage,mutants build/ci/function_top
+}
+
+# Model group: cases, the partition's mutants and the targets, on four jobs
+model() {
+  step cases make cases-check
   step function_partition signoff_only signoff/join_partition.toml lock,design,mutants build/ci/function_partition
   step targets make targets
 }
@@ -59,18 +63,20 @@ layout() {
   step equiv_top make equiv-top
 }
 
-# Run the two groups side by side
-simulation &
-simulation_pid=$!
+# Run the three groups side by side
+testbench &
+testbench_pid=$!
+model &
+model_pid=$!
 layout &
 layout_pid=$!
-wait $simulation_pid $layout_pid
+wait $testbench_pid $model_pid $layout_pid
 
 # Count the outcomes
 passed=$(grep -l passed "$out"/*.status 2>/dev/null | wc -l)
 failures=$(grep -l failed "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(echo $failures | wc -w)
-expected=15
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) of $expected steps reported an outcome"
   failed=$((failed + 1))
