@@ -60,3 +60,6 @@ equiv-partition: $(EQUIV_PART_NETLIST)
 # straight to it, so the copy of the netlist is wired as the RTL there. The shift simulation checks the chains.
 equiv-top: $(EQUIV_TOP_NETLIST)
 	$(call equiv_run,top,$(TOP_DESIGN),$(sort $(TOP_RTL) $(PART_RTL)),$(EQUIV_TOP_NETLIST),$(TOP_SYNTH)/hints,clk ring_clk,off,join_partition,u_partition0/scan_in=scan_in[7:0])
+
+# Proofs of the surviving mutants
+include $(TOOLS_DIR)/survivors.mk
