@@ -9,7 +9,7 @@ set threads $::env(SURVIVOR_THREADS)
 set chosen $::env(SURVIVORS)
 
 # Checks: patch, unit, constraint wrapper, the RTL that they need and extra job keys
-# The spaced run of schur_x_order is a diagnosis, since its argument names no constraint.
+# The free run of load_slot_count and the spaced run of schur_x_order are diagnoses.
 set schur_files {common/join_pkg.sv partition/join_extend_pkg.sv partition/join_complex_multiplier.sv
   partition/join_multiplier.sv partition/join_schur_unit.sv}
 set survivors [dict create \
@@ -21,6 +21,7 @@ set survivors [dict create \
   schur_s_valid [list schur_s_valid join_schur_unit {} $schur_files {}] \
   load_queue_reset [list load_queue_reset join_load_queue {} {partition/join_load_queue.sv} {}] \
   schur_g_lead_low [list schur_g_lead_low join_schur_unit schur_chain_spacing.sv $schur_files {}] \
+  load_slot_count_free [list load_slot_count join_load_engine {} {partition/join_load_engine.sv} {}] \
   schur_x_order_spaced [list schur_x_order join_schur_unit schur_chain_spacing.sv $schur_files {}] \
   schur_g_lead_unset [list schur_g_lead join_schur_unit schur_chain_spacing.sv $schur_files \
     {unset_registers: chosen_after_reset}]]
