@@ -9,7 +9,7 @@ set threads $::env(SURVIVOR_THREADS)
 set chosen $::env(SURVIVORS)
 
 # Checks: patch, unit, constraint wrapper, the RTL that they need and extra job keys
-# The free run of load_slot_count and the spaced run of schur_x_order are diagnoses.
+# The free run of load_slot_count and the spaced runs of schur_x_order are diagnoses.
 set schur_files {common/join_pkg.sv partition/join_extend_pkg.sv partition/join_complex_multiplier.sv
   partition/join_multiplier.sv partition/join_schur_unit.sv}
 set survivors [dict create \
@@ -23,6 +23,7 @@ set survivors [dict create \
   schur_g_lead_low [list schur_g_lead_low join_schur_unit schur_chain_spacing.sv $schur_files {}] \
   load_slot_count_free [list load_slot_count join_load_engine {} {partition/join_load_engine.sv} {}] \
   schur_x_order_spaced [list schur_x_order join_schur_unit schur_chain_spacing.sv $schur_files {}] \
+  schur_x_order_tone [list schur_x_order join_schur_unit schur_tone_spacing.sv $schur_files {}] \
   schur_g_lead_unset [list schur_g_lead join_schur_unit schur_chain_spacing.sv $schur_files \
     {unset_registers: chosen_after_reset}]]
 
