@@ -12,7 +12,7 @@ wrapper that both sides share, and nothing else is constrained. The patches
 and wrappers are in ``tests/cases/survivors``. The RTL was not changed.
 
 The runs used three threads beside a sign-off run, on commit 0647039, and the
-extra runs below on bb8e74e:
+extra runs below on the commits that add them:
 
 .. code-block:: text
 
@@ -36,10 +36,10 @@ Results
 A mutant counts as proved only when the checker ends with its pass exit code
 (0). Exit 1 means that it found a difference and wrote a trace, and exit 2
 that it reached no answer within the budget. The trace has two frames to a
-clock cycle. The last four rows are the extra runs: the word count mutant
-without its wrapper, the ``x_order`` mutant with chains spaced as for mutant 3,
-mutant 3 again with registers that no reset sets taken as chosen after the
-reset, and the failing check below.
+clock cycle. The last five rows are the extra runs: the word count mutant
+without its wrapper, the ``x_order`` mutant with chains spaced as for mutant 3
+and with chains a tone apart, mutant 3 again with registers that no reset sets
+taken as chosen after the reset, and the failing check below.
 
 ===  ========================  ===========  =============  =========================================  ======
 no.  patch                     unit         constraint     result                                     time
@@ -52,6 +52,7 @@ no.  patch                     unit         constraint     result               
 6    ``schur_s_valid``         Schur unit   none           differs at ``range_flag`` (frame 20)       43 s
 4    ``load_slot_count_free``  load engine  none           differs at ``in_slot_full[0]`` (frame 74)  4 s
 1    ``schur_x_order_spaced``  Schur unit   chain spacing  differs at ``x_saturated`` (frame 70)      130 s
+1    ``schur_x_order_tone``    Schur unit   tone spacing   differs at ``x_file[504]`` (frame 162)     116 s
 3    ``schur_g_lead_unset``    Schur unit   chain spacing  no answer                                  1061 s
 bad  ``schur_g_lead_low``      Schur unit   chain spacing  differs at ``right_shift[0]`` (frame 38)   61 s
 ===  ========================  ===========  =============  =========================================  ======
@@ -102,7 +103,12 @@ arrive, and their saturation is then counted for the new tone. This path was
 read from the RTL and the traces. The spaced run
 (``SURVIVORS=schur_x_order_spaced``) also differs at ``x_saturated``, but its
 second chain starts 17 cycles after the first, inside the first one's walk,
-so it does not show the case of chains a tone period apart by itself. The
+so it does not show the case of chains a tone period apart by itself. A run
+with ``schur_tone_spacing.sv`` (chains at least 64 cycles apart, no row
+written into the slot parity that the last chain reads, and the joining line
+held from reset, all as in one join) differed at ``x_file[504]`` in frame 162.
+Its trace was not worked through, so it neither confirms nor rules out this
+path. The
 argument covers only the repeated order-0 step and misses this path. It can
 reach the partition's flag only in a tone where the previous tone's reciprocal
 saturates a row of x that the tone's own does not. This was not shown at the
