@@ -100,16 +100,15 @@ The mutated walk never ends, so in steps 7 and 8 of the next chain it still
 issues two products of the previous chain's reciprocal with the new tone's
 stored u. Step 8 clears ``x_saturated`` just before those two products
 arrive, and their saturation is then counted for the new tone. This path was
-read from the RTL and the traces. The spaced run
-(``SURVIVORS=schur_x_order_spaced``) also differs at ``x_saturated``, but its
-second chain starts 17 cycles after the first, inside the first one's walk,
-so it does not show the case of chains a tone period apart by itself. A run
-with ``schur_tone_spacing.sv`` (chains at least 64 cycles apart, no row
-written into the slot parity that the last chain reads, and the joining line
-held from reset, all as in one join) differed at ``x_file[504]`` in frame 162.
-Its trace was not worked through, so it neither confirms nor rules out this
-path. The
-argument covers only the repeated order-0 step and misses this path. It can
+read from the RTL, not from a trace. The spaced run
+(``SURVIVORS=schur_x_order_spaced``) also differs at ``x_saturated``, but a
+spacing of 16 cycles is shorter than a chain and its walk (about 30 cycles),
+so it does not show the case of chains a tone period apart. A run with
+``schur_tone_spacing.sv`` (chains at least 64 cycles apart, no row written
+into the slot parity that the last chain reads, and the joining line held from
+reset, all as in one join) differed at ``x_file[504]`` in frame 162. Its trace
+was not worked through, so it neither confirms nor rules out this path. The
+argument covers only the repeated order-0 step, not this path. It can
 reach the partition's flag only in a tone where the previous tone's reciprocal
 saturates a row of x that the tone's own does not. This was not shown at the
 partition, and a testbench case with such a row is needed to decide it.
