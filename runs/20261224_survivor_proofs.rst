@@ -11,7 +11,7 @@ property of the unit's inputs, exactly that property is built into a small
 wrapper that both sides share, and nothing else is constrained. The patches
 and wrappers are in ``tests/cases/survivors``. The RTL was not changed.
 
-The runs used three threads beside a sign-off run, on commit 0647039, and the
+The runs used three threads beside a sign-off run, on commit c819b4e, and the
 extra runs below on the commits that add them:
 
 .. code-block:: text

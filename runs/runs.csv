@@ -26,3 +26,5 @@ r032,2026-12-24,join_initializer,final,46.3,0.0,6.5,0,0,,05d3b48,20261224_top_si
 r033,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,05d3b48,20261224_top_signoff.rst
 r034,2026-12-24,join_initializer,route,,,,0,0,,09e38af,20261224_top_signoff.rst
 r035,2026-12-24,join_partition,eco,15.0,0.0,11.2,0,0,,94574bf,20261224_eco_exercise.rst
+r037,2026-12-24,join_initializer,route,,,,0,0,,c4a4d7d,20261224_release.rst
+r038,2026-12-24,join_initializer,route,,,,0,0,,d015c3a,20261224_release.rst
