@@ -64,6 +64,10 @@ if {$clean} {
   # Pass a clean database through unchanged
   file copy -force $results/7_route.odb $results/8_eco.odb
   file copy -force $results/7_route.def $results/8_eco.def
+
+  # Date the copies now, since a copy keeps the routed database's time and make would run the stage again
+  file mtime $results/8_eco.odb [clock seconds]
+  file mtime $results/8_eco.def [clock seconds]
   set report [open $reports/8_eco.changes.rpt w]
   puts $report "no violation: the routed database passed through unchanged"
   close $report
