@@ -152,7 +152,7 @@ ir-estimate: $(PART_RESULTS)/9_finish.odb $(CHECKS)/ir_estimate.tcl
 	  $(call place_route,$(CHECKS)/ir_estimate.tcl,$(CHECK_DIR_partition)/ir_estimate.log); \
 	  status=$$?; grep -E "^ir estimate|Percentage drop" $(CHECK_DIR_partition)/ir_estimate.log; exit $$status
 
-checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths
+checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths ir-estimate
 checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing
 
 endif
