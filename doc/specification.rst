@@ -978,27 +978,27 @@ with its figure.
 Measured figures
 ----------------
 
-The figures below come from the runs listed in ``runs/runs.csv``, each named
-by its run, or by the make target that measures it. The SRAM
+The figures below come from the release run r036 (commit 6023501), listed in
+``runs/runs.csv``, or from the make target that measures it. The SRAM
 views are typical only, so a timing figure on a path through a macro is
 an estimate.
 
 =======================================  ============  ============  =========
 figure                                   target        measured      run
 =======================================  ============  ============  =========
-``FIGURE tone_cycles`` (workload)        384           384           r029
-``FIGURE lanes``                         2             2             r029
+``FIGURE tone_cycles`` (workload)        384           384           r036
+``FIGURE lanes``                         2             2             r036
 Schur chain, longest in any run          <= 28 (23)    23            targets
 per-tone counts against the model        equal         equal         targets
-partition cells                          about 60,000  67,875        r026
-top cells                                about 30,000  29,168        r026
-partition utilization                    63%           63.1%         r029
-SLVT share, partition and top            <= 25%        22.5%, 1.8%   r032
-partition WNS at SS, func                >= 0 ps       +51.8 ps      r029
-top WNS at SS, func                      >= 0 ps       +55.8 ps      r033
-inverse read to lane operand register    >= 0 ps       +242.3 ps     r026
-partition static IR drop                 <= 0.5%       0.37%         r029
-top static IR drop                       <= 2.5%       1.70%         r033
-macros as placed                         52            52            r032
+partition cells                          67,875 plan   67,875        r036
+top cells                                29,168 plan   29,168        r036
+partition utilization                    63%           63.1%         r036
+SLVT share, partition and top            <= 25%        22.5%, 1.8%   r036
+partition WNS at SS, func                >= 0 ps       +51.8 ps      r036
+top WNS at SS, func                      >= 0 ps       +55.8 ps      r036
+inverse read to lane operand register    >= 0 ps       +242.3 ps     r036
+partition static IR drop                 <= 0.5%       0.37%         r036
+top static IR drop                       <= 2.5%       1.70%         r036
+macros as placed                         52            52            r036
 =======================================  ============  ============  =========
 

@@ -17,7 +17,7 @@ run       run name, ``r`` and a number in the order of the runs of its level
 date      UTC date of the run, as YYYY-MM-DD
 level     ``join_partition`` or ``join_initializer``
 stage     last stage reached: ``synth``, ``floorplan``, ``place``, ``cts``,
-          ``route``, ``final`` or ``signoff``
+          ``route``, ``eco``, ``final`` or ``signoff``
 wns_ps    worst setup slack at the slow corner in ps, from the stage's report
 tns_ps    total negative setup slack in ps
 hold_ps   worst hold slack at the fast corner in ps

@@ -28,3 +28,5 @@ r034,2026-12-24,join_initializer,route,,,,0,0,,09e38af,20261224_top_signoff.rst
 r035,2026-12-24,join_partition,eco,15.0,0.0,11.2,0,0,,94574bf,20261224_eco_exercise.rst
 r037,2026-12-24,join_initializer,route,,,,0,0,,c4a4d7d,20261224_release.rst
 r038,2026-12-24,join_initializer,route,,,,0,0,,d015c3a,20261224_release.rst
+r036,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19066,6023501,20261224_release.rst
+r036,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,6023501,20261224_release.rst
