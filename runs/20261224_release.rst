@@ -106,6 +106,16 @@ ran in the CI rehearsal r038 (the top's testbench, coverage and mutants
 passed), and the flat timing session at the later commit passed on the
 release layouts.
 
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` then ran on the release build at
+commit d64d6b2. The manifest lists 28 files, each with its checksum and that
+commit, and the read-back passed 12 of 12 checks (abstracts against the DEF,
+the top's 95 M9 supply shapes a rail, the GDS with four copies of the
+partition, Liberty with the SDC in the timer at three corners, netlist with
+SPEF, and each database against its DEF).
+
 Findings of the first full pass
 -------------------------------
 

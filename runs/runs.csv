@@ -30,3 +30,4 @@ r037,2026-12-24,join_initializer,route,,,,0,0,,c4a4d7d,20261224_release.rst
 r038,2026-12-24,join_initializer,route,,,,0,0,,d015c3a,20261224_release.rst
 r036,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19066,6023501,20261224_release.rst
 r036,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,6023501,20261224_release.rst
+r039,2026-12-24,join_initializer,route,,,,0,0,,34c3bba,20261224_release.rst
