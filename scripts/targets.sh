@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${TARGETS_BUILD:-build/targets}
+design=${TARGETS_DESIGN:-designs/join_initializer.json}
 mkdir -p "$out"
 failed=0
 
@@ -23,12 +24,12 @@ judge() {
 
 # Run the workload on the RTL for the tone period and the per-tone counts
 lanes=$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' rtl/common/join_pkg.sv)
-echo "targets: workload run on the RTL, LANES $lanes"
+echo "targets: workload run on the RTL of $design, LANES $lanes"
 make --no-print-directory "$PWD/build/checks/cells.v" > "$out/cells.log" 2>&1 || { echo "targets: cell models FAIL, see $out/cells.log"; failed=1; }
 {
   echo build/checks/cells.v
   ls rtl/models/*.sv
-  python3 -c 'import json; d=json.load(open("designs/join_initializer.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design"
 } > "$out/workload.f"
 if ! make --no-print-directory simulate-list LIST="$out/workload.f" TOP=join_initializer_tb \
     PLUSARGS="+test=workload" > "$out/workload.log" 2>&1; then
