@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: cases cases-check schedule-check
+.PHONY: cases cases-check schedule-check abort-model-check
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
@@ -12,3 +12,6 @@ cases-check:
 
 schedule-check:
 	$(PYTHON) model/schedule.py
+
+abort-model-check:
+	$(PYTHON) model/initializer.py

@@ -52,9 +52,13 @@ class Correlator:
             word[index] = wrap(value, 16)
 
 
-def correlate(symbols, join_line):
+def correlate(symbols, join_line, words=None):
     # Return [partition] correlators after every accepted symbol
+    # words, [tone, line, 4], is what the estimate buffers hold before the first symbol.
     correlators = [Correlator(p, join_line) for p in range(PARTITIONS)]
+    if words is not None:
+        for correlator in correlators:
+            correlator.words = np.array(words[correlator.partition::PARTITIONS], dtype=np.int64)
     for order, (pilot, staging) in enumerate(symbols):
         for beat in distribute(staging, pilot, join_line, first=(order == 0)):
             for correlator in correlators:

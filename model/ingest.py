@@ -82,3 +82,25 @@ def run_ingest(beats, pilot_length):
         current = None
 
     return result
+
+
+# Release 1.1: join abort
+
+DECIDE_CYCLES = 4
+
+
+def abort_beat_kept(beat_cycle, abort_cycle):
+    # A beat taken up to the cycle of acceptance is staged and can end the open symbol, which is
+    # then counted as incomplete. A later beat is discarded.
+    return beat_cycle <= abort_cycle
+
+
+def abort_decision(last_beat_cycle, abort_cycle):
+    # Return what becomes of a symbol whose last beat is taken in last_beat_cycle, for an abort
+    # accepted in abort_cycle. A symbol still in the decide pipeline is dropped uncounted.
+    if last_beat_cycle + DECIDE_CYCLES <= abort_cycle:
+        return "decided"
+    if last_beat_cycle <= abort_cycle:
+        return "dropped"
+    return "discarded"
+
