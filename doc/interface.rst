@@ -309,6 +309,22 @@ address  name             access  reset   fields
 0x07     ACCEPTED         R       0x0000  symbols accepted in this join
 =======  ===============  ======  ======  =====================================================
 
+Release 1.1 adds the join abort (see Join abort) and changes the registers
+in the fields below and nowhere else. Each field resets to 0.
+
+=======  ========  ====  ======  ===================================================  =======
+address  name      bits  access  field                                                release
+=======  ========  ====  ======  ===================================================  =======
+0x01     CONTROL   [8]   R       start pending, 1 only while a start crosses to the   1.1
+                                 core (0 while an abort crosses)
+0x01     CONTROL   [9]   W       abort: write 1 with [8] at 0 to abort the join       1.1
+0x01     CONTROL   [9]   R       abort pending, 1 while an abort crosses to the core  1.1
+0x02     STATUS    [4]   R       start refused, also set when the ring side refuses   1.1
+                                 an abort
+0x02     STATUS    [6]   R       aborted, the core accepted an abort                  1.1
+0x02     STATUS    [7]   R       abort refused, the core refused an abort             1.1
+=======  ========  ====  ======  ===================================================  =======
+
 Unused bits read 0. The counters saturate at 0xFFFF and are cleared by an
 accepted start and by the core reset. The lowest flagged store tone is the
 least 4m + p over the flagged partitions p, with m the partition's first
@@ -316,7 +332,8 @@ flagged local tone.
 
 CONTROL lives on the ring side. A write without the start bit changes only
 the line and code there, and a running join keeps the values latched at its
-start. STATUS and the registers 0x03 to 0x07 are a copy of the core's status,
+start. In release 1.1 the same holds for a write without the start and abort
+bits, and a write with either bit also sets the line and code. STATUS and the registers 0x03 to 0x07 are a copy of the core's status,
 taken in one clk cycle so that all fields agree, and carried to the ring side
 by a four-phase handshake. A change in the core shows in the copy within 12
 ring_clk cycles (one round trip of the handshake takes about 6 ring_clk and
@@ -331,7 +348,9 @@ begins. Start refused is set when the core refuses a start (busy, or code 5
 to 7), or when the ring side refuses one (a start written while the previous
 one is still crossing, or while the ring side sees the core in reset). The
 core part is cleared by the next accepted start and the ring part by the next
-start that the ring side sends.
+start that the ring side sends. In release 1.1 the ring part is also set when
+the ring side refuses an abort and cleared by an abort that it sends. An
+abort never sets or clears the core part.
 
 Ring frames
 -----------
@@ -360,6 +379,37 @@ value, which the node replaces by the register value. Each word leaves on
 node: a word sampled at rising ring_clk edge n appears after rising edge n+1. A write to a read-only or unmapped address is ignored, a read of an
 unmapped address returns 0x0000, and the served bit is set in both cases.
 
+Clock-domain crossings
+----------------------
+
+Every signal that passes between ``clk`` and ``ring_clk`` crosses in one of
+the ways below, and no other signal crosses.
+
+=======================================  ============  ===================================
+signal                                   scheme        how it is held
+=======================================  ============  ===================================
+``rst_n``, ``ring_rst_n``                synchronizer  two flops in the receiving clock
+start and status handshakes, request     synchronizer  two flops in the receiving clock
+and acknowledge
+core reset state to the ring side        synchronizer  two flops in ``ring_clk``
+``u_start_handshake.command_line``,      qualified     held in ``ring_clk`` from the
+``u_start_handshake.command_code``                     request until the acknowledge
+                                                       returns, taken in ``clk`` only in
+                                                       the cycle in which the synchronized
+                                                       request is first seen
+``u_start_handshake.command_abort``      qualified     held and taken with
+(release 1.1)                                          ``command_line`` and
+                                                       ``command_code``, under the same
+                                                       request
+``u_status_handshake.held``              qualified     held in ``clk`` from the request
+                                                       until the acknowledge returns,
+                                                       taken in ``ring_clk`` only when the
+                                                       synchronized request is seen
+=======================================  ============  ===================================
+
+The command word (line, code and, in release 1.1, the abort bit) has no
+reset, so a ring reset cannot change it while the core may still take it.
+
 Resets
 ------
 
@@ -384,6 +434,162 @@ ring node                   ``ring_out_valid`` low from the 3rd rising ring_clk 
                             2nd rising edges after it rises are dropped, and the word
                             sampled at the 3rd is the first taken.
 ==========================  =========================================================
+
+Join abort
+----------
+
+Release 1.1 adds an abort of a join that has not started its extension. In
+release 1.0 such a join ends only by completing or by a core reset, which also
+drops ``cs_link_up``, so a joining line that never delivers L distinct pilot
+indices holds the initializer in estimation until you reset the core. The abort
+ends the join and leaves the store links up.
+
+You abort a join by writing CONTROL with bit 9 set and bit 8 clear. The abort
+crosses to the core through the start handshake as a start does, and
+CONTROL[9] reads 1 while it crosses. The core takes it in one clk cycle, in
+which it is accepted or refused. The outcome depends on the state of the
+join sequencer in that cycle:
+
+=========  ==============================================================  ========
+state      span                                                            abort
+=========  ==============================================================  ========
+IDLE       no join runs (after a reset, after REPORT, or after an           refused
+           abort's wait)
+ESTIMATE   from the cycle after a start is accepted to the cycle in         accepted
+           which the L-th distinct pilot index is first counted, 5
+           cycles after the last beat of its symbol was taken
+SETTLE     from the next cycle to the cycle before ``ctl_start``. The       accepted
+           last symbol is distributed and then 16 cycles pass without
+           the distributor busy.
+EXTEND     from the cycle of ``ctl_start`` until every partition is done,   refused
+           none is busy and every write credit has returned
+FINISH     one cycle                                                        refused
+REPORT     one cycle, in which STATUS.done is set and ``cs_commit`` may     refused
+           pulse
+ABORT      from the cycle after an accepted abort until busy falls          refused
+=========  ==============================================================  ========
+
+With all four ``sample_ready`` high, a join whose L-th accepted symbol has its
+last beat taken in cycle c has its last ESTIMATE cycle in c+5, SETTLE from c+6
+to c+2071 and ``ctl_start`` in c+2072. An abort in c+5 (the cycle in which
+estimation ends) or in c+2071 (the last SETTLE cycle) is accepted, and one in
+c+2072 is refused.
+
+Accepted abort
+~~~~~~~~~~~~~~
+
+Let t be the cycle in which the core accepts the abort.
+
+1. STATUS.aborted is set in the core from cycle t+1.
+2. From cycle t+1 the ingest keeps no beat and decides no symbol. A beat taken
+   in cycle t or earlier is written into staging as usual, and one with a new
+   pilot index ends the open symbol, which is counted as incomplete.
+3. A symbol whose last beat was taken in cycle t-4 or earlier is decided as
+   usual, so one decided in cycle t is accepted, skipped or counted as any
+   other. A symbol whose last beat was taken in cycles t-3 to t is dropped
+   without being counted in any register.
+4. The core waits while a symbol accepted in cycle t or earlier is still on
+   its way to the partitions, and then busy falls. done, committed, flagged
+   and FLAG_TONE read 0, and SKIP_INCOMPLETE, SKIP_RANGE, SKIP_REPEAT and
+   ACCEPTED keep the aborted join's counts until the next start.
+5. ``ctl_start`` is not sent. The join reads and writes nothing on the store
+   links and does not pulse ``cs_commit``, so the store keeps both banks as
+   they were. ``cs_link_up`` stays high and the credit counters keep their
+   counts, so the store need do nothing after an abort.
+
+Beats taken from cycle t+1 are outside estimation, so they are accepted and
+discarded. From cycle t+3 ``ef_ready`` is low only while a symbol accepted in
+cycle t or earlier is distributed, and it is high again in the cycle in which
+busy reads 0 in the core, or in t+3 if that is later.
+
+The estimate buffers keep the aborted join's partial sums, and the staging
+buffer keeps its samples. Neither reaches the next join. Its first accepted
+symbol writes every accumulator instead of adding to it, and a symbol is
+accepted only when all 1,024 of its own beats have arrived. With the same
+beats and the same store, the next join therefore gives exactly the writes,
+status and commit of a join after a core reset.
+
+Busy after an abort
+~~~~~~~~~~~~~~~~~~~
+
+The longest wait follows a symbol accepted in cycle t itself. The
+distributor sees it in t+1 and issues its 1,024 samples (64 tone groups of 16
+lines) one every two cycles, from t+2 to t+2048. The last sample passes the
+staging read and the output register and is on the sample bus in t+2051. The
+distributor is idle from t+2052, the sequencer leaves ABORT in that cycle,
+and busy reads 0 in the core from t+2053. With nothing in flight, busy reads
+0 from t+2. The status copy then adds at most 12 ring_clk cycles.
+
+==========================================================  ==================================
+event                                                       bound, from cycle t
+==========================================================  ==================================
+last sample of the aborted join on the sample bus           t+2051 at the latest
+busy 0 in the core                                          from t+2 at the earliest and
+                                                            t+2053 at the latest
+STATUS.busy reads 0 on the ring side                        within 2,053 clk cycles and 12
+                                                            ring_clk cycles
+STATUS.aborted reads 1 on the ring side                     within 12 ring_clk cycles after
+                                                            CONTROL[9] reads 0 again
+==========================================================  ==================================
+
+The core accepts the abort before its acknowledge reaches the ring side, so
+you can also count the bound on STATUS.busy from the read in which CONTROL[9]
+first reads 0 again. At 909 ps and 8 ns, 2,053 clk cycles and 12 ring_clk
+cycles are 1,962 ns, or 246 ring_clk cycles. The bound holds while all four
+``sample_ready`` stay high, which they do until ``ctl_start``. Wait for
+STATUS.busy to read 0 before you write the next start, because the core
+refuses a start during the wait.
+
+Refusals
+~~~~~~~~
+
+=============================================  ==========  ================================
+abort                                          refused by  what you see
+=============================================  ==========  ================================
+written with CONTROL bits 8 and 9 both set     ring side   STATUS[4]. Neither a start nor
+                                                           an abort is sent, and the line
+                                                           and code are still written.
+written while a start or an abort crosses      ring side   STATUS[4]. The command that
+(CONTROL[8] or [9] reads 1)                                crosses goes on.
+written while the ring side sees the core in   ring side   STATUS[4]
+reset
+taken by the core in IDLE, EXTEND, FINISH,     core        STATUS[7]. Nothing else changes,
+REPORT or ABORT                                            and a running join ends and
+                                                           commits as it would without it.
+=============================================  ==========  ================================
+
+STATUS[6] and STATUS[7] are cleared only by the next accepted start and by the
+core reset. A refused start and a ring reset leave them as they are (the ring
+copy is cleared and refilled with the same values). Both read 1 after an abort
+refused during the wait of an accepted one, or in IDLE after an aborted join.
+An abort never sets STATUS[4] in the core, and an accepted abort does not clear
+a start refused earlier in the join.
+
+Resets during an abort
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===========================================
+reset                                          outcome
+=============================================  ===========================================
+core reset while an abort crosses              the ring side sets STATUS[4] if it sees the
+                                               core in reset before the acknowledge,
+                                               whether or not the core took the abort
+                                               first. A taken abort is cleared by the
+                                               reset. No join runs after the reset, and
+                                               STATUS[6] and STATUS[7] read 0.
+core reset during the wait                     the wait and the distribution end, and the
+                                               core is reset as in release 1.0
+ring reset while an abort crosses              the abort runs once or not at all. Because
+                                               aborted or abort refused is set when the
+                                               core takes it, STATUS shows which within 12
+                                               ring_clk cycles after the ring reset ends.
+ring reset during the wait                     no effect on the core, and busy falls as
+                                               without it
+both                                           as the core reset alone
+=============================================  ===========================================
+
+The minimum reset lengths of release 1.0 still hold, because the abort crosses
+through the start handshake and its wait lies in the core.
 
 Where requests meet
 -------------------
@@ -431,3 +637,35 @@ ring reset during a frame                  a word sampled during the reset gives
                                            word comes after it is broken, so the master must
                                            not send across the end of a ring reset.
 =========================================  ==================================================
+
+Release 1.1 adds the cases below.
+
+===========================================  ================================================
+case                                         outcome
+===========================================  ================================================
+abort and start in one handshake             impossible. A write with both bits is refused,
+                                             and a start written while an abort crosses, or
+                                             an abort while a start crosses, is refused on
+                                             the ring side (STATUS[4]). The core never takes
+                                             both in one cycle.
+abort in the cycle in which a symbol is      the symbol is decided and counted, and the wait
+decided                                      covers its distribution
+abort in the cycle in which estimation ends  accepted. The last symbol is distributed before
+                                             busy falls, and ``ctl_start`` is not sent.
+abort in the last SETTLE cycle               accepted, and ``ctl_start`` is not sent
+abort in the cycle of ``ctl_start``          refused (STATUS[7]), and the join goes on
+abort and core reset                         the reset wins. No join runs after it, and
+                                             STATUS[6] and STATUS[7] read 0.
+abort and ring reset                         the abort runs once or not at all, and STATUS
+                                             shows which
+start during an abort's wait                 refused by the core (STATUS[4]), and the wait
+                                             goes on
+abort during an abort's wait                 refused by the core (STATUS[7]), and the wait
+                                             goes on
+CONTROL write during an abort                without bits 8 and 9, CONTROL's line and code
+                                             change and nothing else. With either bit while
+                                             the abort crosses, refused on the ring side.
+                                             With either bit after it has crossed and before
+                                             busy falls, as a start or an abort during the
+                                             wait.
+===========================================  ================================================
