@@ -512,22 +512,19 @@ status and commit of a join after a core reset.
 Busy after an abort
 ~~~~~~~~~~~~~~~~~~~
 
-The longest wait follows a symbol accepted in cycle t itself. The
-distributor sees it in t+1 and issues its 1,024 samples (64 tone groups of 16
-lines) one every two cycles, from t+2 to t+2048. The last sample passes the
-staging read and the output register and is on the sample bus in t+2051. The
-distributor is idle from t+2052, the sequencer leaves ABORT in that cycle,
-and busy reads 0 in the core from t+2053. With nothing in flight, busy reads
-0 from t+2. The status copy then adds at most 12 ring_clk cycles.
+The wait is longest when a symbol is accepted in cycle t itself, because its
+1,024 samples must still leave the top. The `specification
+<specification.rst>`_ derives the bounds below, which hold while all four
+``sample_ready`` stay high, as they do before ``ctl_start``.
 
 ==========================================================  ==================================
-event                                                       bound, from cycle t
+event                                                       bound
 ==========================================================  ==================================
-last sample of the aborted join on the sample bus           t+2051 at the latest
-busy 0 in the core                                          from t+2 at the earliest and
-                                                            t+2053 at the latest
+last sample of the aborted join on the sample bus           in cycle t+2051 at the latest
+busy 0 in the core                                          from cycle t+2 at the earliest
+                                                            and t+2053 at the latest
 STATUS.busy reads 0 on the ring side                        within 2,053 clk cycles and 12
-                                                            ring_clk cycles
+                                                            ring_clk cycles after cycle t
 STATUS.aborted reads 1 on the ring side                     within 12 ring_clk cycles after
                                                             CONTROL[9] reads 0 again
 ==========================================================  ==================================
@@ -535,8 +532,7 @@ STATUS.aborted reads 1 on the ring side                     within 12 ring_clk c
 The core accepts the abort before its acknowledge reaches the ring side, so
 you can also count the bound on STATUS.busy from the read in which CONTROL[9]
 first reads 0 again. At 909 ps and 8 ns, 2,053 clk cycles and 12 ring_clk
-cycles are 1,962 ns, or 246 ring_clk cycles. The bound holds while all four
-``sample_ready`` stay high, which they do until ``ctl_start``. Wait for
+cycles are 1,962 ns, or 246 ring_clk cycles. Wait for
 STATUS.busy to read 0 before you write the next start, because the core
 refuses a start during the wait.
 

@@ -255,6 +255,9 @@ ring node, registers   16-bit register ring on ``ring_clk``, control and status
                        registers, handshake synchronizers to the core
 =====================  ===========================================================
 
+Release 1.1 adds the join abort to the ring registers, the start handshake,
+the join sequencer and the ingest (see Release 1.1: join abort).
+
 Partition
 ~~~~~~~~~
 
@@ -379,6 +382,10 @@ reset control and          27         the reset pipeline to every unit and parti
 synchronizers
 pilot generator            16         the signs of the 16 lines
 =========================  =========  ==================================================
+
+Release 1.1 adds 8 registers to the top. The status and its snapshot grow to
+80 bits (4 registers), and the start handshake holds the abort bit on both
+sides (2) and the sequencer the aborted and abort refused bits (2).
 
 Memories
 --------
@@ -512,7 +519,8 @@ both         Everything above. The order in which they end does not matter.
 ===========  ================================================================
 
 What each port does during a transfer that a reset cuts is given in
-`Interface <interface.rst>`_.
+`Interface <interface.rst>`_. Release 1.1 adds the resets of an abort (see
+Release 1.1: join abort) and keeps the minimum lengths above.
 
 Link-up and commit
 ------------------
@@ -533,6 +541,9 @@ A join runs as follows:
    returned, STATUS.done is set. If no tone was flagged, ``cs_commit`` pulses
    in the same cycle and STATUS.committed is set. Otherwise STATUS.flagged
    is set and FLAG_TONE holds the lowest flagged store tone.
+
+In release 1.1 you can also end a join in steps 1 to 3 by an abort, which
+writes nothing and leaves the store links up (see Release 1.1: join abort).
 
 The join writes only the store's inactive bank, and ``cs_commit`` tells the
 store to make it active. A returned write credit means that its beat is
@@ -918,6 +929,9 @@ reset_both      both resets during estimation and extension, in either order
 reset_sweep     each reset at its minimum length swept over the start handshake
 ==============  ==============================================================
 
+Release 1.1 adds the abort bench runs, which run on the patched RTL (see
+Release 1.1: join abort).
+
 Project checks
 ~~~~~~~~~~~~~~
 
@@ -956,7 +970,8 @@ database is copied through unchanged, and the stage says so in its log and in
 global routes, legalizes only the new and resized cells, unroutes every net
 whose pins changed and routes those nets again in detail. It moves no macro,
 pin or outline, fails where the SLVT share passes 25%, and lists every
-changed cell with the slack before and after.
+changed cell with the slack before and after. The functional ECO of release
+1.1 is a script of its own (see Release 1.1: join abort).
 
 Sign-off
 ~~~~~~~~
@@ -973,7 +988,8 @@ netlist and DEF, the floorplan check, the routed slack and router violations aga
 from a clean checkout and runs the whole command and the checks above. The
 design is signed off only when that gives SIGNOFF PASS at both levels and the
 project's checks pass. Until then each miss stands in ``signoff/pending``
-with its figure.
+with its figure. Release 1.1 has a configuration of its own,
+``join_initializer-abort`` (see Release 1.1: join abort).
 
 Measured figures
 ----------------
@@ -1002,3 +1018,209 @@ top static IR drop                       <= 2.5%       1.70%         r036
 macros as placed                         52            52            r036
 =======================================  ============  ============  =========
 
+Release 1.1: join abort
+-----------------------
+
+Release 1.1 adds an abort of a join that has not started its extension. In
+release 1.0 a join ends only when it completes or when the core is reset. A
+core reset also drops ``cs_link_up``, so the store must restart its credits
+and any other traffic on the links is cut. A joining line that never delivers
+L distinct pilot indices therefore holds the initializer in estimation until
+such a reset. The abort ends that join and leaves the links up.
+
+Release 1.1 is a functional ECO on the released top. The partition, its RTL
+and its layout do not change, and release 1.0 still builds from its own RTL
+and scripts. The ports are those of release 1.0. The registers change only in
+CONTROL[9:8], STATUS[7:6] and the ring side's part of STATUS[4], and
+`Interface <interface.rst>`_ gives them with the outcome of every request that
+can meet an abort.
+
+Abort command
+~~~~~~~~~~~~~
+
+You abort a join by writing CONTROL with bit 9 set and bit 8 clear. A CONTROL
+write with either bit set starts the start handshake, whose held command word
+gains an abort bit (``command_abort``). The bit is captured with the line and
+the code and, like them, has no reset. The core side registers it as
+``start_abort``, with ``start_line`` and ``start_code``, in the cycle in which
+it first sees the synchronized request. The ring side refuses a write with
+both bits set, any command written while the handshake is busy and any
+command written while it sees the core in reset, and reports each in
+STATUS[4]. A start and an abort therefore never reach the core in one cycle.
+
+Sequencer
+~~~~~~~~~
+
+The join sequencer accepts an abort in ESTIMATE and SETTLE and refuses it in
+every other state. Release 1.1 adds the state ABORT.
+
+=========  ==================================================  ========================
+state      the join                                            abort
+=========  ==================================================  ========================
+IDLE       none runs                                           refused
+ESTIMATE   accepts symbols until L distinct pilot indices       accepted
+           are counted
+SETTLE     waits until the last symbol's samples have left      accepted
+           the top and then 16 cycles without the
+           distributor busy
+EXTEND     from ``ctl_start`` until every partition is done     refused
+           and every write credit has returned
+FINISH     finds the lowest flagged tone                        refused
+REPORT     sets done and may pulse ``cs_commit``                refused
+ABORT      waits for the samples of the aborted join            refused
+=========  ==================================================  ========================
+
+The abort takes priority over both steps that leave these states. An abort in
+the cycle in which estimation ends, which is the ESTIMATE cycle in which the
+L-th index is first counted, goes to ABORT instead of SETTLE. One in the last
+SETTLE cycle goes to ABORT instead of EXTEND, so ``ctl_start`` is not sent and
+no partition starts. An abort in the cycle of ``ctl_start`` finds EXTEND and
+is refused.
+
+In the cycle of acceptance and for as long as it is in ABORT, the sequencer
+drives ``symbol_hold``, which clears the ingest's three-stage decide
+pipeline. The state leaves ESTIMATE in the next cycle, so the ingest keeps no
+beat after the cycle of acceptance. A symbol decided in the cycle of
+acceptance is decided as usual. A symbol whose last beat is still in the
+pipeline is dropped, and no counter counts it.
+
+The sequencer then stays in ABORT while ``symbol_accept`` or the
+distributor's busy is set, returns to IDLE once both are clear, and clears
+busy in the next cycle. The wait needs both signals. A symbol decided in the
+cycle of acceptance raises ``symbol_accept`` one cycle later and the
+distributor's busy one cycle after that, so a wait on busy alone would end at
+once. Its 1,024 samples would then follow under an idle core, and a new start
+would change ``ctl_join_line`` while they are still ordered by it.
+
+The sequencer sets aborted in the cycle of acceptance, so that STATUS shows an
+abort within one status copy even when a ring reset cut its handshake. It sets
+abort refused for an abort that reaches it in any other state, ABORT
+included. Both are cleared by the next accepted start and by the core reset,
+and a refusal on the ring side sets neither. The core's status grows from 78
+to 80 bits, with aborted in bit 78 and abort refused in bit 79, which the ring
+registers show as STATUS[6] and STATUS[7]. An aborted join leaves done,
+committed, flagged and FLAG_TONE at 0. The counters keep the aborted join's
+counts until the next start.
+
+Estimate buffers
+~~~~~~~~~~~~~~~~
+
+The estimate buffers keep the aborted join's partial sums, including the
+samples of a symbol distributed during the wait, and the staging buffer keeps
+its last samples. Neither reaches the next join. Its first accepted symbol is
+sent with ``sample_first`` set, and each of its 1,024 samples writes its word
+instead of adding to it, which covers all 64 tones and 16 words of every
+partition. A symbol is accepted only when all 1,024 of its own beats have
+arrived. With the same beats and store, the next join gives exactly the
+writes, status and commit of a join after a core reset. The reference model
+checks this (``make abort-model-check``).
+
+Busy after an abort
+~~~~~~~~~~~~~~~~~~~
+
+The wait is longest when the ingest accepts a symbol in the cycle t in which
+the abort is accepted. With all four ``sample_ready`` high it runs as below.
+The readies stay high. A partition's correlator keeps up with one sample every
+two cycles and lowers its ready only while the partition is extending or
+about to, and no partition starts before ``ctl_start``.
+
+========  ==================================================================
+cycle     event
+========  ==================================================================
+t         the abort is accepted, and the ingest accepts the symbol
+t+1       ``symbol_accept`` and aborted are set, and the sequencer is in ABORT
+t+2       the distributor issues the first sample (tone group 0, line j)
+t+2048    it issues the last of 1,024 samples (64 groups of 16 lines), one
+          every two cycles
+t+2049    the staging macro reads the last sample
+t+2050    the macro's word is registered
+t+2051    the last sample is on the sample bus
+t+2052    the distributor is idle, and the sequencer returns to IDLE
+t+2053    busy reads 0 in the core
+========  ==================================================================
+
+Busy therefore falls at most 2,053 clk cycles after the cycle of acceptance,
+and STATUS.busy reads 0 at most one status copy later, which is 12 ring_clk
+cycles. At 909 ps and 8 ns that is 1,866 ns and 96 ns, 1,962 ns in all. With
+no symbol in flight, as after an abort in the last SETTLE cycle, busy falls 2
+cycles after acceptance.
+
+Resets
+~~~~~~
+
+===========  ================================================================
+reset        effect on an abort
+===========  ================================================================
+core alone   Any join is aborted as in release 1.0, an abort's wait ends and
+             aborted and abort refused are cleared. An abort caught in its
+             handshake is lost. The ring side refuses it (STATUS[4]) when it
+             sees the core in reset before the acknowledge, and an abort that
+             the core has taken is cleared with everything else.
+ring alone   An abort caught in its handshake runs once or not at all, as a
+             start does. Because aborted or abort refused is set when the core
+             takes it, STATUS shows which within 12 ring_clk cycles after the
+             reset ends. An abort's wait goes on.
+both         As the core reset alone.
+===========  ================================================================
+
+The minimum reset lengths are those of release 1.0. The abort crosses through
+the start handshake, which they already cover, and its wait and the decide
+pipeline lie in the core and are reset with it.
+
+ECO on the released top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built from release 1.0's finished top database, not from a new
+layout.
+
+1. The RTL change is the patch ``eco/abort/rtl.patch`` to five files of the
+   top: ``join_initializer``, ``join_ring_registers``,
+   ``join_start_handshake``, ``join_sequencer`` and ``join_ingest``. ``make
+   abort-source`` applies it to a copy of the RTL and the testbench under
+   ``build/join_initializer_abort/src``, and ``rtl/`` stays as released.
+2. ``make abort-synth`` synthesizes the patched top with the release's
+   settings, constraints and macro list and checks it for withdrawn macros.
+   Its netlist has 15,506 registers, the release's 15,498 and the 8 of the
+   abort, and it is the reference of the ECO's equivalence check.
+3. The ECO script in ``eco/abort`` opens the released top's finished
+   database and compares the patched netlist with the released one cone by
+   cone. Synthesis puts a clock gate on every register enable of four bits or
+   more, and the new command bit shares the enable of the held command word.
+   The script therefore matches the gates of the two netlists by the
+   registers that they gate and compares enable cones as well as data cones.
+   A changed enable goes onto the matching gate, and a new gate takes
+   ``scan_en`` on its test enable and its clock from the old gate's clock
+   leaf. The new flops join the scan chain of their clock. The three on
+   ``ring_clk`` (``command_abort`` and two snapshot bits) join chain 8, and
+   the five on clk join a core chain. Gates that the patch leaves without a load are removed.
+   The new cells are placed with every start cell locked, also through the
+   timing repair, and the changed nets are routed again.
+4. The sign-off configuration ``join_initializer-abort``
+   (``signoff/join_initializer_abort.toml``) has the top's limits and the
+   modes, ports and crossings common to both releases. Its design file
+   (``designs/join_initializer_abort.json``) lists the patched RTL, so that
+   the RTL check compares the ECO layout with release 1.1 and not with 1.0.
+   Its ``[frozen]`` table holds the layout to the released database, with
+   each removed gate listed under ``except`` with its reason. Its own targets
+   allow for the repair buffers in the count of added cells, and its list of
+   qualified crossings holds ``command_abort`` with ``command_line`` and
+   ``command_code``.
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench aborts a join in classes of cycles rather than in every cycle,
+because SETTLE alone lasts about 2,066 cycles and each case needs a whole
+estimation and a join after it. The classes are mid-symbol, between symbols,
+the cycle in which the ingest decides a symbol and one cycle either side, the
+distributor's first sample, one random cycle of a distribution for each seed,
+the cycle in which the distributor's busy falls, each of the 16 counted SETTLE
+cycles and the last one, EXTEND, FINISH, REPORT and idle, and each of these
+crossed by a core reset, a ring reset and both. After every abort a normal
+join runs and must commit with every coefficient equal to the model's. The
+bench reads STATUS 12 ring_clk cycles after CONTROL[8] and CONTROL[9] both
+read 0 and checks the bound on busy. At most two short abort runs join the
+sign-off command's bench, because its nine runs already take about 110
+seconds, and the longer sweeps run under ``make abort-tests``. The ECO
+netlist is proved equal to the patched synthesis, and the scan shift
+simulation runs through chain 8 and the core chain that takes the new flops.
