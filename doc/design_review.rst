@@ -231,3 +231,86 @@ four fixes are part of the design from its first RTL.
      - Fixed. The top's sign-off analysis counts each partition copy at its
        own run's power (88.3 mW, run r029) at its M6 pins.
      - Top IR run r033: 1.70% on VDD, 1.31% on VSS.
+
+Release 1.1
+-----------
+
+The join abort of release 1.1 changes the architecture of the top, so it was
+reviewed in the same way, and its plan was fixed as below. The numbers
+continue those of the second round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - An abort could return the core to idle with a whole symbol still to be
+       distributed. With the abort taken in the cycle in which the ingest
+       decides a complete symbol, ``symbol_accept`` rose one cycle later and
+       the distributor's busy one cycle after that. A wait on busy alone
+       ended at once, about 2,050 cycles of samples followed under the idle
+       core, and a new start changed ``ctl_join_line`` while they were still
+       ordered by it.
+     - serious
+     - From the cycle after acceptance the ingest decides no symbol, and the
+       core waits while ``symbol_accept`` or the distributor's busy is set.
+     - The abort bench runs in the decide cycle and one cycle either side,
+       each followed at once by a start and a committed join equal to the
+       model's.
+   * - 25
+     - STATUS did not show an abort's result within the 12 ring_clk cycles
+       of the interface. Aborted was set only on the return to idle, up to
+       about 2,050 clk cycles after acceptance, so after a ring reset in the
+       handshake an abort that ran looked like one that did not.
+     - serious
+     - Aborted is set at acceptance, busy stays 1 until the wait ends, and the
+       interface states the bound on busy (2,053 clk cycles and 12 ring_clk
+       cycles).
+     - The abort bench runs, which read STATUS 12 ring_clk cycles after
+       CONTROL[8] and CONTROL[9] read 0, and a ring reset in each phase of an
+       abort's handshake.
+   * - 26
+     - The ECO's cone copy ignored the clock gates that synthesis infers on
+       every register enable of four bits or more. The new command bit shares
+       the enable of the held command word, so copying only its data cone
+       reloaded it in every ring_clk cycle, and copying the gate left its test
+       enable tied low and stopped chain 8.
+     - serious
+     - Gates are matched between the netlists by the registers that they
+       gate, and enable cones are compared as well as data cones. A changed
+       enable goes onto the matching gate, and a new gate takes ``scan_en``
+       and the old gate's clock leaf.
+     - Equivalence of the ECO netlist with the patched RTL's synthesis. Scan
+       shift simulation through chain 8 and the core chain that takes the new
+       flops.
+   * - 27
+     - The ECO's frozen table failed against the ECO's own steps. Removed dead
+       gates failed the placement check unless listed, the repair of the
+       released ECO stage moved unchanged cells, and the new command bit was a
+       ring-to-core path outside the list of qualified crossings.
+     - minor
+     - The removed gates are listed under ``except`` from the cone difference,
+       each with its reason. Start cells stay locked through the repair, the
+       target for added cells allows for repair buffers, and the command bit
+       joins the qualified crossing of the command word.
+     - The ECO's sign-off run (``join_initializer-abort``) with its frozen
+       and crossing checks passing.
+   * - 28
+     - A bench sweep of the abort over every cycle of SETTLE would take hours,
+       because SETTLE lasts about 2,066 cycles and each case needs a whole
+       estimation and a join after it.
+     - minor
+     - The bench aborts in classes of cycles, and the longer sweeps run
+       outside the sign-off command's bench (``make abort-tests``).
+     - The bench's run time against its budget in the ECO's sign-off run.
+
+The same round also noted the following. The ring side refuses an
+abort in the cases in which it refuses a start, and reports it in STATUS[4].
+An abort and a start cannot reach the core in one cycle, because they share
+one handshake. The ECO's design file must list the patched RTL, or the RTL
+check compares the ECO layout with release 1.0.
