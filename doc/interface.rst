@@ -485,8 +485,8 @@ Let t be the cycle in which the core accepts the abort.
    in cycle t or earlier is written into staging as usual, and one with a new
    pilot index ends the open symbol, which is counted as incomplete.
 3. A symbol whose last beat was taken in cycle t-4 or earlier is decided as
-   usual, so one decided in cycle t is accepted, skipped or counted as any
-   other. A symbol whose last beat was taken in cycles t-3 to t is dropped
+   usual, so one decided in cycle t is accepted or skipped, and counted, as
+   any other. A symbol whose last beat was taken in cycles t-3 to t is dropped
    without being counted in any register.
 4. The core waits while a symbol accepted in cycle t or earlier is still on
    its way to the partitions, and then busy falls. done, committed, flagged
@@ -525,8 +525,8 @@ busy 0 in the core                                          from cycle t+2 at th
                                                             and t+2053 at the latest
 STATUS.busy reads 0 on the ring side                        within 2,053 clk cycles and 12
                                                             ring_clk cycles after cycle t
-STATUS.aborted reads 1 on the ring side                     within 12 ring_clk cycles after
-                                                            CONTROL[9] reads 0 again
+STATUS[6] (accepted) or STATUS[7] (refused by the core)     within 12 ring_clk cycles after
+reads 1 on the ring side                                    CONTROL[9] reads 0 again
 ==========================================================  ==================================
 
 The core accepts the abort before its acknowledge reaches the ring side, so

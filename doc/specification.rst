@@ -1039,8 +1039,8 @@ Abort command
 ~~~~~~~~~~~~~
 
 You abort a join by writing CONTROL with bit 9 set and bit 8 clear. A CONTROL
-write with either bit set starts the start handshake, whose held command word
-gains an abort bit (``command_abort``). The bit is captured with the line and
+write with either bit set is a command for the start handshake, whose held
+command word gains an abort bit (``command_abort``). The bit is captured with the line and
 the code and, like them, has no reset. The core side registers it as
 ``start_abort``, with ``start_line`` and ``start_code``, in the cycle in which
 it first sees the synchronized request. The ring side refuses a write with
@@ -1190,11 +1190,12 @@ layout.
    registers that they gate and compares enable cones as well as data cones.
    A changed enable goes onto the matching gate, and a new gate takes
    ``scan_en`` on its test enable and its clock from the old gate's clock
-   leaf. The new flops join the scan chain of their clock. The three on
+   leaf. The new flops join the scan chains of their clock. The three on
    ``ring_clk`` (``command_abort`` and two snapshot bits) join chain 8, and
-   the five on clk join a core chain. Gates that the patch leaves without a load are removed.
-   The new cells are placed with every start cell locked, also through the
-   timing repair, and the changed nets are routed again.
+   the five on clk join the core chains. Gates that the patch leaves without
+   a load are removed. The new cells are placed with every start cell
+   locked, also through the timing repair, and the changed nets are routed
+   again.
 4. The sign-off configuration ``join_initializer-abort``
    (``signoff/join_initializer_abort.toml``) has the top's limits and the
    modes, ports and crossings common to both releases. Its design file
@@ -1215,7 +1216,7 @@ estimation and a join after it. The classes are mid-symbol, between symbols,
 the cycle in which the ingest decides a symbol and one cycle either side, the
 distributor's first sample, one random cycle of a distribution for each seed,
 the cycle in which the distributor's busy falls, each of the 16 counted SETTLE
-cycles and the last one, EXTEND, FINISH, REPORT and idle, and each of these
+cycles and the last one, EXTEND, FINISH, REPORT and idle. Further aborts are
 crossed by a core reset, a ring reset and both. After every abort a normal
 join runs and must commit with every coefficient equal to the model's. The
 bench reads STATUS 12 ring_clk cycles after CONTROL[8] and CONTROL[9] both
