@@ -23,7 +23,7 @@ all: layout
 layout: part-finish part-views top-finish
 
 # Unit benches of the project's own, one simulator run each
-UNIT_BENCHES := sram_model partition_mem top_ring
+UNIT_BENCHES := sram_model partition_mem top_ring schur_g_lead
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 unit-%:
 	@echo "unit: $*"
