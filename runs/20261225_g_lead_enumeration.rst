@@ -5,8 +5,9 @@ Mutant 3 of the survivor proofs (``g_lead[5]`` stuck at 1 in the Schur unit)
 got no answer from the equivalence checker. Its argument needs one arithmetic
 fact: the leading one of the step 7 product, ``g_lead``, lies at bit 32 or
 above for every normalized Schur complement. This record proves that fact
-with a unit bench on the real Schur unit, and states what of the rest of the
-argument is read from the RTL. The RTL was not changed.
+with a unit bench on the real Schur unit, over a set of cases whose choice is
+read from the RTL, and states what of the rest of the argument is read too.
+The RTL was not changed.
 
 Input space
 -----------
@@ -18,7 +19,8 @@ one of its ones' complement magnitude (``s_magnitude`` after the shift) at bit
 3 x 2^34 (51,539,607,552) pairs, and at one chain in 4 cycles the simulator
 would need about 60 hours, so the pairs are not enumerated one by one.
 
-The step 7 product splits by part. Its real part is
+The reduction to fewer cases is read from the RTL, not enumerated. The step 7
+product splits by part. Its real part is
 ``floor(sn_re r0 / 2^11) f`` and its imaginary part
 ``-floor(sn_im r0 / 2^11) f``, where the seed ``r0`` (1025 to 2044) and the
 Newton factor ``f`` (21 bits, never negative) depend only on ``qn``, the 20
