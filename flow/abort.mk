@@ -31,3 +31,58 @@ $(ABORT_SYNTH)/$(TOP_DESIGN).v: $(ABORT_SRC)/applied $(TOOLS_DIR)/synth.tcl $(TO
 	  $(sort $(wildcard $(ABORT_SRC)/rtl/top/*.sv)) > $(ABORT_SYNTH)/files.f
 	@$(call synthesize,$(TOP_DESIGN),$(ABORT_SYNTH)/files.f,$(TOP_SDC_FUNC),$(ABORT_SYNTH))
 	KIT_DIR=$(TOP_RELEASE_KIT) $(ABORT_ROOT)/flow/check_no_withdrawn.sh $@
+
+# Functional ECO of the released top's routed layout
+ABORT_RESULTS = $(ABORT_BUILD)/results
+ABORT_REPORTS = $(ABORT_BUILD)/reports
+ABORT_LOGS = $(ABORT_BUILD)/logs
+ABORT_CONES = $(ABORT_BUILD)/cones
+ABORT_START_DB ?= $(TOP_RESULTS)/9_finish.odb
+ABORT_START_NETLIST ?= $(TOP_RESULTS)/$(TOP_DESIGN).v
+ABORT_RELEASE_NETLIST ?= $(TOP_SYNTH)/$(TOP_DESIGN).v
+ABORT_NETLIST ?= $(ABORT_SYNTH)/$(TOP_DESIGN).v
+ABORT_LIBERTY = $(foreach vt,$(TOP_PNR_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+ABORT_CONE_VIEWS = $(addprefix --liberty ,$(ABORT_LIBERTY)) --lef $(KIT_DIR)/lef/fakeram_256x64.lef \
+  --lef $(PARTITION_VIEWS)/join_partition.lef
+ABORT_ENV = $(TOP_ENV) RESULTS_DIR=$(ABORT_RESULTS) REPORTS_DIR=$(ABORT_REPORTS) SYNTH_NETLIST=$(ABORT_NETLIST) \
+  ECO_START_DB=$(ABORT_START_DB) ECO_EDITS=$(ABORT_CONES)/edits.tcl
+
+.PHONY: abort-cones abort-eco
+
+# Compare the release's own synthesis with the start layout first: the difference must be empty
+$(ABORT_CONES)/self_test.pass: $(ABORT_START_NETLIST) $(ABORT_RELEASE_NETLIST) $(ABORT_ROOT)/scripts/eco_cones.py
+	@mkdir -p $(ABORT_CONES)/self_test
+	@echo "cones: release synthesis against the start layout"
+	@python3 $(ABORT_ROOT)/scripts/eco_cones.py --layout $(ABORT_START_NETLIST) --patched $(ABORT_RELEASE_NETLIST) \
+	  $(ABORT_CONE_VIEWS) --expect-empty --edits $(ABORT_CONES)/self_test/edits.tcl \
+	  --report $(ABORT_CONES)/self_test/cones.rpt --frozen $(ABORT_CONES)/self_test/frozen.toml \
+	  --counts $(ABORT_CONES)/self_test/counts.txt > $(ABORT_CONES)/self_test/cones.log 2>&1 \
+	  || { tail -20 $(ABORT_CONES)/self_test/cones.log; exit 1; }
+	@tail -1 $(ABORT_CONES)/self_test/cones.log
+	@touch $@
+
+# Cone difference of the patched synthesis against the start layout, as an edit file
+abort-cones: $(ABORT_CONES)/edits.tcl
+$(ABORT_CONES)/edits.tcl: $(ABORT_CONES)/self_test.pass $(ABORT_NETLIST)
+	@echo "cones: release 1.1 against the start layout"
+	@python3 $(ABORT_ROOT)/scripts/eco_cones.py --layout $(ABORT_START_NETLIST) --patched $(ABORT_NETLIST) \
+	  $(ABORT_CONE_VIEWS) --prefix abort --edits $@ --report $(ABORT_CONES)/cones.rpt \
+	  --frozen $(ABORT_CONES)/frozen_except.toml --counts $(ABORT_CONES)/counts.txt > $(ABORT_CONES)/cones.log 2>&1 \
+	  || { tail -20 $(ABORT_CONES)/cones.log; exit 1; }
+	@grep -E "changed|= " $(ABORT_CONES)/cones.log
+
+# Apply it to the routed layout, place, repair, route and finish
+abort-eco: $(ABORT_BUILD)/final.def
+$(ABORT_RESULTS)/eco_abort.odb: $(ABORT_START_DB) $(ABORT_CONES)/edits.tcl $(TOP_FLOW)/eco_abort.tcl \
+  $(TOP_FLOW)/finish_steps.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/merge_gds.py
+	@mkdir -p $(ABORT_RESULTS) $(ABORT_REPORTS) $(ABORT_LOGS)
+	@echo "stage top eco_abort"
+	@$(ABORT_ENV) $(call place_route,$(TOP_FLOW)/eco_abort.tcl,$(ABORT_LOGS)/eco_abort.log)
+	@grep -E "^(eco|scan):|worst slack" $(ABORT_LOGS)/eco_abort.log | grep -v "clocked from"
+
+# Hand-off copies under the names that sign-off reads
+$(ABORT_BUILD)/final.def: $(ABORT_RESULTS)/eco_abort.odb
+	@cp $(ABORT_RESULTS)/$(TOP_DESIGN).gds $(ABORT_BUILD)/final.gds
+	@cp $(ABORT_RESULTS)/$(TOP_DESIGN).v $(ABORT_BUILD)/final.v
+	@cp $(ABORT_RESULTS)/eco_abort.def $@
+	@echo "hand-off: $(ABORT_BUILD)/final.def, final.gds, final.v"
