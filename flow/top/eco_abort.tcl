@@ -305,7 +305,12 @@ foreach name $new_flops {
   if {$clock ni {clk ring_clk}} {
     error "scan: $name has clock '$clock'"
   }
-  set next [nearest $inst $candidates]
+  # Prefer a flop on the same clock leaf, whose scan input then keeps its hold margin
+  set leaf [[$inst findITerm CLK] getNet]
+  set same_leaf [lmap flop $candidates {
+    expr {[[[$block findInst $flop] findITerm CLK] getNet] eq $leaf ? $flop : [continue]}
+  }]
+  set next [nearest $inst [expr {[llength $same_leaf] ? $same_leaf : $candidates}]]
   set scan_in [$next findITerm SI]
   set feed [$scan_in getNet]
   $scan_in disconnect
@@ -378,6 +383,9 @@ proc legalize_new {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+  }
 }
 legalize_new
 set rerouted [route_changed $start_nets 1]
@@ -388,10 +396,14 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "eco: after the edit, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" $setup $hold $electrical]
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/$stage.edit.hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/$stage.edit.setup.rpt
 
-# Repair slew, capacitance and fanout, then setup at the slow corner and hold at the fast one
+# Repair slew, capacitance and fanout, then setup at the slow corner
 # The start cells keep their sizes, so the repair only adds buffers or sizes new cells.
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+set round 1
+if {$setup < 0 || $electrical > 0} {
+  incr round
   set snapshot [net_snapshot]
   global_route -start_incremental
   foreach inst [$block getInsts] {
@@ -400,10 +412,57 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
   }
   repair_design
-  repair_timing -setup
-  repair_timing -hold
+  if {$setup < 0} {
+    repair_timing -setup
+  }
   legalize_new
-  lappend rerouted {*}[route_changed $snapshot 2]
+  lappend rerouted {*}[route_changed $snapshot $round]
+  extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
+}
+
+# Pad each hold violation on extracted wires with buffers ahead of its endpoint, and route again
+# The router's hold repair times on its own wire estimates, on which hundreds of unchanged scan
+# inputs read as violations, so only the endpoints that fail on extracted wires get buffers.
+set hold_buffers 0
+proc hold_violations {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $found
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set violations [hold_violations]
+  if {![llength $violations]} break
+  incr round
+  set snapshot [net_snapshot]
+  global_route -start_incremental
+  foreach {endpoint slack} $violations {
+    set separator [string last / $endpoint]
+    set inst [find_inst [string range $endpoint 0 [expr {$separator - 1}]]]
+    set iterm [$inst findITerm [string range $endpoint [expr {$separator + 1}] end]]
+    set count [expr {min(6, int(ceil((5.0 - $slack) / 10.0)))}]
+    puts [format "eco: hold %.1f ps at %s, %d buffers" $slack $endpoint $count]
+    for {set index 0} {$index < $count} {incr index} {
+      set source [$iterm getNet]
+      set name eco_hold_[incr hold_buffers]
+      set buffer [odb::dbInst_create $block [find_master BUFx2_ASAP7_75t_R] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set iterm [$buffer findITerm A]
+    }
+  }
+  legalize_new
+  lappend rerouted {*}[route_changed $snapshot $round]
+  extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
+}
+if {[llength [hold_violations]]} {
+  puts "eco: hold violations left after the padding: [hold_violations]"
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
