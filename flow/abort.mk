@@ -49,6 +49,10 @@ ABORT_ENV = $(TOP_ENV) RESULTS_DIR=$(ABORT_RESULTS) REPORTS_DIR=$(ABORT_REPORTS)
 
 .PHONY: abort-cones abort-eco
 
+# The start layout's netlist is written with its database
+$(ABORT_START_NETLIST): $(ABORT_START_DB)
+	@test -s $@ || { echo "cones: no netlist $@ beside $<"; exit 1; }
+
 # Compare the release's own synthesis with the start layout first: the difference must be empty
 $(ABORT_CONES)/self_test.pass: $(ABORT_START_NETLIST) $(ABORT_RELEASE_NETLIST) $(ABORT_ROOT)/scripts/eco_cones.py
 	@mkdir -p $(ABORT_CONES)/self_test
@@ -78,6 +82,7 @@ $(ABORT_RESULTS)/eco_abort.odb: $(ABORT_START_DB) $(ABORT_CONES)/edits.tcl $(TOP
 	@mkdir -p $(ABORT_RESULTS) $(ABORT_REPORTS) $(ABORT_LOGS)
 	@echo "stage top eco_abort"
 	@$(ABORT_ENV) $(call place_route,$(TOP_FLOW)/eco_abort.tcl,$(ABORT_LOGS)/eco_abort.log)
+	@cp $(ABORT_CONES)/cones.rpt $(ABORT_REPORTS)/eco_abort.cones.rpt
 	@grep -E "^(eco|scan):|worst slack" $(ABORT_LOGS)/eco_abort.log | grep -v "clocked from"
 
 # Hand-off copies under the names that sign-off reads

@@ -367,27 +367,26 @@ proc route_changed {snapshot round} {
   return $rerouted
 }
 
-# Legalize only the new cells, with the start cells locked and kept at their sizes
-proc legalize_new {} {
-  global start_cells
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} continue
-    $inst setDoNotTouch 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# Lock the start cells and keep their sizes until the route ends, so that only new cells move or change
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
-  foreach inst $locked {
+}
+proc unlock_start {} {
+  foreach inst $::locked {
     $inst setPlacementStatus PLACED
   }
   foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
-legalize_new
+
+detailed_placement
 set rerouted [route_changed $start_nets 1]
 
 # Time the routed change on extracted wires
@@ -406,16 +405,11 @@ if {$setup < 0 || $electrical > 0} {
   incr round
   set snapshot [net_snapshot]
   global_route -start_incremental
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
   repair_design
   if {$setup < 0} {
     repair_timing -setup
   }
-  legalize_new
+  detailed_placement
   lappend rerouted {*}[route_changed $snapshot $round]
   extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 }
@@ -442,6 +436,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set inst [find_inst [string range $endpoint 0 [expr {$separator - 1}]]]
     set iterm [$inst findITerm [string range $endpoint [expr {$separator + 1}] end]]
     set count [expr {min(6, int(ceil((5.0 - $slack) / 10.0)))}]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     puts [format "eco: hold %.1f ps at %s, %d buffers" $slack $endpoint $count]
     for {set index 0} {$index < $count} {incr index} {
       set source [$iterm getNet]
@@ -456,16 +452,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       $buffer setPlacementStatus PLACED
       set iterm [$buffer findITerm A]
     }
+    $inst setDoNotTouch $keep
   }
-  legalize_new
+  detailed_placement
   lappend rerouted {*}[route_changed $snapshot $round]
   extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 }
 if {[llength [hold_violations]]} {
   puts "eco: hold violations left after the padding: [hold_violations]"
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
 }
 
 # List the cells that were added, resized, moved or removed
@@ -489,6 +483,7 @@ foreach entry $removed_cells {
 }
 check_antennas -report_file $reports/$stage.antenna.rpt
 check_placement -verbose
+unlock_start
 
 # Fill again, write the layout, netlist, parasitics and GDS as the finish stage does
 finish_fill
