@@ -491,6 +491,7 @@ finish_write $stage
 finish_extract $stage
 
 # Report the changes
+set rerouted [lsort -unique $rerouted]
 set report [open $reports/$stage.changes.rpt w]
 puts $report "start: $::env(ECO_START_DB)"
 puts $report "edits: $::env(ECO_EDITS)"
@@ -501,11 +502,11 @@ puts $report "[llength $rerouted] nets rerouted"
 puts $report [join $chain_lengths "\n"]
 puts $report [join $stitched "\n"]
 puts $report [join $changes "\n"]
-puts $report "rerouted: [join [lsort -unique $rerouted] { }]"
+puts $report "rerouted: [join $rerouted { }]"
 close $report
 puts "eco: [llength [lsearch -all $changes added*]] cells added, [llength [lsearch -all $changes removed*]] removed,\
   [llength [lsearch -all $changes resized*]] resized, [llength [lsearch -all $changes moved*]] moved,\
-  [llength [lsort -unique $rerouted]] nets rerouted"
+  [llength $rerouted] nets rerouted"
 
 finish_gds $stage
 puts "eco: stage took [expr {[clock seconds] - $start_time}] s after the start layout's timing"
