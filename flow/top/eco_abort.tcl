@@ -25,6 +25,18 @@ extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 report_stage_timing ${stage}_before
 finish_corner_slack ${stage}_before
 
+# Record the hold slack of every endpoint under the margin of the post-route ECO
+set hold_margin 10.0
+proc hold_slacks {} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $::hold_margin] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+set start_hold [hold_slacks]
+puts "eco: [dict size $start_hold] endpoints under the hold margin of $hold_margin ps in the start layout"
+
 # Take the fill out, so that the new cells find room
 set start_time [clock seconds]
 set filler_count 0
@@ -414,28 +426,32 @@ if {$setup < 0 || $electrical > 0} {
   extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 }
 
-# Pad each hold violation on extracted wires with buffers ahead of its endpoint, and route again
+# Pad each hold miss on extracted wires with buffers ahead of its endpoint, and route again
 # The router's hold repair times on its own wire estimates, on which hundreds of unchanged scan
-# inputs read as violations, so only the endpoints that fail on extracted wires get buffers.
-set hold_buffers 0
-proc hold_violations {} {
+# inputs read as violations, so only endpoints that fail on extracted wires get buffers. An endpoint
+# that the ECO made worse keeps the post-route ECO's margin of 10 ps, because sign-off's extraction
+# read one of them 3.8 ps worse than this one. Endpoints as the start left them stay as they are.
+proc hold_misses {} {
   set found {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-    lappend found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  dict for {endpoint slack} [hold_slacks] {
+    if {$slack < 0 || ![dict exists $::start_hold $endpoint] || $slack < [dict get $::start_hold $endpoint] - 0.5} {
+      lappend found $endpoint $slack
+    }
   }
   return $found
 }
+set hold_buffers 0
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set violations [hold_violations]
-  if {![llength $violations]} break
+  set misses [hold_misses]
+  if {![llength $misses]} break
   incr round
   set snapshot [net_snapshot]
   global_route -start_incremental
-  foreach {endpoint slack} $violations {
+  foreach {endpoint slack} $misses {
     set separator [string last / $endpoint]
     set inst [find_inst [string range $endpoint 0 [expr {$separator - 1}]]]
     set iterm [$inst findITerm [string range $endpoint [expr {$separator + 1}] end]]
-    set count [expr {min(6, int(ceil((5.0 - $slack) / 10.0)))}]
+    set count [expr {max(1, min(6, int(ceil(($hold_margin - $slack) / 10.0))))}]
     set keep [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     puts [format "eco: hold %.1f ps at %s, %d buffers" $slack $endpoint $count]
@@ -458,8 +474,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   lappend rerouted {*}[route_changed $snapshot $round]
   extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 }
-if {[llength [hold_violations]]} {
-  puts "eco: hold violations left after the padding: [hold_violations]"
+if {[llength [hold_misses]]} {
+  puts "eco: hold misses left after the padding: [hold_misses]"
 }
 
 # List the cells that were added, resized, moved or removed
