@@ -1,12 +1,11 @@
 Release 1.1 join abort as an ECO on the released top
 =====================================================
 
-Run r040 put release 1.1 (the join abort, ``eco/abort/rtl.patch``) into the
-routed and filled top of release 1.0 with ``make abort-eco`` at commit
-1b7c768. The start layout was release 1.0's ``9_finish.odb`` and its netlist,
-and the patched netlist was the one that ``make abort-synth`` writes. Both
-were taken from an existing build through the make variables of
-``flow/abort.mk``:
+Runs r040 to r043 put release 1.1 (the join abort, ``eco/abort/rtl.patch``)
+into the routed and filled top of release 1.0 with ``make abort-eco``. The
+start layout was release 1.0's ``9_finish.odb`` with its netlist, and the
+patched netlist was the one that ``make abort-synth`` writes. Both were taken
+from an existing build through the make variables of ``flow/abort.mk``:
 
 .. code-block:: sh
 
@@ -16,9 +15,9 @@ were taken from an existing build through the make variables of
      ABORT_NETLIST=.../join_initializer_abort/synth/join_initializer.v \
      KIT_DIR=.../kit PARTITION_VIEWS=.../join_partition/results
 
-The whole target took 92 s on four threads, with a peak of 2.2 GB. The cone
-difference took 15 to 20 s for each of its two runs, and the layout stage 59 s
-after its timing of the start layout.
+From a clean ECO folder the target took 92 s on four threads, with a peak of
+2.2 GB (r040). The cone difference took 15 to 20 s for each of its two runs,
+and the layout stage about 70 s after its timing of the start layout.
 
 Cone difference
 ---------------
@@ -58,42 +57,64 @@ registers all moved, with its three tree buffers. The held command bit
 moved, and the new held and snapshot bits of the status word hang on the
 branches of the other bits.
 
-Layout
-------
+Hold
+----
 
-The stage routed the edit, timed it on extracted wires, repaired slew, and
-then padded only the endpoints that missed hold on extracted wires:
+The stage routes the edit, times it on extracted wires, repairs slew, and
+then pads the endpoints that miss hold on extracted wires. An earlier run used
+the router's own hold repair at that point. It read hundreds of unchanged scan
+inputs as violations on its wire estimates and added 277 buffers. On
+extracted wires the present stage finds five misses after the edit.
+
+r040 (commit 1b7c768) padded only the misses below zero and read +3.0 ps of
+fast-corner hold. Sign-off's slack check on that layout (r041) failed by
+0.8 ps at one endpoint that the ECO had made worse without touching its nets,
+since a slew buffer now drives the release's hold buffer ahead of it:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 467 s
+           fail hold/func/FF: -0.000768 ns (at least 0), u_start_handshake.start_line[0]$_DFFE_PP_/QN
+           to u_sequencer.flag_tone[5]$_DFFE_PP_/SI; 1 of 32231 endpoints miss, by 0.000768 ns in all
+
+From commit 89af929 the stage keeps the post-route ECO's margin of 10 ps at
+every endpoint whose hold the ECO made worse, and leaves the 11 endpoints that
+the start layout already had under that margin as they are (r042):
 
 .. code-block:: text
 
    eco: after the edit, setup 46.4 ps, hold -32.8 ps, 9 slew, capacitance or fanout violations
-   eco: hold -32.8 ps at u_sequencer.flag_tone[7]$_DFFE_PP_/D, 4 buffers
-   eco: hold -16.9 ps at u_sequencer.flagged$_DFFE_PP_/D, 3 buffers
-   eco: 149 cells added, 59 removed, 0 resized, 0 moved, 299 nets rerouted
+   eco: hold -32.8 ps at u_sequencer.flag_tone[7]$_DFFE_PP_/D, 5 buffers
+   eco: hold 2.9 ps at u_sequencer.flag_tone[5]$_DFFE_PP_/SI, 1 buffers
+   eco: 157 cells added, 59 removed, 0 resized, 0 moved, 312 nets rerouted
 
-An earlier run used the router's own hold repair at that point. It read
-hundreds of unchanged scan inputs as violations on its wire estimates and
-added 277 buffers. On extracted wires this version has five misses, and the
-padding added 19 buffers.
+Before and after
+----------------
 
-==============================  ===============  ===============
-figure                          release 1.0      after the ECO
-==============================  ===============  ===============
-worst setup slack, slow         +46.3 ps         +46.3 ps
-worst hold slack, slow          +30.5 ps         +15.8 ps
-worst setup slack, fast         +237.3 ps        +237.3 ps
-worst hold slack, fast          +6.5 ps          +3.0 ps
-cells added                                      149 (95 copied,
-                                                 35 slew buffers,
-                                                 19 hold buffers)
-cells removed, resized, moved                    59, 0, 0
+The stage's figures are from its own extraction (``-for_timing``), as the
+finish stage reads them. The sign-off figures are from
+``signoff run --only slack,electrical`` on a copy of the top's configuration
+pointed at the ECO's hand-off files (r043), and for release 1.0 from its
+release run r036.
+
+===============================  ===============  ===============
+figure                           release 1.0      after the ECO
+===============================  ===============  ===============
+setup, slow, stage               +46.3 ps         +46.3 ps
+hold, slow, stage                +30.5 ps         +27.8 ps
+setup, fast, stage               +237.3 ps        +237.3 ps
+hold, fast, stage                +6.5 ps          +6.5 ps
+setup, sign-off                  +55.8 ps         +53.4 ps
+hold, sign-off (func and shift)  +7.4 ps          +7.4 ps
+electrical, sign-off                              13 of 13 passed
+cells added                                       157 (95 copied,
+                                                  35 slew buffers,
+                                                  27 hold buffers)
+cells removed, resized, moved                     59, 0, 0
 router violations, antennas                      0, 0
-top flops in chains 0 to 7      1918 to 1919     1918 to 1921
-top flops in chain 8            150              153
-==============================  ===============  ===============
-
-The worst hold after the ECO is at ``u_sequencer.flag_tone[5]``, one of the
-registers that moved from the removed gate's branch to its clone's.
+top flops in chains 0 to 7       1918 to 1919     1918 to 1921
+top flops in chain 8             150              153
+===============================  ===============  ===============
 
 Checks
 ------
@@ -102,11 +123,12 @@ Checks
 check                                   result
 ======================================  ===========================================
 ``make equiv-abort`` on the ECO         EQUIVALENT, exit 0, against the patched RTL
+(r040 and r042)
 ``make equiv-abort`` on release 1.0's   NOT-EQUIVALENT, exit 1
 netlist (bad input)
-scan shift through all nine chains      PASS (``make scan-shift-top`` on the ECO
+scan shift through all nine chains      PASS (``make scan-shift-top`` on r042's
                                         netlist)
-reset check of the ECO netlist          PASS, 6 control outputs known
+reset check of r042's netlist           PASS, 6 control outputs known
 cone difference on bad inputs           exit 1 each: the patched netlist with
                                         ``--expect-empty``, an unparsed line, an
                                         unknown cell, a renamed block, an undriven
@@ -124,9 +146,9 @@ exercised a path that release 1.1 itself does not take.
 What was not checked
 --------------------
 
-No sign-off run was made, so the frozen, crossing and timing checks of the
-sign-off command have not seen this layout. The shift mode was not timed. The
-retry after a pin without access (DRT-1231) never ran, since the router did not
-stop. The legalizer moved 17 new cells by up to 55.9 um from their wanted
-places because the rows around the sequencer are full, and timing was met
-regardless.
+Only the slack and electrical checks of the sign-off command have seen this
+layout, and not with the ECO's own configuration, so frozen, crossings, DRC
+and LVS are still to run. The retry after a pin without access (DRT-1231)
+never ran, since the router did not stop. The legalizer moved 17 new cells
+by up to 55.9 um from their wanted places because the rows around the
+sequencer are full, and timing was met regardless.
