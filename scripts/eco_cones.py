@@ -1228,6 +1228,9 @@ def main():
     lines.append(f"registers removed: {len(removed_registers)}")
     lines.append(f"cells added: {len(patch.added_cells)}")
     lines.append(f"cells removed: {len(removed_cells)}")
+    lines.append(f"compare points: {len(new_points)}, of which {matcher.proved} proved equal by the solver")
+    lines.append("not compared: scan inputs and scan enables of flops, block scan inputs and scan outputs,")
+    lines.append("  which follow the layout's chains; the ECO stitches the new flops itself")
     lines.append("")
     for point in changed_data:
         lines.append(f"changed {describe(point)}")
