@@ -2,6 +2,7 @@
 
 # The release's own finish stage keeps these steps inline and stays as it was released,
 # so that make rebuilds release 1.0's database from its frozen scripts.
+
 # Fill every row gap and join the new cells to the supplies
 # Each threshold flavour needs fillers of its own implant.
 proc finish_fill {} {
