@@ -102,6 +102,8 @@ abort-signoff: abort-eco
 
 abort-checks: abort-eco
 	@failed=0; \
+	echo "signoff: release 1.1 frozen table"; \
+	$(MAKE) --no-print-directory abort-frozen-check || failed=1; \
 	echo "signoff: release 1.1 floorplan"; \
 	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(ABORT_BUILD)/final.def TOP_LOGS=$(ABORT_LOGS) || failed=1; \
 	echo "signoff: release 1.1 routed results"; \
