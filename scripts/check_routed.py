@@ -6,10 +6,11 @@ import sys
 from pathlib import Path
 
 LEVELS = {
-    "join_partition": "build/join_partition/logs/7_route.log",
-    "join_initializer": "build/join_initializer/logs/7_route.log",
+    "join_partition": ("build/join_partition/logs/7_route.log", "7_route"),
+    "join_initializer": ("build/join_initializer/logs/7_route.log", "7_route"),
+    "join_initializer_abort": ("build/join_initializer_abort/logs/eco_abort.log", "eco_abort"),
 }
-SUMMARY = re.compile(r"^7_route: worst setup slack (-?[\d.]+) ps, total (-?[\d.]+) ps, worst hold slack (-?[\d.]+) ps")
+SUMMARY = r"^{}: worst setup slack (-?[\d.]+) ps, total (-?[\d.]+) ps, worst hold slack (-?[\d.]+) ps"
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")
 
 
@@ -22,10 +23,11 @@ def pending_keys(path):
     return keys
 
 
-def read_log(path):
+def read_log(path, stage):
     setup = hold = violations = None
+    summary = re.compile(SUMMARY.format(stage))
     for line in Path(path).read_text().splitlines():
-        match = SUMMARY.match(line)
+        match = summary.match(line)
         if match:
             setup = float(match.group(1))
             hold = float(match.group(3))
@@ -41,12 +43,13 @@ def main():
     listed = pending_keys(pending_file) if pending_file.exists() else set()
     failures = 0
     for level in levels:
-        log = Path(LEVELS[level])
+        log, stage = LEVELS[level]
+        log = Path(log)
         if not log.exists():
             print(f"FAIL {level}: no routing log {log}")
             failures += 1
             continue
-        setup, hold, violations = read_log(log)
+        setup, hold, violations = read_log(log, stage)
         if setup is None or violations is None:
             print(f"FAIL {level}: {log} has no slack summary or violation count")
             failures += 1
