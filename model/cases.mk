@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: cases cases-check schedule-check
+.PHONY: cases cases-check schedule-check walk-search
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
@@ -12,3 +12,6 @@ cases-check:
 
 schedule-check:
 	$(PYTHON) model/schedule.py
+
+walk-search:
+	$(PYTHON) model/walk_overrun.py

@@ -14,8 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import accuracy
 import schedule
+import walk_overrun
 from channel import Scenario, quantize_samples, symbol_beats
-from formats import LINES, PARTITIONS, PILOT_LENGTHS, TONES, pack_estimate, pack_half_row, \
+from formats import LINES, LOCAL_TONES, PARTITIONS, PILOT_LENGTHS, TONES, pack_estimate, pack_half_row, \
     pilot_sign, unsigned
 from ingest import Beat
 from initializer import load_tone, run_join
@@ -46,6 +47,7 @@ class Case:
     scenario: Scenario = None
     expected_skips: tuple = None
     expected_flagged: list = field(default_factory=list)
+    expected_overrun: list = field(default_factory=list)
     clipped: int = 0
 
 
@@ -233,6 +235,43 @@ def flag_case():
     return case
 
 
+def walk_case():
+    seed = 8
+    join_line = 5
+    pad = "identity"
+
+    # Aim at the tone of partition 0 whose stray product lies furthest past the limit
+    scenario = Scenario(np.random.default_rng(seed), join_line, pad)
+    best = None
+    for local in range(1, LOCAL_TONES):
+        for row in walk_overrun.overrun_rows(join_line):
+            result = walk_overrun.candidate(scenario, PARTITIONS * local, join_line, row)
+            if result["hit"] and not result["flagged"] and (best is None or result["stray"] > best["stray"]):
+                best = result
+    if best is None:
+        raise SystemExit("scale_walk: no tone of partition 0 saturates a stray product alone")
+    tone = best["tone"]
+    previous = tone - PARTITIONS
+
+    # Force d on the previous tone, and d and every column estimate on the aimed tone, with c = 0 on both
+    overrides = {}
+    for pilot in range(16):
+        sign = pilot_sign(join_line, pilot)
+        forced = overrides.setdefault(pilot, {})
+        for part in range(2):
+            forced[(join_line, previous, part)] = sign * walk_overrun.PREVIOUS_D_CODES[part]
+            forced[(join_line, tone, part)] = sign * walk_overrun.FLAGGED_D_CODES[part]
+            for line in range(LINES):
+                if line != join_line:
+                    forced[(line, tone, part)] = sign * best["codes"][line][part]
+    case = plain_case("scale_walk", seed, join_line, 0, pad,
+                      f"column estimates at full scale on store tone {tone} and a reciprocal at 45 degrees on "
+                      f"store tone {previous}, row {best['row']} aimed at, no tone flagged",
+                      first_pilot=2, gap_probability=0.02, overrides=overrides)
+    case.expected_overrun = [tone]
+    return case
+
+
 def refused_case():
     case = Case("refused_length", 7, 3, 5, "identity", "start with pilot code 5 (length 512), refused")
     rng = np.random.default_rng(case.seed)
@@ -255,6 +294,7 @@ def build_cases():
         faults_case(),
         minimum_case(),
         flag_case(),
+        walk_case(),
         refused_case(),
     ]
 
@@ -407,10 +447,10 @@ def write_case(root, case, result):
     writer.write("params.hex", lines)
 
 
-def run_case(case):
+def run_case(case, traces=None):
     # Discard the preamble, then run the join
     result = run_join(case.scenario.store_real, case.scenario.store_imag, case.scenario.store_exp,
-                      case.beats, case.join_line, case.pilot_code)
+                      case.beats, case.join_line, case.pilot_code, traces)
     if case.preamble:
         for position, (index, pilot, outcome) in enumerate(result.ingest.log):
             result.ingest.log[position] = (index + len(case.preamble), pilot, outcome)
@@ -423,7 +463,8 @@ def generate(root, report):
     failures = []
     figures = []
     for case in build_cases():
-        result = run_case(case)
+        traces = []
+        result = run_case(case, traces)
         ingest = result.ingest
         print(f"{case.name}: join line {case.join_line}, pilot code {case.pilot_code}, "
               f"{len(case.preamble) + len(case.beats)} beats, {len(ingest.symbols)} accepted, "
@@ -445,6 +486,13 @@ def generate(root, report):
         if result.finished:
             check_accepted(case, result)
             check_estimates(case, result)
+
+            # Predict the tones that a scale-factor walk running past its last row would flag
+            overrun = walk_overrun.overrun_hits(traces, case.join_line)
+            print(f"  a walk past its last row would flag tones {overrun}", flush=True)
+            if overrun != case.expected_overrun:
+                failures.append(f"{case.name}: a walk past its last row flags {overrun}, expected "
+                                f"{case.expected_overrun}")
 
             # Measure P' against the floating-point bordered inverse
             loaded = np.array([accuracy.dequantize(*load_tone(case.scenario.store_real[t],

@@ -59,7 +59,8 @@ def load_tone(real, imag, exponent, join_line):
     return real, imag, exponent
 
 
-def run_join(store_real, store_imag, store_exp, beats, join_line, pilot_code):
+def run_join(store_real, store_imag, store_exp, beats, join_line, pilot_code, traces=None):
+    # Give traces a list to collect each tone's intermediate values
     result = JoinResult()
 
     # Refuse a pilot length outside 16..256
@@ -88,7 +89,10 @@ def run_join(store_real, store_imag, store_exp, beats, join_line, pilot_code):
         real, imag, exponent = load_tone(store_real[tone], store_imag[tone], store_exp[tone], join_line)
         mantissas = [[(int(real[k, l]), int(imag[k, l])) for l in range(LINES)] for k in range(LINES)]
         words = [tuple(int(v) for v in estimates[tone, k]) for k in range(LINES)]
-        rows, flag = extension.extend(mantissas, [int(e) for e in exponent], words, join_line, pilot_code)
+        trace = {} if traces is not None else None
+        rows, flag = extension.extend(mantissas, [int(e) for e in exponent], words, join_line, pilot_code, trace)
+        if traces is not None:
+            traces.append(trace)
         if [k for k, _, _ in rows] != row_order(join_line):
             raise ValueError(f"tone {tone}: rows returned out of write order")
         for k, row_exp, entries in rows:
