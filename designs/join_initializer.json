@@ -83,6 +83,7 @@
       "+test=workload",
       "+test=backpressure +seed=2",
       "+test=limits",
+      "+test=walk",
       "+test=review",
       "+test=ring",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",

@@ -865,6 +865,9 @@ sample_minimum     samples at -128 negated by the pilot sign
 schur_flag         flagged tones (Schur complement below range, saturated scale
                    factors) beside tones just inside the range, spread row exponents,
                    no commit
+scale_walk         full-scale column estimates on one tone after a tone whose reciprocal
+                   lies at 45 degrees, so that a scale-factor walk that ran on into the
+                   next chain would flag it, no tone flagged
 refused_length     a start with pilot code 5
 =================  ====================================================================
 
@@ -894,8 +897,8 @@ four partitions) and ``FIGURE lanes N``. Their product must be at most 775,
 and it is 768 at two lanes (770 at five). The partitions are tested where
 they stand, in the top testbench.
 
-The bench has nine runs (at most twelve are allowed), each named by its
-``+test`` argument. Together they take about 110 seconds in the simulator,
+The bench has ten runs (at most twelve are allowed), each named by its
+``+test`` argument. Together they take about two minutes in the simulator,
 above the 40 seconds that the sign-off command advises, so gate-level
 simulation and mutants run long:
 
@@ -907,6 +910,7 @@ workload        case workload with a store that answers in a fixed latency and
 backpressure    case join_line_15 with a store that withholds credits and
                 delays its buffered writes, and gaps on ``ef_`` and the ring
 limits          cases schur_flag and refused_length
+walk            case scale_walk with a store that answers in a fixed latency
 review          case pilot32_faults with a store that answers at once with many
                 credits, so that the load link runs at full rate during pass 2
 ring            register access, reset values, read-only and unmapped registers,
