@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 
-.PHONY: cases cases-check schedule-check abort-model-check
+.PHONY: cases cases-check schedule-check abort-model-check walk-search
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
@@ -15,3 +15,6 @@ schedule-check:
 
 abort-model-check:
 	$(PYTHON) model/initializer.py
+
+walk-search:
+	$(PYTHON) model/walk_overrun.py

@@ -62,8 +62,9 @@ def load_tone(real, imag, exponent, join_line):
     return real, imag, exponent
 
 
-def run_join(store_real, store_imag, store_exp, beats, join_line, pilot_code, estimate_words=None):
+def run_join(store_real, store_imag, store_exp, beats, join_line, pilot_code, estimate_words=None, traces=None):
     # estimate_words, [tone, line, 4], is what the estimate buffers hold at the start (zero after reset)
+    # Give traces a list to collect each tone's intermediate values
     result = JoinResult()
 
     # Refuse a pilot length outside 16..256
@@ -92,7 +93,10 @@ def run_join(store_real, store_imag, store_exp, beats, join_line, pilot_code, es
         real, imag, exponent = load_tone(store_real[tone], store_imag[tone], store_exp[tone], join_line)
         mantissas = [[(int(real[k, l]), int(imag[k, l])) for l in range(LINES)] for k in range(LINES)]
         words = [tuple(int(v) for v in estimates[tone, k]) for k in range(LINES)]
-        rows, flag = extension.extend(mantissas, [int(e) for e in exponent], words, join_line, pilot_code)
+        trace = {} if traces is not None else None
+        rows, flag = extension.extend(mantissas, [int(e) for e in exponent], words, join_line, pilot_code, trace)
+        if traces is not None:
+            traces.append(trace)
         if [k for k, _, _ in rows] != row_order(join_line):
             raise ValueError(f"tone {tone}: rows returned out of write order")
         for k, row_exp, entries in rows:
