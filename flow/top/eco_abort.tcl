@@ -334,10 +334,15 @@ foreach name $new_flops {
 }
 set chains [trace_chains]
 set chain_lengths {}
+set top_flops {}
 foreach {chain content} $chains {
   lappend chain_lengths "chain $chain: [llength [lindex $content 0]] top flops, through [llength [lindex $content 1]] partitions"
+  lappend top_flops [llength [lindex $content 0]]
   puts "scan: [lindex $chain_lengths end]"
 }
+
+# Report the lengths as the stitching stage does, for the scan shift check
+puts "scan: [tcl::mathop::+ {*}$top_flops] top flops in chains of [join $top_flops {, }]"
 
 # Unroute every net whose pins changed since a snapshot, and route them
 # A pin without an access point (DRT-1231) can stop the router on nets that were not touched;
