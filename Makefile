@@ -75,8 +75,8 @@ early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout, the partition first, then the project's own scripts,
-# and then release 1.1's ECO with its own sign-off and the same scripts on its layout
+# Whole sign-off of both levels from this checkout, the partition first, then the top, and then release 1.1's ECO
+# beside the project's own scripts on both tops, which read no sign-off output but the partition's
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
@@ -84,11 +84,15 @@ signoff: layout
 	@failed=0; \
 	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || failed=1; \
 	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || failed=1; \
-	for check in $(OWN_CHECKS); do \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-own-checks abort-signoff || failed=1; \
+	exit $$failed
+
+.PHONY: signoff-own-checks
+signoff-own-checks: layout
+	@failed=0; \
+	for check in $(OWN_CHECKS) abort-checks; do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; failed=1; }; \
 	done; \
-	$(MAKE) --no-print-directory abort-signoff || failed=1; \
-	$(MAKE) --no-print-directory abort-checks || failed=1; \
 	exit $$failed
 
 # Release 1.1: the testbench on the patched RTL, the ECO's own sign-off, and the project's scripts on its layout
