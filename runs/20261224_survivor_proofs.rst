@@ -154,3 +154,41 @@ without its wrapper (``load_slot_count_free``) also differs, at
 ``in_slot_full[0]`` in frame 74, after up to four words a cycle take slot 0's
 count past 128 to 129, so the slot limit is what the proof of mutant 4 rests
 on.
+
+Later tests
+-----------
+
+Three of the survivors were taken further by tests after the proof runs.
+
+Mutant 1 is caught by the testbench. The case ``scale_walk`` (run ``walk``,
+record ``runs/20261224_schur_order_case.rst``) forces the joining line's
+diagonal at 45 degrees on store tone 248 and full-scale column estimates on
+store tone 252. The mutated walk's stray products of rows 15 and 0 then
+saturate (177,549 and 137,522 against 131,071), and the join flags tone 252 and
+does not commit, while the original flags no tone and commits. Run ``walk``
+passes on the RTL and fails on the mutant. With the same draw, the partition's
+mutation check now catches it, 27 of 30 over all modules and 19 of 20 in
+control logic. The path read from the RTL above is therefore a real difference
+at the ports, and the RTL itself has no fault on this case.
+
+The arithmetic step of mutant 3 is proved by enumeration
+(``runs/20261224_g_lead_enumeration.rst``, ``make unit-schur_g_lead``). On the
+real Schur unit, over every ``qn`` with the input at the normalization bound
+(4 x 2^19 cases, with the square forced) the leading one of the step 7
+product lies at bit 33 or above, and over the 2^20 real inputs with one part at
+the bound at bit 34 or above. The bench failed, as it must, on a copy with one
+seed entry lowered (``schur_seed_low.patch``). The reduction of all 3 x 2^34
+normalized inputs to those cases, and the control steps (``g_lead_q`` read only
+at step 8 right after its own step 7, and chains a tone period apart in the
+partition), are read from the RTL. A rerun of the equivalence job with a
+budget of 1,800 s again gave no answer (1,286 s), and the checker has no engine
+setting, so mutant 3 stays argued, with its arithmetic step proved.
+
+The top's survivor ``u_ingest.skip_repeat[14]`` stuck at 0 is not equivalent,
+since SKIP_REPEAT reads 0x0000 instead of 0x4000 from the 16,384th repeated
+symbol on. ``make long-tests`` covers it outside CI and outside the sign-off
+command's bench (``runs/20261224_repeat_counter.rst``). It drives 65,540
+repeated symbols and reads SKIP_REPEAT at 22 checkpoints up to saturation and
+after it. It passed on the RTL in 592 s and failed on copies with bit 14
+cleared and with the saturation removed. The sign-off command's mutation check
+does not run that test, so its report can still list the survivor.
