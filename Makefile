@@ -12,6 +12,7 @@ include tools/equiv.mk
 include model/cases.mk
 include flow/handoff.mk
 include flow/abort.mk
+include eco/abort/tests.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4

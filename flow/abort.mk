@@ -4,7 +4,7 @@ ABORT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ABORT_BUILD ?= $(ABORT_ROOT)/build/join_initializer_abort
 ABORT_SRC = $(ABORT_BUILD)/src
 ABORT_SYNTH = $(ABORT_BUILD)/synth
-ABORT_PATCHES := $(ABORT_ROOT)/eco/abort/rtl.patch
+ABORT_PATCHES := $(ABORT_ROOT)/eco/abort/rtl.patch $(ABORT_ROOT)/eco/abort/tb.patch
 ABORT_PATCHED_RTL = $(addprefix $(ABORT_SRC)/rtl/top/,$(notdir $(wildcard $(ABORT_ROOT)/rtl/top/*.sv)))
 
 .PHONY: abort-source abort-synth
