@@ -1,5 +1,5 @@
 diff --git a/tb/join_initializer_tb.sv b/tb/join_initializer_tb.sv
-index 6ebb620..9a19cc5 100644
+index 6ebb620..89fab73 100644
 --- a/tb/join_initializer_tb.sv
 +++ b/tb/join_initializer_tb.sv
 @@ -100,6 +100,7 @@ module join_initializer_tb;
@@ -159,14 +159,16 @@ index 6ebb620..9a19cc5 100644
      for (int address = REG_FLAG_TONE; address <= REG_ACCEPTED; address++)
        expect_register(address, 16'h0000, "read-only register after a write");
      foreach (unmapped[index]) begin
-@@ -1870,6 +1905,834 @@ module join_initializer_tb;
+@@ -1870,6 +1905,939 @@ module join_initializer_tb;
      run_join("join_line_0");
    endtask
  
 +  // Join abort
 +
-+  // Clk cycles from an abort's acceptance to the fall of busy at most, one symbol's distribution
-+  localparam int ABORT_BUSY_CYCLES = 2100;
++  // Cycles from an abort's acceptance in cycle t: busy reads 0 in the core by t+2053, and ef_ready is high
++  // from t+3 unless a symbol is still distributed
++  localparam int ABORT_BUSY_CYCLES = 2053;
++  localparam int ABORT_READY_CYCLES = 3;
 +
 +  // A start is accepted this many cycles before the one-cycle low of ef_ready that follows it
 +  localparam int START_DIP_CYCLES = 2;
@@ -245,6 +247,10 @@ index 6ebb620..9a19cc5 100644
 +    while (accept_cycle(ring_index) < earliest)
 +      ring_index++;
 +    return ring_index;
++  endfunction
++
++  function automatic string after_t(longint cycles);
++    return (cycles < 0) ? $sformatf("t-%0d", -cycles) : $sformatf("t+%0d", cycles);
 +  endfunction
 +
 +  function automatic bit [15:0] abort_word();
@@ -436,9 +442,11 @@ index 6ebb620..9a19cc5 100644
 +    if (ef_pointer != symbol_last[symbol] + 1 || ef_transfer_cycle != transfer)
 +      class_fail($sformatf("the last beat of symbol %0d was taken in cycle %0d, planned %0d", symbol,
 +                           ef_transfer_cycle, transfer));
-+    if (ready_fall_cycle != transfer + 1)
++    if (offset >= 0 && ready_fall_cycle != transfer + 1)
 +      class_fail($sformatf("ef_ready fell in cycle %0d, expected %0d after the last beat", ready_fall_cycle,
 +                           transfer + 1));
++    if (offset < 0 && ready_fall_cycle > transfer)
++      class_fail("ef_ready fell after a last beat taken after the abort");
 +  endtask
 +
 +  // Abort without a beat to aim at
@@ -465,7 +473,8 @@ index 6ebb620..9a19cc5 100644
 +  endtask
 +
 +  // Check an accepted abort: STATUS at once, busy against the end of the distribution, counters
-+  task automatic check_aborted(longint accepted, int accepted_symbols, bit in_flight, bit [15:0] also);
++  task automatic check_aborted(longint accepted, int accepted_symbols, bit in_flight, bit [15:0] also,
++                               int incomplete);
 +    bit [15:0] value;
 +    real reads_ns [$];
 +    bit [15:0] reads [$];
@@ -473,13 +482,14 @@ index 6ebb620..9a19cc5 100644
 +    real fall_ns;
 +    longint deadline;
 +    wait_control_idle("the abort");
-+    bound_ns = clk_edge_ns(accepted + ABORT_BUSY_CYCLES) + 16 * 8.0;
++    bound_ns = clk_edge_ns(accepted + ABORT_BUSY_CYCLES) + 12 * 8.0;
 +    value = STATUS_BUSY;
-+    while (value[0] && $realtime < bound_ns + 200.0) begin
++    while (value[0] && $realtime < bound_ns + 100.0) begin
 +      ring_read(REG_STATUS, value);
 +      reads.push_back(value);
 +      reads_ns.push_back(ring_read_ns);
-+      if ((value & ~STATUS_BUSY) !== (STATUS_ABORTED | STATUS_LINK_UP | also))
++      if ((value & ~STATUS_BUSY) !== (STATUS_ABORTED | STATUS_LINK_UP | also) && (reads.size() == 1 ||
++          value !== reads[reads.size() - 2]))
 +        class_fail($sformatf("STATUS reads %h after an accepted abort, expected %h with busy 0 or 1", value,
 +                             STATUS_ABORTED | STATUS_LINK_UP | also));
 +      if (!value[0] && ef_ready !== 1'b1)
@@ -488,9 +498,10 @@ index 6ebb620..9a19cc5 100644
 +    if (value[0])
 +      class_fail($sformatf("STATUS.busy still 1 at %0.3f us, the abort was taken in cycle %0d", $realtime / 1000.0,
 +                           accepted));
-+    else if (reads_ns[reads_ns.size() - 1] > bound_ns)
-+      class_fail($sformatf("STATUS.busy first read 0 at %0.3f us, later than %0d cycles and a status copy after the abort",
-+                           reads_ns[reads_ns.size() - 1] / 1000.0, ABORT_BUSY_CYCLES));
++    foreach (reads[index])
++      if (reads[index][0] && reads_ns[index] > bound_ns)
++        class_fail($sformatf("STATUS.busy reads 1 %0.1f ns after %0d clk and 12 ring_clk cycles from the abort",
++                             reads_ns[index] - bound_ns, ABORT_BUSY_CYCLES));
 +
 +    // The wait ends with the distribution, seen as ef_ready rising
 +    if (in_flight) begin
@@ -501,13 +512,17 @@ index 6ebb620..9a19cc5 100644
 +        class_fail($sformatf("ef_ready high again %0d cycles after the abort", ready_rise_cycle - accepted));
 +      fall_ns = clk_edge_ns(ready_rise_cycle - 1);
 +    end else begin
-+      if (ef_ready !== 1'b1 || ready_rise_cycle < ready_fall_cycle || ready_rise_cycle > accepted + 8)
-+        class_fail($sformatf("ef_ready not high again within 8 cycles of the abort (fell in %0d, rose in %0d)",
-+                             ready_fall_cycle, ready_rise_cycle));
++      if (ef_ready !== 1'b1 || ready_rise_cycle < ready_fall_cycle ||
++          ready_rise_cycle > accepted + ABORT_READY_CYCLES)
++        class_fail($sformatf("ef_ready not high from cycle t+%0d after the abort in t (fell in %s, rose in %s)",
++                             ABORT_READY_CYCLES, after_t(ready_fall_cycle - accepted),
++                             after_t(ready_rise_cycle - accepted)));
++      if (ready_rise_cycle > ready_fall_cycle && ready_fall_cycle >= accepted - 4)
++        note($sformatf("ef_ready high again in cycle %s after the abort in t", after_t(ready_rise_cycle - accepted)));
 +      fall_ns = clk_edge_ns(accepted + 1);
 +    end
 +    foreach (reads[index]) begin
-+      if (reads[index][0] && reads_ns[index] > fall_ns + 13 * 8.0)
++      if (reads[index][0] && reads_ns[index] > fall_ns + 12 * 8.0)
 +        class_fail($sformatf("STATUS.busy reads 1 %0.1f ns after the end of the wait", reads_ns[index] - fall_ns));
 +      if (!reads[index][0] && reads_ns[index] < fall_ns)
 +        class_fail($sformatf("STATUS.busy reads 0 %0.1f ns before the end of the wait", fall_ns - reads_ns[index]));
@@ -515,13 +530,13 @@ index 6ebb620..9a19cc5 100644
 +
 +    // Counters keep the aborted join's values
 +    read_status_block();
-+    if (status_values[REG_FLAG_TONE] !== 16'h0000 || status_values[REG_SKIP_INCOMPLETE] !== 16'h0000 ||
++    if (status_values[REG_FLAG_TONE] !== 16'h0000 || status_values[REG_SKIP_INCOMPLETE] !== 16'(incomplete) ||
 +        status_values[REG_SKIP_RANGE] !== 16'h0000 || status_values[REG_SKIP_REPEAT] !== 16'h0000 ||
 +        status_values[REG_ACCEPTED] !== 16'(accepted_symbols))
-+      class_fail($sformatf("after the abort FLAG_TONE and the counters read %h %h %h %h %h, expected 0 0 0 0 %h",
++      class_fail($sformatf("after the abort FLAG_TONE and the counters read %h %h %h %h %h, expected 0 %h 0 0 %h",
 +                           status_values[REG_FLAG_TONE], status_values[REG_SKIP_INCOMPLETE],
 +                           status_values[REG_SKIP_RANGE], status_values[REG_SKIP_REPEAT],
-+                           status_values[REG_ACCEPTED], 16'(accepted_symbols)));
++                           status_values[REG_ACCEPTED], 16'(incomplete), 16'(accepted_symbols)));
 +    note($sformatf("abort taken in cycle %0d: STATUS %h at once, busy read 0 %0.1f ns later, %0d symbols accepted",
 +                   accepted, reads[0], reads_ns[reads_ns.size() - 1] - clk_edge_ns(accepted),
 +                   status_values[REG_ACCEPTED]));
@@ -571,7 +586,7 @@ index 6ebb620..9a19cc5 100644
 +    if (symbols > 0)
 +      drive_symbols(0, symbols);
 +    abort_now(accepted);
-+    check_aborted(accepted, symbols, 1'b0, 16'h0000);
++    check_aborted(accepted, symbols, 1'b0, 16'h0000, 0);
 +    end_class(1'b1);
 +    join_after_abort();
 +  endtask
@@ -593,13 +608,88 @@ index 6ebb620..9a19cc5 100644
 +    pointer = ef_pointer;
 +    if (pointer <= symbol_last[symbols] - 1023 || pointer >= symbol_last[symbols])
 +      class_fail($sformatf("the abort was taken at beat %0d, outside symbol %0d", pointer, symbols));
-+    check_aborted(accepted, symbols, 1'b0, 16'h0000);
++    check_aborted(accepted, symbols, 1'b0, 16'h0000, 0);
 +    drive_beats_until(symbol_last[symbols + 1] + 1, 20000, "beats after the abort");
 +    wait_cycles(20);
 +    read_status_block();
 +    if (status_values[REG_ACCEPTED] !== 16'(symbols) || status_values[REG_SKIP_INCOMPLETE] !== 16'h0000)
 +      class_fail($sformatf("beats after the abort changed the counters: accepted %0d, incomplete %0d",
 +                           status_values[REG_ACCEPTED], status_values[REG_SKIP_INCOMPLETE]));
++    end_class(1'b1);
++    join_after_abort();
++  endtask
++
++  // A beat with a new pilot index in cycle t ends the open symbol as incomplete, one in t+1 is discarded
++  task automatic abort_on_new_index(int symbols, int lead);
++    longint accepted;
++    longint transfer;
++    longint ring_index;
++    begin_class(lead >= 0 ? "new pilot index in cycle t" : "new pilot index in cycle t+1");
++    begin_abort_join(abort_case);
++    if (symbols > 0)
++      drive_symbols(0, symbols);
++    drive_beats_until(symbol_last[symbols] - 523, 20000, "half a symbol");
++
++    // Skip the rest of the symbol, so that the next beat carries the next pilot index
++    ef_pointer = symbol_last[symbols] + 1;
++    ef_limit = ef_pointer;
++    ring_index = edge_for_cycle(cycle + 8);
++    accepted = accept_cycle(ring_index);
++    transfer = accepted - lead;
++    fork
++      release_beat_at(transfer);
++      command_at(ring_index, abort_word());
++    join
++    while (cycle <= transfer + 1)
++      @(posedge clk);
++    if (ef_transfer_cycle != transfer)
++      class_fail($sformatf("the beat with a new pilot index was taken in cycle %0d, planned %0d", ef_transfer_cycle,
++                           transfer));
++    check_aborted(accepted, symbols, 1'b0, 16'h0000, lead >= 0 ? 1 : 0);
++    end_class(1'b1);
++    join_after_abort();
++  endtask
++
++  // During the wait of an abort taken in the decide cycle: a start, a ring reset or a core reset
++  task automatic event_in_wait(int kind);
++    longint accepted;
++    string names [3] = '{"start in the wait", "ring reset in the wait", "core reset in the wait"};
++    begin_class(names[kind]);
++    begin_abort_join(abort_case);
++    drive_symbols(0, 1);
++    abort_at_last_beat(1, 4, accepted);
++    wait_control_idle("the abort");
++    case (kind)
++      0: begin
++        ring_write(REG_CONTROL, CONTROL_START | 16'h0009);
++        check_aborted(accepted, 2, 1'b1, STATUS_REFUSED, 0);
++      end
++      1: begin
++        align_to_ring();
++        pulse_ring_reset();
++        wait_ring_cycles(4);
++        check_aborted(accepted, 2, 1'b1, 16'h0000, 0);
++      end
++      default: begin
++        pulse_core_reset();
++        wait_link_up(3000);
++        check_idle_status();
++      end
++    endcase
++    end_class(kind != 2);
++    join_after_abort();
++  endtask
++
++  // A start refused by the core during estimation stays in STATUS[4] through an accepted abort
++  task automatic abort_after_refused_start();
++    longint accepted;
++    begin_class("abort after a refused start");
++    begin_abort_join(abort_case);
++    drive_symbols(0, 1);
++    ring_write(REG_CONTROL, CONTROL_START | 16'h0009);
++    wait_control_idle("the refused start");
++    abort_now(accepted);
++    check_aborted(accepted, 1, 1'b0, STATUS_REFUSED, 0);
 +    end_class(1'b1);
 +    join_after_abort();
 +  endtask
@@ -613,7 +703,7 @@ index 6ebb620..9a19cc5 100644
 +    drive_symbols(0, symbols);
 +    abort_at_last_beat(symbols, offset, accepted);
 +    decided = offset >= 4;
-+    check_aborted(accepted, symbols + int'(decided), decided && offset < distribution_cycles - 1, 16'h0000);
++    check_aborted(accepted, symbols + int'(decided), decided && offset < distribution_cycles - 1, 16'h0000, 0);
 +    end_class(1'b1);
 +    join_after_abort();
 +  endtask
@@ -633,7 +723,7 @@ index 6ebb620..9a19cc5 100644
 +    if (ready_rise_cycle != accepted - counted + 1)
 +      class_fail($sformatf("ef_ready rose in cycle %0d, planned %0d", ready_rise_cycle, accepted - counted + 1));
 +    if (counted <= 15) begin
-+      check_aborted(accepted, last + 1, 1'b0, 16'h0000);
++      check_aborted(accepted, last + 1, 1'b0, 16'h0000, 0);
 +      end_class(1'b1);
 +      join_after_abort();
 +    end else begin
@@ -732,7 +822,7 @@ index 6ebb620..9a19cc5 100644
 +    wait_control_idle("the first abort");
 +    ring_index = edge_for_cycle(cycle + 8);
 +    command_at(ring_index, abort_word());
-+    check_aborted(accepted, 3, 1'b1, STATUS_ABORT_REFUSED);
++    check_aborted(accepted, 3, 1'b1, STATUS_ABORT_REFUSED, 0);
 +    end_class(1'b1);
 +    join_after_abort();
 +  endtask
@@ -759,7 +849,7 @@ index 6ebb620..9a19cc5 100644
 +    control_write_at(ring_index, abort_word());
 +    tags[1] = queue_frame(1'b0, 0, 1'b0, REG_CONTROL, abort_word());
 +    wait_frame(tags[1], "the second abort");
-+    check_aborted(accepted, 1, 1'b0, STATUS_REFUSED);
++    check_aborted(accepted, 1, 1'b0, STATUS_REFUSED, 0);
 +    end_class(1'b1);
 +    join_after_abort();
 +  endtask
@@ -794,6 +884,7 @@ index 6ebb620..9a19cc5 100644
 +    bit [15:0] first;
 +    int executed;
 +    real queued_ns;
++    real reset_end_ns;
 +    longint accepted;
 +    string names [3] = '{"core", "ring", "both"};
 +    begin_class($sformatf("%s reset in the handshake", names[kind]));
@@ -837,14 +928,21 @@ index 6ebb620..9a19cc5 100644
 +        join
 +      end
 +    endcase
++    reset_end_ns = $realtime;
 +    wait_frame(tag, "the abort caught in a reset");
-+    wait_ring_cycles(4);
-+    if (kind != 1)
-+      wait_link_up(3000);
 +
-+    // STATUS 12 ring_clk cycles after CONTROL reads idle, and again after the distribution
-+    wait_control_idle("the abort caught in a reset");
-+    ring_read(REG_STATUS, first);
++    // STATUS 12 ring_clk cycles after the ring reset ends, or after CONTROL reads idle, and after the distribution
++    if (kind == 1) begin
++      if ($realtime < reset_end_ns + 12 * 8.0)
++        #(reset_end_ns + 12 * 8.0 - $realtime);
++      ring_read(REG_STATUS, first);
++      wait_control_idle("the abort caught in a ring reset");
++    end else begin
++      wait_ring_cycles(4);
++      wait_link_up(3000);
++      wait_control_idle("the abort caught in a reset");
++      ring_read(REG_STATUS, first);
++    end
 +    while (ef_ready !== 1'b1)
 +      @(posedge clk);
 +    wait_ring_cycles(16);
@@ -865,7 +963,7 @@ index 6ebb620..9a19cc5 100644
 +                                 offset, first, value));
 +          reset_outcomes[kind][0]++;
 +          abort_now(accepted);
-+          check_aborted(accepted, 2, 1'b0, 16'h0000);
++          check_aborted(accepted, 2, 1'b0, 16'h0000, 0);
 +          end_class(1'b0);
 +        end else begin
 +          if ((first & ~STATUS_BUSY) !== (STATUS_ABORTED | STATUS_LINK_UP) || value !== (STATUS_ABORTED | STATUS_LINK_UP))
@@ -900,10 +998,10 @@ index 6ebb620..9a19cc5 100644
 +    calibrate_aim();
 +    abort_while_idle("IDLE after reset");
 +    normal_join_after_abort = 1'b0;
-+    abort_by_last_beat("decide cycle -1", 0, 3);
++    abort_by_last_beat("last beat in t-3", 0, 3);
 +    normal_join_after_abort = 1'b1;
 +    abort_in_next_join = 1'b1;
-+    abort_by_last_beat("decide cycle", 1, 4);
++    abort_by_last_beat("last beat in t-4", 1, 4);
 +    abort_while_idle("IDLE after a committed join");
 +    abort_summary();
 +  endtask
@@ -915,7 +1013,7 @@ index 6ebb620..9a19cc5 100644
 +    normal_join_after_abort = 1'b0;
 +    abort_in_settle(15);
 +    abort_while_idle_next = 1'b1;
-+    abort_by_last_beat("first sample 0", 1, 6);
++    abort_by_last_beat("first sample, last beat in t-6", 1, 6);
 +    abort_summary();
 +  endtask
 +
@@ -936,22 +1034,24 @@ index 6ebb620..9a19cc5 100644
 +        abort_between(0);
 +        abort_between(1 + random_below(14));
 +        abort_mid_symbol(random_below(15), 100 + random_below(800));
++        abort_on_new_index(random_below(15), 0);
++        abort_on_new_index(random_below(15), -1);
 +        symbol = 1 + random_below(14);
-+        for (int offset = 2; offset <= 6; offset++)
-+          abort_by_last_beat(offset < 4 ? $sformatf("decide cycle %0d", offset - 4) : (offset == 4 ? "decide cycle" :
-+                             $sformatf("decide cycle +%0d", offset - 4)), symbol, offset);
++        for (int offset = -1; offset <= 6; offset++)
++          abort_by_last_beat({"last beat in ", after_t(-offset)}, symbol, offset);
 +      end
 +      "distribution": begin
 +        symbol = 1 + random_below(14);
 +        for (int offset = 5; offset <= 9; offset++)
-+          abort_by_last_beat($sformatf("first sample %0d", offset - 6), symbol, offset);
++          abort_by_last_beat({"first sample, last beat in ", after_t(-offset)}, symbol, offset);
 +        abort_by_last_beat("random in the distribution", 1 + random_below(14), 10 + random_below(distribution_cycles - 12));
 +        for (int offset = -2; offset <= 1; offset++)
-+          abort_by_last_beat($sformatf("busy falls %0d", offset), symbol, distribution_cycles - 1 + offset);
++          abort_by_last_beat({"distribution ends, ef_ready high in ", after_t(1 - offset)}, symbol,
++                             distribution_cycles - 1 + offset);
 +      end
 +      "settle": begin
 +        for (int offset = 3; offset <= 6; offset++)
-+          abort_by_last_beat($sformatf("estimation ends %0d", offset - 5), 15, offset);
++          abort_by_last_beat({"last symbol, last beat in ", after_t(-offset)}, 15, offset);
 +        abort_by_last_beat("random in SETTLE", 15, 10 + random_below(distribution_cycles - 12));
 +        first = 0;
 +        last = 16;
@@ -972,7 +1072,12 @@ index 6ebb620..9a19cc5 100644
 +      end
 +      "refusal": begin
 +        abort_ring_refusals();
++        abort_after_refused_start();
 +        abort_in_core_reset();
++      end
++      "wait": begin
++        for (int kind = 0; kind < 3; kind++)
++          event_in_wait(kind);
 +      end
 +      "reset_core", "reset_ring", "reset_both": begin
 +        int kind;
@@ -994,7 +1099,7 @@ index 6ebb620..9a19cc5 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1901,16 +2764,19 @@ module join_initializer_tb;
+@@ -1901,16 +2869,19 @@ module join_initializer_tb;
        "reset_ring": test_reset_ring();
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
