@@ -1,5 +1,5 @@
 diff --git a/tb/join_initializer_tb.sv b/tb/join_initializer_tb.sv
-index 6ebb620..89fab73 100644
+index 6ebb620..e4c81e3 100644
 --- a/tb/join_initializer_tb.sv
 +++ b/tb/join_initializer_tb.sv
 @@ -100,6 +100,7 @@ module join_initializer_tb;
@@ -216,15 +216,15 @@ index 6ebb620..89fab73 100644
 +    return longint'($realtime * 1000.0);
 +  endfunction
 +
-+  // First rising clk ring_index after a time; an ring_index at the same time still samples the old value
++  // First rising clk edge after a time; an edge at the same time still samples the old value
 +  function automatic longint clk_edge_after(longint time_ps);
 +    if (time_ps < clk_first_ps)
 +      return 0;
 +    return (time_ps - clk_first_ps) / clk_period_ps + 1;
 +  endfunction
 +
-+  function automatic real clk_edge_ns(longint ring_index);
-+    return real'(clk_first_ps + ring_index * clk_period_ps) / 1000.0;
++  function automatic real clk_edge_ns(longint clk_index);
++    return real'(clk_first_ps + clk_index * clk_period_ps) / 1000.0;
 +  endfunction
 +
 +  function automatic longint ring_edge_ps(longint ring_index);
@@ -235,12 +235,12 @@ index 6ebb620..89fab73 100644
 +    return (now_ps() - ring_first_ps) / 8000;
 +  endfunction
 +
-+  // Cycle in which the core takes a command whose CONTROL data word the node samples at ring ring_index n
++  // Cycle in which the core takes a command whose CONTROL data word the node samples at a ring edge
 +  function automatic longint accept_cycle(longint ring_index);
 +    return clk_edge_after(ring_edge_ps(ring_index + aim_ring_edges)) + aim_clk_edges;
 +  endfunction
 +
-+  // First ring ring_index, far enough ahead to queue a frame for, whose command is taken no earlier than a cycle
++  // First ring edge, far enough ahead to queue a frame for, whose command is taken no earlier than a cycle
 +  function automatic longint edge_for_cycle(longint earliest);
 +    longint ring_index;
 +    ring_index = ring_edge_now() + 3;
@@ -257,7 +257,7 @@ index 6ebb620..89fab73 100644
 +    return CONTROL_ABORT | 16'(pilot_code << 4) | 16'(join_line);
 +  endfunction
 +
-+  // Send a CONTROL write whose data word the node samples at a given ring ring_index
++  // Send a CONTROL write whose data word the node samples at a given ring edge
 +  task automatic control_write_at(longint ring_index, bit [15:0] data);
 +    longint queue_ps;
 +    int executed;
@@ -343,7 +343,7 @@ index 6ebb620..89fab73 100644
 +      int dips;
 +      longint target;
 +
-+      // Spread the writes over the phase of clk at the ring ring_index
++      // Spread the writes over the phase of clk at the ring edge
 +      target = ((runs * 7) % 16) * clk_period_ps / 16;
 +      best = ring_edge_now() + 3;
 +      for (longint candidate = best; candidate < best + 24; candidate++)
@@ -893,7 +893,7 @@ index 6ebb620..89fab73 100644
 +    drive_beats_until(symbol_last[1] + 1, 20000, "symbol 1");
 +    wait_cycles(60);
 +
-+    // Queue the abort 1 ns after a ring ring_index, so that its data word is sampled 15 ns later
++    // Queue the abort 1 ns after a ring edge, so that its data word is sampled 15 ns later
 +    align_to_ring();
 +    queued_ns = $realtime;
 +    executed = ring_writes_executed;
@@ -994,7 +994,7 @@ index 6ebb620..89fab73 100644
 +  // Short runs for the bench
 +  task automatic test_abort();
 +    nominal_store();
-+    watchdog_ns = 900_000.0;
++    watchdog_ns = 300_000.0;
 +    calibrate_aim();
 +    abort_while_idle("IDLE after reset");
 +    normal_join_after_abort = 1'b0;
@@ -1008,7 +1008,7 @@ index 6ebb620..89fab73 100644
 +
 +  task automatic test_abort_settle();
 +    nominal_store();
-+    watchdog_ns = 900_000.0;
++    watchdog_ns = 300_000.0;
 +    calibrate_aim();
 +    normal_join_after_abort = 1'b0;
 +    abort_in_settle(15);
@@ -1024,7 +1024,7 @@ index 6ebb620..89fab73 100644
 +    int first;
 +    int last;
 +    nominal_store();
-+    watchdog_ns = 1.0e9;
++    watchdog_ns = 2.0e7;
 +    if (!$value$plusargs("family=%s", family))
 +      family = "estimate";
 +    note($sformatf("abort sweep, family %s", family));

@@ -4,7 +4,7 @@ ABORT_TESTS_BUILD = $(ABORT_BUILD)/tests
 
 # One run a family and seed; the reset families sweep the reset over the abort's handshake
 ABORT_SWEEPS ?= estimate.1 estimate.2 estimate.3 distribution.1 distribution.2 distribution.3 settle.1 later.1 \
-  refusal.1 reset_core.1 reset_ring.1 reset_both.1
+  refusal.1 wait.1 reset_core.1 reset_ring.1 reset_both.1
 
 .PHONY: abort-tests
 
