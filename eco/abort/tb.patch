@@ -1,5 +1,5 @@
 diff --git a/tb/join_initializer_tb.sv b/tb/join_initializer_tb.sv
-index 6ebb620..e4c81e3 100644
+index 6ebb620..bb5ad89 100644
 --- a/tb/join_initializer_tb.sv
 +++ b/tb/join_initializer_tb.sv
 @@ -100,6 +100,7 @@ module join_initializer_tb;
@@ -737,7 +737,7 @@ index 6ebb620..e4c81e3 100644
 +  endtask
 +
 +  // Aborts in the later states, timed by the last write credit
-+  // cs_commit pulses in the cycle after REPORT, which follows FINISH, which follows the last EXTEND cycle.
++  // FINISH and REPORT are not seen at the ports, so the abort is swept over the cycles around cs_commit.
 +  task automatic abort_at_join_end(string name, int before_commit);
 +    longint accepted;
 +    longint ring_index;
@@ -886,8 +886,8 @@ index 6ebb620..e4c81e3 100644
 +    real queued_ns;
 +    real reset_end_ns;
 +    longint accepted;
-+    string names [3] = '{"core", "ring", "both"};
-+    begin_class($sformatf("%s reset in the handshake", names[kind]));
++    string names [3] = '{"core reset", "ring reset", "both resets"};
++    begin_class($sformatf("%s in the handshake", names[kind]));
 +    begin_abort_join(abort_case);
 +    drive_symbols(0, 1);
 +    drive_beats_until(symbol_last[1] + 1, 20000, "symbol 1");
@@ -1065,7 +1065,7 @@ index 6ebb620..e4c81e3 100644
 +        abort_in_extend();
 +        abort_at_join_end("IDLE after a committed join", 0);
 +        for (int lead = 4; lead >= -1; lead--)
-+          abort_at_join_end($sformatf("%0d cycles before cs_commit", lead), lead);
++          abort_at_join_end({"cs_commit in ", after_t(lead)}, lead);
 +        abort_while_idle_next = 1'b1;
 +        abort_between(1 + random_below(14));
 +        abort_twice();
