@@ -30,8 +30,9 @@ abort-tests: $(ABORT_TESTS_BUILD)/files.f
 	  start=$$(date +%s); \
 	  $(call simulate,$(ABORT_TESTS_BUILD)/files.f,join_initializer_tb,$$seed) \
 	    +test=abort_sweep +family=$$family +seed=$$seed +period_ns=0.909 > $$log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ "$$(grep -v '^poppy' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); grep "^ERROR" $$log | head -5; \
