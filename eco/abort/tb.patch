@@ -1,5 +1,5 @@
 diff --git a/tb/join_initializer_tb.sv b/tb/join_initializer_tb.sv
-index 6ebb620..bb5ad89 100644
+index 6ebb620..48d2606 100644
 --- a/tb/join_initializer_tb.sv
 +++ b/tb/join_initializer_tb.sv
 @@ -100,6 +100,7 @@ module join_initializer_tb;
@@ -388,7 +388,7 @@ index 6ebb620..bb5ad89 100644
 +      abort_run($sformatf("abort: %0d models of the start handshake fit %0d calibration runs", fits, runs));
 +    aim_ring_edges = match_edges;
 +    aim_clk_edges = match_cycles;
-+    note($sformatf("abort: a command is taken %0d clk edges after the first clk edge that follows the %0d-th ring edge after its data word (%0d runs)",
++    note($sformatf("abort: a command is taken %0d clk edges after the first clk edge that follows ring edge n+%0d, where edge n samples its data word (%0d starts)",
 +                   aim_clk_edges, aim_ring_edges, runs));
 +    check_idle_status();
 +  endtask
