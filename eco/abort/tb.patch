@@ -1,5 +1,5 @@
 diff --git a/tb/join_initializer_tb.sv b/tb/join_initializer_tb.sv
-index 6ebb620..48d2606 100644
+index 6ebb620..ed73c64 100644
 --- a/tb/join_initializer_tb.sv
 +++ b/tb/join_initializer_tb.sv
 @@ -100,6 +100,7 @@ module join_initializer_tb;
@@ -159,7 +159,7 @@ index 6ebb620..48d2606 100644
      for (int address = REG_FLAG_TONE; address <= REG_ACCEPTED; address++)
        expect_register(address, 16'h0000, "read-only register after a write");
      foreach (unmapped[index]) begin
-@@ -1870,6 +1905,939 @@ module join_initializer_tb;
+@@ -1870,6 +1905,966 @@ module join_initializer_tb;
      run_join("join_line_0");
    endtask
  
@@ -551,53 +551,110 @@ index 6ebb620..48d2606 100644
 +      class_fail($sformatf("STATUS reads %h after a refused abort, expected %h in the bits %h", value, wanted, mask));
 +  endtask
 +
-+  // Close an aborted join at the ports and run a normal join at once
-+  bit abort_in_next_join = 1'b0;
-+  bit abort_while_idle_next = 1'b0;
-+  bit normal_join_after_abort = 1'b1;
-+
-+  task automatic join_after_abort();
-+    join_open = 1'b0;
-+    commit_allowed = 1'b0;
-+    if (commits_seen != 0 || writes_seen != 0 || reads_seen != 0)
-+      class_fail($sformatf("the aborted join made %0d reads, %0d writes and %0d commits", reads_seen, writes_seen,
-+                           commits_seen));
-+    if (abort_while_idle_next) begin
-+      abort_while_idle_next = 1'b0;
-+      abort_while_idle("IDLE after an aborted join");
-+    end
-+
-+    // The short runs leave out some of these joins to keep to their time
-+    if (!normal_join_after_abort)
-+      return;
-+    if (abort_in_next_join) begin
-+      abort_in_next_join = 1'b0;
-+      abort_in_extend();
-+    end else
-+      run_join(normal_case);
++  // Print the classes and their outcomes
++  task automatic abort_summary();
++    foreach (class_runs[name])
++      $display("ABORT CLASS %s: runs %0d accepted %0d refused %0d errors %0d", name, class_runs[name],
++               class_accepted[name], class_refused[name], class_errors[name]);
 +  endtask
 +
-+  // Abort classes in estimation
++  // Abort classes, queued by the tests and run one after another from a single place, so that each
++  // class's steps appear once in the bench (its build grows with every call of a long task)
++  localparam int CLASS_NORMAL_JOIN = 0;
++  localparam int CLASS_BETWEEN = 1;
++  localparam int CLASS_MID_SYMBOL = 2;
++  localparam int CLASS_NEW_INDEX = 3;
++  localparam int CLASS_LAST_BEAT = 4;
++  localparam int CLASS_SETTLE = 5;
++  localparam int CLASS_JOIN_END = 6;
++  localparam int CLASS_EXTEND = 7;
++  localparam int CLASS_IDLE = 8;
++  localparam int CLASS_TWICE = 9;
++  localparam int CLASS_WAIT = 10;
++  localparam int CLASS_REFUSED_START = 11;
++  localparam int CLASS_BOTH_BITS = 12;
++  localparam int CLASS_BUSY_HANDSHAKE = 13;
++  localparam int CLASS_CORE_RESET = 14;
++  localparam int CLASS_RESET_POINT = 15;
 +
-+  task automatic abort_between(int symbols);
++  // Offsets from the end of the distribution and a random cycle in it, resolved once it is measured
++  localparam int FROM_DISTRIBUTION_END = 100000;
++  localparam int RANDOM_IN_DISTRIBUTION = -100000;
++
++  // What follows a class: the next join, an idle abort before it, or an abort in its extension
++  localparam int NO_NORMAL_JOIN = 1;
++  localparam int IDLE_ABORT_NEXT = 2;
++  localparam int EXTEND_ABORT_NEXT = 4;
++
++  string queue_name [$];
++  int queue_kind [$];
++  int queue_first [$];
++  int queue_second [$];
++  int queue_flags [$];
++
++  function automatic void queue_class(string name, int kind, int first, int second, int flags);
++    queue_name.push_back(name);
++    queue_kind.push_back(kind);
++    queue_first.push_back(first);
++    queue_second.push_back(second);
++    queue_flags.push_back(flags);
++  endfunction
++
++  function automatic void queue_front(string name, int kind, int first, int second, int flags);
++    queue_name.push_front(name);
++    queue_kind.push_front(kind);
++    queue_first.push_front(first);
++    queue_second.push_front(second);
++    queue_flags.push_front(flags);
++  endfunction
++
++  // Outcome of the class that ran, for the checks that follow it
++  bit outcome_accepted;
++  bit outcome_check;
++  longint outcome_t;
++  int outcome_symbols;
++  bit outcome_flight;
++  bit [15:0] outcome_also;
++  int outcome_incomplete;
++  bit outcome_end_join;
++  bit outcome_after;
++
++  function automatic void accepted_outcome(longint accepted, int symbols, bit in_flight, bit [15:0] also,
++                                           int incomplete);
++    outcome_accepted = 1'b1;
++    outcome_check = 1'b1;
++    outcome_t = accepted;
++    outcome_symbols = symbols;
++    outcome_flight = in_flight;
++    outcome_also = also;
++    outcome_incomplete = incomplete;
++  endfunction
++
++  // A refused abort in a running join, which must then end and commit as its case says
++  function automatic void refused_in_join();
++    outcome_accepted = 1'b0;
++    outcome_end_join = 1'b1;
++    outcome_after = 1'b0;
++  endfunction
++
++  // Abort placed by the last beat of a symbol: decided 4 cycles after it, distributed from 2 after that
++  task automatic class_last_beat(int symbol, int offset);
 +    longint accepted;
-+    begin_class(symbols == 0 ? "before the first symbol" : "between symbols");
-+    begin_abort_join(abort_case);
-+    if (symbols > 0)
-+      drive_symbols(0, symbols);
-+    abort_now(accepted);
-+    check_aborted(accepted, symbols, 1'b0, 16'h0000, 0);
-+    end_class(1'b1);
-+    join_after_abort();
++    bit decided;
++    drive_symbols(0, symbol);
++    if (offset <= RANDOM_IN_DISTRIBUTION)
++      offset = 10 + random_below(distribution_cycles - 12);
++    else if (offset >= FROM_DISTRIBUTION_END / 2)
++      offset = distribution_cycles - 1 + offset - FROM_DISTRIBUTION_END;
++    abort_at_last_beat(symbol, offset, accepted);
++    decided = offset >= 4;
++    accepted_outcome(accepted, symbol + int'(decided), decided && offset < distribution_cycles - 1, 16'h0000, 0);
 +  endtask
 +
-+  task automatic abort_mid_symbol(int symbols, int beats_in);
++  task automatic class_mid_symbol(int symbols, int beats_in);
 +    longint accepted;
 +    int pointer;
-+    begin_class("mid-symbol");
-+    begin_abort_join(abort_case);
-+    if (symbols > 0)
-+      drive_symbols(0, symbols);
++    drive_symbols(0, symbols);
 +    drive_beats_until(symbol_last[symbols] - 1023 + beats_in, 20000, "mid-symbol beats");
 +
 +    // Keep the beats coming through the abort, up to the end of the next symbol
@@ -608,26 +665,16 @@ index 6ebb620..48d2606 100644
 +    pointer = ef_pointer;
 +    if (pointer <= symbol_last[symbols] - 1023 || pointer >= symbol_last[symbols])
 +      class_fail($sformatf("the abort was taken at beat %0d, outside symbol %0d", pointer, symbols));
-+    check_aborted(accepted, symbols, 1'b0, 16'h0000, 0);
 +    drive_beats_until(symbol_last[symbols + 1] + 1, 20000, "beats after the abort");
-+    wait_cycles(20);
-+    read_status_block();
-+    if (status_values[REG_ACCEPTED] !== 16'(symbols) || status_values[REG_SKIP_INCOMPLETE] !== 16'h0000)
-+      class_fail($sformatf("beats after the abort changed the counters: accepted %0d, incomplete %0d",
-+                           status_values[REG_ACCEPTED], status_values[REG_SKIP_INCOMPLETE]));
-+    end_class(1'b1);
-+    join_after_abort();
++    accepted_outcome(accepted, symbols, 1'b0, 16'h0000, 0);
 +  endtask
 +
 +  // A beat with a new pilot index in cycle t ends the open symbol as incomplete, one in t+1 is discarded
-+  task automatic abort_on_new_index(int symbols, int lead);
++  task automatic class_new_index(int symbols, int lead);
 +    longint accepted;
 +    longint transfer;
 +    longint ring_index;
-+    begin_class(lead >= 0 ? "new pilot index in cycle t" : "new pilot index in cycle t+1");
-+    begin_abort_join(abort_case);
-+    if (symbols > 0)
-+      drive_symbols(0, symbols);
++    drive_symbols(0, symbols);
 +    drive_beats_until(symbol_last[symbols] - 523, 20000, "half a symbol");
 +
 +    // Skip the rest of the symbol, so that the next beat carries the next pilot index
@@ -645,76 +692,14 @@ index 6ebb620..48d2606 100644
 +    if (ef_transfer_cycle != transfer)
 +      class_fail($sformatf("the beat with a new pilot index was taken in cycle %0d, planned %0d", ef_transfer_cycle,
 +                           transfer));
-+    check_aborted(accepted, symbols, 1'b0, 16'h0000, lead >= 0 ? 1 : 0);
-+    end_class(1'b1);
-+    join_after_abort();
-+  endtask
-+
-+  // During the wait of an abort taken in the decide cycle: a start, a ring reset or a core reset
-+  task automatic event_in_wait(int kind);
-+    longint accepted;
-+    string names [3] = '{"start in the wait", "ring reset in the wait", "core reset in the wait"};
-+    begin_class(names[kind]);
-+    begin_abort_join(abort_case);
-+    drive_symbols(0, 1);
-+    abort_at_last_beat(1, 4, accepted);
-+    wait_control_idle("the abort");
-+    case (kind)
-+      0: begin
-+        ring_write(REG_CONTROL, CONTROL_START | 16'h0009);
-+        check_aborted(accepted, 2, 1'b1, STATUS_REFUSED, 0);
-+      end
-+      1: begin
-+        align_to_ring();
-+        pulse_ring_reset();
-+        wait_ring_cycles(4);
-+        check_aborted(accepted, 2, 1'b1, 16'h0000, 0);
-+      end
-+      default: begin
-+        pulse_core_reset();
-+        wait_link_up(3000);
-+        check_idle_status();
-+      end
-+    endcase
-+    end_class(kind != 2);
-+    join_after_abort();
-+  endtask
-+
-+  // A start refused by the core during estimation stays in STATUS[4] through an accepted abort
-+  task automatic abort_after_refused_start();
-+    longint accepted;
-+    begin_class("abort after a refused start");
-+    begin_abort_join(abort_case);
-+    drive_symbols(0, 1);
-+    ring_write(REG_CONTROL, CONTROL_START | 16'h0009);
-+    wait_control_idle("the refused start");
-+    abort_now(accepted);
-+    check_aborted(accepted, 1, 1'b0, STATUS_REFUSED, 0);
-+    end_class(1'b1);
-+    join_after_abort();
-+  endtask
-+
-+  // Offsets from the last beat: decided 4 cycles after it, distributed from 2 cycles after the decision
-+  task automatic abort_by_last_beat(string name, int symbols, int offset);
-+    longint accepted;
-+    bit decided;
-+    begin_class(name);
-+    begin_abort_join(abort_case);
-+    drive_symbols(0, symbols);
-+    abort_at_last_beat(symbols, offset, accepted);
-+    decided = offset >= 4;
-+    check_aborted(accepted, symbols + int'(decided), decided && offset < distribution_cycles - 1, 16'h0000, 0);
-+    end_class(1'b1);
-+    join_after_abort();
++    accepted_outcome(accepted, symbols, 1'b0, 16'h0000, lead >= 0 ? 1 : 0);
 +  endtask
 +
 +  // Abort in a counted SETTLE cycle, 0 to 15, or in the first EXTEND cycle, 16
 +  // ef_ready rises in the second counted cycle, since it is registered from the distributor's busy.
-+  task automatic abort_in_settle(int counted);
++  task automatic class_settle(int counted);
 +    longint accepted;
 +    int last;
-+    begin_class(counted <= 15 ? $sformatf("SETTLE counted cycle %0d", counted) : "first EXTEND cycle");
-+    begin_abort_join(abort_case);
 +    last = symbol_last.size() - 1;
 +    drive_symbols(0, last);
 +    abort_at_last_beat(last, distribution_cycles - 1 + counted, accepted);
@@ -722,28 +707,20 @@ index 6ebb620..48d2606 100644
 +      @(posedge clk);
 +    if (ready_rise_cycle != accepted - counted + 1)
 +      class_fail($sformatf("ef_ready rose in cycle %0d, planned %0d", ready_rise_cycle, accepted - counted + 1));
-+    if (counted <= 15) begin
-+      check_aborted(accepted, last + 1, 1'b0, 16'h0000, 0);
-+      end_class(1'b1);
-+      join_after_abort();
-+    end else begin
++    if (counted <= 15)
++      accepted_outcome(accepted, last + 1, 1'b0, 16'h0000, 0);
++    else begin
 +      check_abort_refused(16'h00ff, STATUS_BUSY | STATUS_ABORT_REFUSED | STATUS_LINK_UP);
-+      expect_abort_refused_bit = 1'b1;
-+      ef_limit = beat_count;
-+      end_join();
-+      expect_abort_refused_bit = 1'b0;
-+      end_class(1'b0);
++      refused_in_join();
 +    end
 +  endtask
 +
 +  // Aborts in the later states, timed by the last write credit
 +  // FINISH and REPORT are not seen at the ports, so the abort is swept over the cycles around cs_commit.
-+  task automatic abort_at_join_end(string name, int before_commit);
++  task automatic class_join_end(int before_commit);
 +    longint accepted;
 +    longint ring_index;
 +    longint deadline;
-+    begin_class(name);
-+    begin_join(normal_case);
 +    last_credit_hold = 1'b1;
 +    last_credit_release = 64'h7fff_ffff_ffff_ffff;
 +    deadline = cycle + 200000;
@@ -752,16 +729,16 @@ index 6ebb620..48d2606 100644
 +    if (stored_count != HALF_ROWS)
 +      abort_run("abort: the join did not reach its last write credit");
 +    wait_cycles(20);
++
++    // The first such join measures the cycles from the last credit to cs_commit and aborts after the commit
 +    if (credit_commit_cycles < 0) begin
 +      last_credit_release = cycle + 4;
 +      while (commits_seen == 0 && cycle < deadline)
 +        @(posedge clk);
 +      credit_commit_cycles = int'(commit_cycle - last_credit_cycle);
 +      note($sformatf("abort: cs_commit %0d cycles after the last write credit", credit_commit_cycles));
-+      accepted = 0;
 +      wait_cycles(20);
 +      abort_now(accepted);
-+      check_abort_refused(16'h00ff, STATUS_DONE | STATUS_COMMITTED | STATUS_ABORT_REFUSED | STATUS_LINK_UP);
 +    end else begin
 +      ring_index = edge_for_cycle(cycle + credit_commit_cycles - before_commit + 6);
 +      accepted = accept_cycle(ring_index);
@@ -772,34 +749,16 @@ index 6ebb620..48d2606 100644
 +      if (commit_cycle - accepted != before_commit)
 +        class_fail($sformatf("cs_commit in cycle %0d, %0d after the abort, planned %0d", commit_cycle,
 +                             commit_cycle - accepted, before_commit));
-+      check_abort_refused(16'hffff, STATUS_DONE | STATUS_COMMITTED | STATUS_ABORT_REFUSED | STATUS_LINK_UP);
 +    end
++    check_abort_refused(16'hffff, STATUS_DONE | STATUS_COMMITTED | STATUS_ABORT_REFUSED | STATUS_LINK_UP);
 +    last_credit_hold = 1'b0;
-+    expect_abort_refused_bit = 1'b1;
-+    end_join();
-+    expect_abort_refused_bit = 1'b0;
-+    end_class(1'b0);
-+  endtask
-+
-+  // Abort during the extension, then a normal end
-+  task automatic abort_in_extend();
-+    longint accepted;
-+    begin_class("EXTEND");
-+    begin_join(normal_case);
-+    wait_for_writes(3000, 200000);
-+    abort_now(accepted);
-+    check_abort_refused(16'h00ff, STATUS_BUSY | STATUS_ABORT_REFUSED | STATUS_LINK_UP);
-+    expect_abort_refused_bit = 1'b1;
-+    end_join();
-+    expect_abort_refused_bit = 1'b0;
-+    end_class(1'b0);
++    refused_in_join();
 +  endtask
 +
 +  // Aborts while idle leave every other bit and register as they were
-+  task automatic abort_while_idle(string name);
++  task automatic class_idle();
 +    bit [15:0] previous [8];
 +    longint accepted;
-+    begin_class(name);
 +    read_status_block();
 +    previous = status_values;
 +    abort_now(accepted);
@@ -808,77 +767,93 @@ index 6ebb620..48d2606 100644
 +    for (int address = REG_FLAG_TONE; address <= REG_ACCEPTED; address++)
 +      if (status_values[address] !== previous[address])
 +        class_fail($sformatf("register %0d changed from %h to %h", address, previous[address], status_values[address]));
-+    end_class(1'b0);
 +  endtask
 +
-+  // A second abort during the wait of the first one
-+  task automatic abort_twice();
++  // During the wait of an abort taken in the decide cycle: a second abort, a start, a ring reset or a core reset
++  task automatic class_wait(int kind);
 +    longint accepted;
-+    longint ring_index;
-+    begin_class("second abort in the wait");
-+    begin_abort_join(abort_case);
-+    drive_symbols(0, 2);
-+    abort_at_last_beat(2, 4, accepted);
-+    wait_control_idle("the first abort");
-+    ring_index = edge_for_cycle(cycle + 8);
-+    command_at(ring_index, abort_word());
-+    check_aborted(accepted, 3, 1'b1, STATUS_ABORT_REFUSED, 0);
-+    end_class(1'b1);
-+    join_after_abort();
-+  endtask
-+
-+  // Refusals on the ring side: both bits, and a command while the handshake is busy
-+  task automatic abort_ring_refusals();
-+    bit [15:0] value;
-+    int tags [2];
-+    longint accepted;
-+    longint ring_index;
-+    begin_class("start and abort together");
-+    begin_abort_join(abort_case);
 +    drive_symbols(0, 1);
-+    ring_write(REG_CONTROL, 16'h0300 | 16'h0025);
-+    wait_control_idle("start and abort together");
-+    expect_register(REG_CONTROL, 16'h0025, "CONTROL after start and abort together");
-+    expect_register(REG_STATUS, STATUS_BUSY | STATUS_REFUSED | STATUS_LINK_UP, "STATUS after start and abort together");
-+    end_class(1'b0);
-+
-+    // Two aborts in one handshake: the first runs, the second is refused on the ring side
-+    begin_class("abort in a busy handshake");
-+    ring_index = edge_for_cycle(cycle + 8);
-+    accepted = accept_cycle(ring_index);
-+    control_write_at(ring_index, abort_word());
-+    tags[1] = queue_frame(1'b0, 0, 1'b0, REG_CONTROL, abort_word());
-+    wait_frame(tags[1], "the second abort");
-+    check_aborted(accepted, 1, 1'b0, STATUS_REFUSED, 0);
-+    end_class(1'b1);
-+    join_after_abort();
-+  endtask
-+
-+  // Abort written while the core is in reset: refused on the ring side, and the reset ends the join
-+  task automatic abort_in_core_reset();
-+    int tag;
-+    begin_class("abort in the core reset");
-+    begin_abort_join(abort_case);
-+    drive_symbols(0, 1);
-+    fork
-+      pulse_core_reset();
-+      begin
-+        wait_ring_cycles(3);
-+        tag = queue_frame(1'b0, 0, 1'b0, REG_CONTROL, abort_word());
-+        wait_frame(tag, "the abort in the core reset");
++    abort_at_last_beat(1, 4, accepted);
++    wait_control_idle("the abort");
++    case (kind)
++      0: begin
++        command_at(edge_for_cycle(cycle + 8), abort_word());
++        accepted_outcome(accepted, 2, 1'b1, STATUS_ABORT_REFUSED, 0);
 +      end
-+    join
-+    wait_link_up(3000);
-+    wait_control_idle("the abort in the core reset");
-+    expect_register(REG_STATUS, STATUS_REFUSED | STATUS_LINK_UP, "STATUS after an abort in the core reset");
-+    end_class(1'b0);
-+    run_join(normal_case);
++      1: begin
++        ring_write(REG_CONTROL, CONTROL_START | 16'h0009);
++        accepted_outcome(accepted, 2, 1'b1, STATUS_REFUSED, 0);
++      end
++      2: begin
++        align_to_ring();
++        pulse_ring_reset();
++        wait_ring_cycles(4);
++        accepted_outcome(accepted, 2, 1'b1, 16'h0000, 0);
++      end
++      default: begin
++        pulse_core_reset();
++        wait_link_up(3000);
++        check_idle_status();
++        outcome_accepted = 1'b0;
++      end
++    endcase
++  endtask
++
++  // Refusals on the ring side and a start refused by the core before an abort
++  task automatic class_refusal(int kind);
++    longint accepted;
++    longint ring_index;
++    int tag;
++    drive_symbols(0, 1);
++    case (kind)
++      CLASS_REFUSED_START: begin
++        // The core's refusal of a start stays in STATUS[4] through an accepted abort
++        ring_write(REG_CONTROL, CONTROL_START | 16'h0009);
++        wait_control_idle("the refused start");
++        abort_now(accepted);
++        accepted_outcome(accepted, 1, 1'b0, STATUS_REFUSED, 0);
++      end
++      CLASS_BOTH_BITS: begin
++        // Neither command is sent, the line and code are written, and an abort sent later clears the refusal
++        ring_write(REG_CONTROL, 16'h0300 | 16'h0025);
++        wait_control_idle("start and abort together");
++        expect_register(REG_CONTROL, 16'h0025, "CONTROL after start and abort together");
++        expect_register(REG_STATUS, STATUS_BUSY | STATUS_REFUSED | STATUS_LINK_UP,
++                        "STATUS after start and abort together");
++        abort_now(accepted);
++        accepted_outcome(accepted, 1, 1'b0, 16'h0000, 0);
++      end
++      CLASS_BUSY_HANDSHAKE: begin
++        // The first abort runs and the second, written while it crosses, is refused on the ring side
++        ring_index = edge_for_cycle(cycle + 8);
++        accepted = accept_cycle(ring_index);
++        control_write_at(ring_index, abort_word());
++        tag = queue_frame(1'b0, 0, 1'b0, REG_CONTROL, abort_word());
++        wait_frame(tag, "the second abort");
++        accepted_outcome(accepted, 1, 1'b0, STATUS_REFUSED, 0);
++      end
++      default: begin
++        // Written while the core is in reset: refused on the ring side, and the reset ends the join
++        fork
++          pulse_core_reset();
++          begin
++            wait_ring_cycles(3);
++            tag = queue_frame(1'b0, 0, 1'b0, REG_CONTROL, abort_word());
++            wait_frame(tag, "the abort in the core reset");
++          end
++        join
++        wait_link_up(3000);
++        wait_control_idle("the abort in the core reset");
++        expect_register(REG_STATUS, STATUS_REFUSED | STATUS_LINK_UP, "STATUS after an abort in the core reset");
++        outcome_accepted = 1'b0;
++      end
++    endcase
 +  endtask
 +
 +  // Reset in each cycle of an abort's handshake, with a symbol being distributed
 +  int reset_outcomes [3][3];
 +
-+  task automatic abort_reset_point(int kind, int offset);
++  task automatic class_reset_point(int kind, int offset);
 +    int tag;
 +    bit [15:0] value;
 +    bit [15:0] first;
@@ -886,9 +861,6 @@ index 6ebb620..48d2606 100644
 +    real queued_ns;
 +    real reset_end_ns;
 +    longint accepted;
-+    string names [3] = '{"core reset", "ring reset", "both resets"};
-+    begin_class($sformatf("%s in the handshake", names[kind]));
-+    begin_abort_join(abort_case);
 +    drive_symbols(0, 1);
 +    drive_beats_until(symbol_last[1] + 1, 20000, "symbol 1");
 +    wait_cycles(60);
@@ -902,32 +874,18 @@ index 6ebb620..48d2606 100644
 +    if (offset >= 0 && (ring_writes_executed != executed + 1 || ring_write_ns != queued_ns + 15.0))
 +      abort_run($sformatf("abort: the abort was not sampled 15 ns after it was queued (%0.3f, %0.3f)", queued_ns,
 +                          ring_write_ns));
-+    case (kind)
-+      0: begin
++    fork
++      if (kind != 1) begin
 +        rst_n = 1'b0;
 +        #(core_reset_ns);
 +        rst_n = 1'b1;
 +      end
-+      1: begin
++      if (kind != 0) begin
 +        ring_rst_n = 1'b0;
 +        #(ring_reset_ns);
 +        ring_rst_n = 1'b1;
 +      end
-+      default: begin
-+        fork
-+          begin
-+            rst_n = 1'b0;
-+            #(core_reset_ns);
-+            rst_n = 1'b1;
-+          end
-+          begin
-+            ring_rst_n = 1'b0;
-+            #(ring_reset_ns);
-+            ring_rst_n = 1'b1;
-+          end
-+        join
-+      end
-+    endcase
++    join
 +    reset_end_ns = $realtime;
 +    wait_frame(tag, "the abort caught in a reset");
 +
@@ -947,74 +905,141 @@ index 6ebb620..48d2606 100644
 +      @(posedge clk);
 +    wait_ring_cycles(16);
 +    ring_read(REG_STATUS, value);
-+    case (kind)
-+      0: begin
-+        if ((first !== STATUS_LINK_UP && first !== (STATUS_LINK_UP | STATUS_REFUSED)) || value !== first)
-+          class_fail($sformatf("core reset %0d cycles into the abort: STATUS %h then %h, expected 0020 or 0030", offset,
-+                               first, value));
-+        reset_outcomes[kind][first[4] ? 1 : 0]++;
-+        end_class(1'b0);
-+      end
-+      1: begin
-+        if (first === (STATUS_BUSY | STATUS_LINK_UP)) begin
-+          // The abort did not run: the join is still estimating, so end it with another abort
-+          if (value !== first)
-+            class_fail($sformatf("ring reset %0d cycles into the abort: STATUS %h, then %h, so the abort ran later than STATUS showed",
-+                                 offset, first, value));
-+          reset_outcomes[kind][0]++;
-+          abort_now(accepted);
-+          check_aborted(accepted, 2, 1'b0, 16'h0000, 0);
-+          end_class(1'b0);
-+        end else begin
-+          if ((first & ~STATUS_BUSY) !== (STATUS_ABORTED | STATUS_LINK_UP) || value !== (STATUS_ABORTED | STATUS_LINK_UP))
-+            class_fail($sformatf("ring reset %0d cycles into the abort: STATUS %h, then %h, expected 0021, or 0040 or 0041 then 0040",
-+                                 offset, first, value));
-+          reset_outcomes[kind][2]++;
-+          end_class(1'b1);
-+        end
-+      end
-+      default: begin
-+        if (first !== STATUS_LINK_UP || value !== STATUS_LINK_UP)
-+          class_fail($sformatf("both resets %0d cycles into the abort: STATUS %h then %h, expected 0020", offset, first,
-+                               value));
-+        reset_outcomes[kind][0]++;
-+        end_class(1'b0);
-+      end
-+    endcase
-+    join_after_abort();
++    outcome_accepted = 1'b0;
++    if (kind == 0) begin
++      if ((first !== STATUS_LINK_UP && first !== (STATUS_LINK_UP | STATUS_REFUSED)) || value !== first)
++        class_fail($sformatf("core reset %0d cycles into the abort: STATUS %h then %h, expected 0020 or 0030", offset,
++                             first, value));
++      reset_outcomes[kind][first[4] ? 1 : 0]++;
++    end else if (kind == 2) begin
++      if (first !== STATUS_LINK_UP || value !== STATUS_LINK_UP)
++        class_fail($sformatf("both resets %0d cycles into the abort: STATUS %h then %h, expected 0020", offset, first,
++                             value));
++      reset_outcomes[kind][0]++;
++    end else if (first === (STATUS_BUSY | STATUS_LINK_UP)) begin
++      // The abort did not run: the join is still estimating, so end it with another abort
++      if (value !== first)
++        class_fail($sformatf("ring reset %0d cycles into the abort: STATUS %h, then %h, so the abort ran later than STATUS showed",
++                             offset, first, value));
++      reset_outcomes[kind][0]++;
++      abort_now(accepted);
++      accepted_outcome(accepted, 2, 1'b0, 16'h0000, 0);
++      outcome_accepted = 1'b0;
++    end else begin
++      if ((first & ~STATUS_BUSY) !== (STATUS_ABORTED | STATUS_LINK_UP) || value !== (STATUS_ABORTED | STATUS_LINK_UP))
++        class_fail($sformatf("ring reset %0d cycles into the abort: STATUS %h, then %h, expected 0021, or 0040 or 0041 then 0040",
++                             offset, first, value));
++      reset_outcomes[kind][2]++;
++      outcome_accepted = 1'b1;
++    end
 +  endtask
 +
-+  // Print the classes and their outcomes
-+  task automatic abort_summary();
-+    foreach (class_runs[name])
-+      $display("ABORT CLASS %s: runs %0d accepted %0d refused %0d errors %0d", name, class_runs[name],
-+               class_accepted[name], class_refused[name], class_errors[name]);
++  // Run the queued classes, each followed by what it asks for
++  task automatic run_abort_classes();
++    string name;
++    int kind;
++    int first;
++    int second;
++    int flags;
++    calibrate_aim();
++    while (queue_kind.size() > 0) begin
++      name = queue_name.pop_front();
++      kind = queue_kind.pop_front();
++      first = queue_first.pop_front();
++      second = queue_second.pop_front();
++      flags = queue_flags.pop_front();
++      if (kind == CLASS_NORMAL_JOIN) begin
++        run_join(normal_case);
++        continue;
++      end
++      begin_class(name);
++      outcome_accepted = 1'b0;
++      outcome_check = 1'b0;
++      outcome_end_join = 1'b0;
++      outcome_after = 1'b1;
++
++      // Start the join that the class works on
++      if (kind == CLASS_JOIN_END || kind == CLASS_EXTEND)
++        begin_join(normal_case);
++      else if (kind != CLASS_IDLE)
++        begin_abort_join(abort_case);
++      case (kind)
++        CLASS_BETWEEN: begin
++          longint accepted;
++          drive_symbols(0, first);
++          abort_now(accepted);
++          accepted_outcome(accepted, first, 1'b0, 16'h0000, 0);
++        end
++        CLASS_MID_SYMBOL: class_mid_symbol(first, second);
++        CLASS_NEW_INDEX: class_new_index(first, second);
++        CLASS_LAST_BEAT: class_last_beat(first, second);
++        CLASS_SETTLE: class_settle(first);
++        CLASS_JOIN_END: class_join_end(first);
++        CLASS_EXTEND: begin
++          longint accepted;
++          wait_for_writes(3000, 200000);
++          abort_now(accepted);
++          check_abort_refused(16'h00ff, STATUS_BUSY | STATUS_ABORT_REFUSED | STATUS_LINK_UP);
++          refused_in_join();
++        end
++        CLASS_IDLE: begin
++          class_idle();
++          outcome_after = 1'b0;
++        end
++        CLASS_WAIT: class_wait(first);
++        CLASS_RESET_POINT: class_reset_point(first, second);
++        default: class_refusal(kind);
++      endcase
++      if (outcome_check)
++        check_aborted(outcome_t, outcome_symbols, outcome_flight, outcome_also, outcome_incomplete);
++      end_class(outcome_accepted);
++
++      // Let a refused abort's join end as its case says
++      if (outcome_end_join) begin
++        expect_abort_refused_bit = 1'b1;
++        ef_limit = beat_count;
++        end_join();
++        expect_abort_refused_bit = 1'b0;
++      end
++
++      // Close an aborted join at the ports, then queue the normal join that follows it
++      if (outcome_after) begin
++        join_open = 1'b0;
++        commit_allowed = 1'b0;
++        if (commits_seen != 0 || writes_seen != 0 || reads_seen != 0)
++          fail($sformatf("%s: the aborted join made %0d reads, %0d writes and %0d commits", name, reads_seen,
++                         writes_seen, commits_seen));
++        if (flags & EXTEND_ABORT_NEXT)
++          queue_front("EXTEND", CLASS_EXTEND, 0, 0, 0);
++        else if (!(flags & NO_NORMAL_JOIN))
++          queue_front("", CLASS_NORMAL_JOIN, 0, 0, 0);
++        if (flags & IDLE_ABORT_NEXT)
++          queue_front("IDLE after an aborted join", CLASS_IDLE, 0, 0, 0);
++      end
++    end
++    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
++      if (reset_outcomes[reset_kind][0] + reset_outcomes[reset_kind][1] + reset_outcomes[reset_kind][2] > 0)
++        note($sformatf("%s resets: %0d not run, %0d refused on the ring side, %0d run",
++                       reset_kind == 0 ? "core" : reset_kind == 1 ? "ring" : "both", reset_outcomes[reset_kind][0],
++                       reset_outcomes[reset_kind][1], reset_outcomes[reset_kind][2]));
++    abort_summary();
 +  endtask
 +
 +  // Short runs for the bench
 +  task automatic test_abort();
 +    nominal_store();
 +    watchdog_ns = 300_000.0;
-+    calibrate_aim();
-+    abort_while_idle("IDLE after reset");
-+    normal_join_after_abort = 1'b0;
-+    abort_by_last_beat("last beat in t-3", 0, 3);
-+    normal_join_after_abort = 1'b1;
-+    abort_in_next_join = 1'b1;
-+    abort_by_last_beat("last beat in t-4", 1, 4);
-+    abort_while_idle("IDLE after a committed join");
-+    abort_summary();
++    queue_class("IDLE after reset", CLASS_IDLE, 0, 0, 0);
++    queue_class("last beat in t-3", CLASS_LAST_BEAT, 0, 3, NO_NORMAL_JOIN | IDLE_ABORT_NEXT);
++    queue_class("last beat in t-4", CLASS_LAST_BEAT, 1, 4, EXTEND_ABORT_NEXT);
 +  endtask
 +
 +  task automatic test_abort_settle();
 +    nominal_store();
 +    watchdog_ns = 300_000.0;
-+    calibrate_aim();
-+    normal_join_after_abort = 1'b0;
-+    abort_in_settle(15);
-+    abort_while_idle_next = 1'b1;
-+    abort_by_last_beat("first sample, last beat in t-6", 1, 6);
-+    abort_summary();
++    queue_class("SETTLE counted cycle 15", CLASS_SETTLE, 15, 0, NO_NORMAL_JOIN);
++    queue_class("first sample, last beat in t-6", CLASS_LAST_BEAT, 1, 6, NO_NORMAL_JOIN);
++    queue_class("second abort in the wait", CLASS_WAIT, 0, 0, NO_NORMAL_JOIN | IDLE_ABORT_NEXT);
 +  endtask
 +
 +  // Sweeps over every class, one family a run
@@ -1028,78 +1053,80 @@ index 6ebb620..48d2606 100644
 +    if (!$value$plusargs("family=%s", family))
 +      family = "estimate";
 +    note($sformatf("abort sweep, family %s", family));
-+    calibrate_aim();
++    first = 0;
++    last = -1;
++    void'($value$plusargs("first=%d", first));
++    void'($value$plusargs("last=%d", last));
 +    case (family)
 +      "estimate": begin
-+        abort_between(0);
-+        abort_between(1 + random_below(14));
-+        abort_mid_symbol(random_below(15), 100 + random_below(800));
-+        abort_on_new_index(random_below(15), 0);
-+        abort_on_new_index(random_below(15), -1);
++        queue_class("before the first symbol", CLASS_BETWEEN, 0, 0, 0);
++        queue_class("between symbols", CLASS_BETWEEN, 1 + random_below(14), 0, 0);
++        queue_class("mid-symbol", CLASS_MID_SYMBOL, random_below(15), 100 + random_below(800), 0);
++        queue_class("new pilot index in cycle t", CLASS_NEW_INDEX, random_below(15), 0, 0);
++        queue_class("new pilot index in cycle t+1", CLASS_NEW_INDEX, random_below(15), -1, 0);
 +        symbol = 1 + random_below(14);
 +        for (int offset = -1; offset <= 6; offset++)
-+          abort_by_last_beat({"last beat in ", after_t(-offset)}, symbol, offset);
++          queue_class({"last beat in ", after_t(-offset)}, CLASS_LAST_BEAT, symbol, offset, 0);
 +      end
 +      "distribution": begin
 +        symbol = 1 + random_below(14);
 +        for (int offset = 5; offset <= 9; offset++)
-+          abort_by_last_beat({"first sample, last beat in ", after_t(-offset)}, symbol, offset);
-+        abort_by_last_beat("random in the distribution", 1 + random_below(14), 10 + random_below(distribution_cycles - 12));
++          queue_class({"first sample, last beat in ", after_t(-offset)}, CLASS_LAST_BEAT, symbol, offset, 0);
++        queue_class("random in the distribution", CLASS_LAST_BEAT, 1 + random_below(14), RANDOM_IN_DISTRIBUTION, 0);
 +        for (int offset = -2; offset <= 1; offset++)
-+          abort_by_last_beat({"distribution ends, ef_ready high in ", after_t(1 - offset)}, symbol,
-+                             distribution_cycles - 1 + offset);
++          queue_class({"distribution ends, ef_ready high in ", after_t(1 - offset)}, CLASS_LAST_BEAT, symbol,
++                      FROM_DISTRIBUTION_END + offset, 0);
 +      end
 +      "settle": begin
 +        for (int offset = 3; offset <= 6; offset++)
-+          abort_by_last_beat({"last symbol, last beat in ", after_t(-offset)}, 15, offset);
-+        abort_by_last_beat("random in SETTLE", 15, 10 + random_below(distribution_cycles - 12));
-+        first = 0;
-+        last = 16;
-+        void'($value$plusargs("first=%d", first));
-+        void'($value$plusargs("last=%d", last));
++          queue_class({"last symbol, last beat in ", after_t(-offset)}, CLASS_LAST_BEAT, 15, offset, 0);
++        queue_class("random in SETTLE", CLASS_LAST_BEAT, 15, RANDOM_IN_DISTRIBUTION, 0);
++        if (last < 0)
++          last = 16;
 +        for (int counted = first; counted <= last; counted++)
-+          abort_in_settle(counted);
++          queue_class(counted <= 15 ? $sformatf("SETTLE counted cycle %0d", counted) : "first EXTEND cycle",
++                      CLASS_SETTLE, counted, 0, 0);
 +      end
 +      "later": begin
-+        abort_while_idle("IDLE after reset");
-+        abort_in_extend();
-+        abort_at_join_end("IDLE after a committed join", 0);
++        queue_class("IDLE after reset", CLASS_IDLE, 0, 0, 0);
++        queue_class("EXTEND", CLASS_EXTEND, 0, 0, 0);
++        queue_class("IDLE after a committed join", CLASS_JOIN_END, 0, 0, 0);
 +        for (int lead = 4; lead >= -1; lead--)
-+          abort_at_join_end({"cs_commit in ", after_t(lead)}, lead);
-+        abort_while_idle_next = 1'b1;
-+        abort_between(1 + random_below(14));
-+        abort_twice();
++          queue_class({"cs_commit in ", after_t(lead)}, CLASS_JOIN_END, lead, 0, 0);
++        queue_class("between symbols", CLASS_BETWEEN, 1 + random_below(14), 0, IDLE_ABORT_NEXT);
++        queue_class("second abort in the wait", CLASS_WAIT, 0, 0, 0);
 +      end
 +      "refusal": begin
-+        abort_ring_refusals();
-+        abort_after_refused_start();
-+        abort_in_core_reset();
++        queue_class("start and abort together", CLASS_BOTH_BITS, 0, 0, 0);
++        queue_class("abort in a busy handshake", CLASS_BUSY_HANDSHAKE, 0, 0, 0);
++        queue_class("abort after a refused start", CLASS_REFUSED_START, 0, 0, 0);
++        queue_class("abort in the core reset", CLASS_CORE_RESET, 0, 0, 0);
 +      end
 +      "wait": begin
-+        for (int kind = 0; kind < 3; kind++)
-+          event_in_wait(kind);
++        queue_class("start in the wait", CLASS_WAIT, 1, 0, 0);
++        queue_class("ring reset in the wait", CLASS_WAIT, 2, 0, 0);
++        queue_class("core reset in the wait", CLASS_WAIT, 3, 0, 0);
 +      end
 +      "reset_core", "reset_ring", "reset_both": begin
 +        int kind;
++        string names [3] = '{"core reset in the handshake", "ring reset in the handshake",
++                             "both resets in the handshake"};
 +        kind = (family == "reset_core") ? 0 : (family == "reset_ring") ? 1 : 2;
-+        first = -8;
-+        last = 63;
-+        void'($value$plusargs("first=%d", first));
-+        void'($value$plusargs("last=%d", last));
++        if (!$value$plusargs("first=%d", first))
++          first = -8;
++        if (last < 0)
++          last = 63;
 +        for (int offset = first; offset <= last; offset++)
-+          abort_reset_point(kind, offset);
-+        note($sformatf("%s: %0d not run, %0d refused on the ring side, %0d run", family, reset_outcomes[kind][0],
-+                       reset_outcomes[kind][1], reset_outcomes[kind][2]));
++          queue_class(names[kind], CLASS_RESET_POINT, kind, offset, 0);
 +      end
 +      default: abort_run($sformatf("unknown abort family %s", family));
 +    endcase
-+    abort_summary();
 +  endtask
 +
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1901,16 +2869,19 @@ module join_initializer_tb;
+@@ -1901,16 +2896,23 @@ module join_initializer_tb;
        "reset_ring": test_reset_ring();
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
@@ -1108,6 +1135,10 @@ index 6ebb620..48d2606 100644
 +      "abort_sweep": test_abort_sweep();
        default: abort_run($sformatf("unknown test %s", test_name));
      endcase
++
++    // Abort tests queue their classes, which run here
++    if (queue_kind.size() > 0)
++      run_abort_classes();
      finish_run();
    end
  
