@@ -31,7 +31,7 @@ r038,2026-12-24,join_initializer,route,,,,0,0,,d015c3a,20261224_release.rst
 r036,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19066,6023501,20261224_release.rst
 r036,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,6023501,20261224_release.rst
 r039,2026-12-24,join_initializer,route,,,,0,0,,34c3bba,20261224_release.rst
-r040,2026-12-24,join_initializer,eco,46.3,0.0,3.0,,0,,1b7c768,20261225_abort_eco.rst
-r041,2026-12-24,join_initializer,signoff,56.6,,-0.8,,,,1b7c768,20261225_abort_eco.rst
-r042,2026-12-24,join_initializer,eco,46.3,0.0,6.5,,0,,89af929,20261225_abort_eco.rst
-r043,2026-12-24,join_initializer,signoff,53.4,,7.4,,,,89af929,20261225_abort_eco.rst
+r040,2026-12-24,join_initializer,eco,46.3,0.0,3.0,,0,,1b7c768,20261224_abort_eco.rst
+r041,2026-12-24,join_initializer,signoff,56.6,,-0.8,,,,1b7c768,20261224_abort_eco.rst
+r042,2026-12-24,join_initializer,eco,46.3,0.0,6.5,,0,,89af929,20261224_abort_eco.rst
+r043,2026-12-24,join_initializer,signoff,53.4,,7.4,,,,89af929,20261224_abort_eco.rst

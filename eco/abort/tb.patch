@@ -1,5 +1,5 @@
 diff --git a/tb/join_initializer_tb.sv b/tb/join_initializer_tb.sv
-index 6ebb620..ed73c64 100644
+index 8237d43..afbc684 100644
 --- a/tb/join_initializer_tb.sv
 +++ b/tb/join_initializer_tb.sv
 @@ -100,6 +100,7 @@ module join_initializer_tb;
@@ -133,7 +133,7 @@ index 6ebb620..ed73c64 100644
      wanted[REG_FLAG_TONE] = 16'(expect_flag_tone);
      wanted[REG_SKIP_INCOMPLETE] = 16'(expect_skipped[1]);
      wanted[REG_SKIP_RANGE] = 16'(expect_skipped[2]);
-@@ -1526,16 +1555,22 @@ module join_initializer_tb;
+@@ -1531,16 +1560,22 @@ module join_initializer_tb;
      // CONTROL without start, unused bits read as zero
      ring_write(REG_CONTROL, 16'h003a);
      expect_register(REG_CONTROL, 16'h003a, "CONTROL written without start");
@@ -159,7 +159,7 @@ index 6ebb620..ed73c64 100644
      for (int address = REG_FLAG_TONE; address <= REG_ACCEPTED; address++)
        expect_register(address, 16'h0000, "read-only register after a write");
      foreach (unmapped[index]) begin
-@@ -1870,6 +1905,966 @@ module join_initializer_tb;
+@@ -1875,6 +1910,966 @@ module join_initializer_tb;
      run_join("join_line_0");
    endtask
  
@@ -1126,10 +1126,10 @@ index 6ebb620..ed73c64 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1901,16 +2896,23 @@ module join_initializer_tb;
-       "reset_ring": test_reset_ring();
+@@ -1908,18 +2903,22 @@ module join_initializer_tb;
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
+       "repeat_long": test_repeat_long();
 +      "abort": test_abort();
 +      "abort_settle": test_abort_settle();
 +      "abort_sweep": test_abort_sweep();
@@ -1145,11 +1145,12 @@ index 6ebb620..ed73c64 100644
    // Watchdog
 -  real watchdog_ns = 400_000.0;
 -
++  // Wait again where a test has moved the limit
    initial begin
 -    #(watchdog_ns);
+-
+-    // Wait on where a long test has raised the limit
 +    #(1.0);
-+    while ($realtime < watchdog_ns)
-+      #(watchdog_ns - $realtime);
+     while ($realtime < watchdog_ns)
+       #(watchdog_ns - $realtime);
      abort_run($sformatf("watchdog: the run took more than %0.0f us of simulated time", watchdog_ns / 1000.0));
-   end
- 
