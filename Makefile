@@ -10,8 +10,8 @@ include flow/partition.mk
 include flow/top.mk
 include tools/equiv.mk
 include model/cases.mk
-include flow/handoff.mk
 include flow/abort.mk
+include flow/handoff.mk
 include eco/abort/tests.mk
 
 SIGNOFF ?= signoff

@@ -1186,9 +1186,11 @@ layout.
    settings, constraints and macro list and checks it for withdrawn macros.
    Its netlist has 15,506 registers, the release's 15,498 and the 8 of the
    abort, and it is the reference of the ECO's equivalence check.
-3. The ECO script in ``eco/abort`` opens the released top's finished
-   database and compares the patched netlist with the released one cone by
-   cone. Synthesis puts a clock gate on every register enable of four bits or
+3. ``make abort-eco`` compares the patched netlist with the released
+   layout's netlist cone by cone (``scripts/eco_cones.py``, after a self-test
+   in which the release's own synthesis must show no difference), and the
+   stage script ``flow/top/eco_abort.tcl`` applies the difference to the
+   released top's finished database. Synthesis puts a clock gate on every register enable of four bits or
    more, and the new command bit shares the enable of the held command word.
    The script therefore matches the gates of the two netlists by the
    registers that they gate and compares enable cones as well as data cones.
@@ -1225,7 +1227,7 @@ crossed by a core reset, a ring reset and both. After every abort a normal
 join runs and must commit with every coefficient equal to the model's. The
 bench reads STATUS 12 ring_clk cycles after CONTROL[8] and CONTROL[9] both
 read 0 and checks the bound on busy. At most two short abort runs join the
-sign-off command's bench, because its nine runs already take about 110
+sign-off command's bench, because its ten runs already take about 110
 seconds, and the longer sweeps run under ``make abort-tests``. The ECO
 netlist is proved equal to the patched synthesis, and the scan shift
 simulation runs through chain 8 and the core chain that takes the new flops.

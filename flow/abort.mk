@@ -122,3 +122,20 @@ abort-frozen: $(ABORT_CONES)/frozen.toml
 abort-frozen-check: $(ABORT_CONES)/frozen.toml
 	@if cmp -s $< $(ABORT_FROZEN); then echo "frozen: $(notdir $(ABORT_FROZEN)) equals the cone difference, PASS"; \
 	else diff $(ABORT_FROZEN) $< | head -20; echo "frozen: $(notdir $(ABORT_FROZEN)) differs from the cone difference, FAIL"; exit 1; fi
+
+# The finished ECO database under the stage name that the view scripts read
+$(ABORT_RESULTS)/9_finish.odb: $(ABORT_RESULTS)/eco_abort.odb
+	@cp $(ABORT_RESULTS)/eco_abort.odb $@
+	@cp $(ABORT_RESULTS)/eco_abort.def $(ABORT_RESULTS)/9_finish.def
+	@touch $@ $(ABORT_RESULTS)/9_finish.def
+
+# Abstract and timing views of release 1.1's top, one session a corner
+.PHONY: abort-views
+abort-views: $(ABORT_RESULTS)/$(TOP_DESIGN).lef $(foreach corner,slow typical fast,$(ABORT_RESULTS)/$(TOP_DESIGN)_$(corner).lib)
+$(ABORT_RESULTS)/$(TOP_DESIGN).lef: $(ABORT_RESULTS)/9_finish.odb $(TOP_FLOW)/write_abstract.tcl
+	@echo "abstract: $(TOP_DESIGN), release 1.1"
+	@$(ABORT_ENV) $(call place_route,$(TOP_FLOW)/write_abstract.tcl,$(ABORT_LOGS)/abstract.log)
+$(ABORT_RESULTS)/$(TOP_DESIGN)_%.lib: $(ABORT_RESULTS)/9_finish.odb $(TOP_FLOW)/write_views.tcl $(TOP_SDC_FUNC) \
+  $(PARTITION_VIEWS)/$(PART_DESIGN)_%.lib
+	@echo "views top, release 1.1: $*"
+	@$(ABORT_ENV) VIEW_CORNER=$* $(call place_route,$(TOP_FLOW)/write_views.tcl,$(ABORT_LOGS)/views_$*.log)
