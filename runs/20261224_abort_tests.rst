@@ -122,15 +122,29 @@ each class, the bench grew the largest C++ file of its Verilator build from
 minutes. With the queue the largest file is 13.9 MB and all files together are
 5% larger than release 1.0's.
 
-=========================================================  =====  ========  ===========  =========
-run (patched RTL, patched bench, ``+period_ns=0.909``)     sim.   time      Verilator    time
-=========================================================  =====  ========  ===========  =========
-VERILATOR_TABLE
-=========================================================  =====  ========  ===========  =========
+The table gives each run's time as Verilator reported it in the sign-off
+command's bench on commit cd7dbc5 (``signoff run
+signoff/join_initializer_abort.toml --only lock,design,bench -j 6``, all 12
+runs passing). The whole bench check took 155 s there with six jobs, build
+included, and the runs alone add up to 137.9 s against the 40 s that the
+command advises (``bench_time`` in ``signoff/pending``).
 
-The simulator times are wall-clock seconds of one run with one thread, compile
-included, on commit c196386's patch. The Verilator times are the run alone,
-after one build of the bench (VERILATOR_BUILD).
+====================  ========
+run                   seconds
+====================  ========
+workload                   9.2
+backpressure, seed 2       9.9
+limits                     9.1
+walk                       7.7
+review                    16.0
+ring                       8.4
+reset_core                17.4
+reset_ring                 8.6
+reset_both                15.8
+reset_sweep               17.7
+abort                      9.2
+abort_settle               8.9
+====================  ========
 
 Failing runs
 ------------
