@@ -133,9 +133,15 @@ cone difference on bad inputs           exit 1 each: the patched netlist with
                                         ``--expect-empty``, an unparsed line, an
                                         unknown cell, a renamed block, an undriven
                                         net
-refactored finish stage on release      DEF, netlist and SPEF equal to release
-1.0's ``8_eco.odb``                     1.0's, GDS equal but for its dates
+finish procedures of the ECO, run as    DEF, netlist and SPEF equal to release
+release 1.0's finish stage on its       1.0's, GDS equal but for its dates
+``8_eco.odb``
 ======================================  ===========================================
+
+The finish stage of release 1.0 was moved into those procedures for these
+runs and then restored as released, so that make rebuilds release 1.0 from its
+frozen scripts. The procedures (``flow/top/finish_steps.tcl``) now serve the
+ECO stage alone.
 
 A scratch run gave the patched netlist a different enable for the gate of the
 held status bits, so that the cone difference had to add a clock gate. The new
