@@ -259,9 +259,11 @@ continue those of the second round.
      - serious
      - From the cycle after acceptance the ingest decides no symbol, and the
        core waits while ``symbol_accept`` or the distributor's busy is set.
-     - The abort bench runs in the decide cycle and one cycle either side,
-       each followed at once by a start and a committed join equal to the
-       model's.
+     - Bench runs ``abort`` and ``abort_settle`` and the ``estimate`` and
+       ``distribution`` families of ``make abort-tests``, which abort in the
+       decide cycle and one cycle either side, each followed at once by a
+       start and a committed join equal to the model's. They fail on copies
+       that keep the decide pipeline or wait on busy alone.
    * - 25
      - STATUS did not show an abort's result within the 12 ring_clk cycles
        of the interface. Aborted was set only on the return to idle, up to
@@ -271,9 +273,10 @@ continue those of the second round.
      - Aborted is set at acceptance, busy stays 1 until the wait ends, and the
        interface states the bound on busy (2,053 clk cycles and 12 ring_clk
        cycles).
-     - The abort bench runs, which read STATUS 12 ring_clk cycles after
-       CONTROL[8] and CONTROL[9] read 0, and a ring reset in each phase of an
-       abort's handshake.
+     - Every abort run reads STATUS 12 ring_clk cycles after CONTROL[8] and
+       CONTROL[9] read 0, and the ``reset_ring`` and ``reset_both`` families
+       of ``make abort-tests`` put a ring reset in each phase of an abort's
+       handshake. They fail on a copy that sets aborted when the wait ends.
    * - 26
      - The ECO's cone copy ignored the clock gates that synthesis infers on
        every register enable of four bits or more. The new command bit shares
@@ -285,9 +288,10 @@ continue those of the second round.
        gate, and enable cones are compared as well as data cones. A changed
        enable goes onto the matching gate, and a new gate takes ``scan_en``
        and the old gate's clock leaf.
-     - Equivalence of the ECO netlist with the patched RTL's synthesis. Scan
-       shift simulation through chain 8 and the core chain that takes the new
-       flops.
+     - ``make equiv-abort`` (the ECO netlist against the patched RTL), the
+       sign-off command's equiv and rtl checks on release 1.1, and the scan
+       shift simulation through all nine chains of the ECO netlist in ``make
+       abort-checks``, with chain 8 at 153 top flops.
    * - 27
      - The ECO's frozen table failed against the ECO's own steps. Removed dead
        gates failed the placement check unless listed, the repair of the
@@ -298,8 +302,8 @@ continue those of the second round.
        each with its reason. Start cells stay locked through the repair, the
        target for added cells allows for repair buffers, and the command bit
        joins the qualified crossing of the command word.
-     - The ECO's sign-off run (``join_initializer-abort``) with its frozen
-       and crossing checks passing.
+     - The sign-off run of ``join_initializer-abort`` with its frozen, goals
+       and crossings checks passing, and ``make abort-frozen-check``.
    * - 28
      - A bench sweep of the abort over every cycle of SETTLE would take hours,
        because SETTLE lasts about 2,066 cycles and each case needs a whole
@@ -307,7 +311,9 @@ continue those of the second round.
      - minor
      - The bench aborts in classes of cycles, and the longer sweeps run
        outside the sign-off command's bench (``make abort-tests``).
-     - The bench's run time against its budget in the ECO's sign-off run.
+     - The bench's run time in the sign-off command (twelve runs, 137.9 s of
+       runs against the 40 s it advises, listed as ``bench_time``), and the
+       sweeps of ``make abort-tests`` outside it.
 
 The same round also noted the following. The ring side refuses an
 abort in the cases in which it refuses a start, and reports it in STATUS[4].
