@@ -499,8 +499,10 @@ Let t be the cycle in which the core accepts the abort.
 
 Beats taken from cycle t+1 are outside estimation, so they are accepted and
 discarded. From cycle t+3 ``ef_ready`` is low only while a symbol accepted in
-cycle t or earlier is distributed, and it is high again in the cycle in which
-busy reads 0 in the core, or in t+3 if that is later.
+cycle t or earlier is distributed, and it is high again at the latest in the
+cycle in which busy reads 0 in the core, or in t+3 if that is later. It can
+rise a cycle earlier than that bound, for example in t+2 when no symbol is
+distributed and the last beat was taken in t-3 to t-1.
 
 The estimate buffers keep the aborted join's partial sums, and the staging
 buffer keeps its samples. Neither reaches the next join. Its first accepted
