@@ -149,12 +149,89 @@ gate took its clock from the leaf of the nearest start gate and its test
 enable from the scan enable tree, and the stage routed it clean. That run
 exercised a path that release 1.1 itself does not take.
 
+Clean run r044
+--------------
+
+Run r044 was ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` on a fresh
+clone of commit cd7dbc5, with ``build/`` linked to an empty folder and an
+empty HOME, from 23:04 to 01:52. It rebuilt both levels of release 1.0 and
+then release 1.1's ECO, and its finished DEFs of both tops were byte for byte
+those of the build above. It gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL join_initializer-abort (not signed off): 25 passed; failed: power, ir, parasitics, clocks; not applicable: lock, antenna, rebuilt, faults, record
+
+Every project script passed on both tops, release 1.1's among them: the
+frozen table equal to the cone difference, the floorplan (chain 8 at 153
+flops, SLVT 1.8%), routed results (+46.3 ps, +6.5 ps, no router violation),
+scan shift through every chain, the reset checks, flat timing (+41.9 ps
+setup at SS, +6.5 ps hold at FF) and ``make targets``. On release 1.1 the
+sign-off command passed frozen (pins, outline and placement unchanged but the
+59 listed cells), goals (157 cells added against 190, 59 removed against 59,
+383 nets rerouted against 1,520, none moved or resized), crossings (95, the
+command bit in the qualified crossing of the command word), equiv, rtl,
+gatesim, bench, coverage, mutants (30 of 30, 17 of 20), slack (+53.4 ps,
++7.4 ps), electrical, DRC, LVS and levels. Four checks failed:
+
+.. code-block:: text
+
+   parasitics  SS 17 of 47115 loaded nets have no or partial parasitics (unrouted or open?): _14688_, _14706_, _16453_, _16631_, _16633_ and 12 more
+   power       the parasitics do not fit the layout (instance u_status_handshake.snapshot\[78\]$_DFFE_PP_:SI not found)
+   ir          (same)
+   clocks      slew/func/TT 110.41 ps (at most 60), u_sequencer.done$_DFFE_PP_/CLK; 11 of 15506 pins over
+
+The first three have one cause. The stage created the new flops under the
+names that the patched netlist gives them, with plain brackets
+(``snapshot[78]``), while the layout's own cells carry escaped brackets
+(``snapshot\[4\]``), as the netlist reader stores them. The extracted
+parasitics escape every bracket, so their pins on the 8 new flops matched no
+cell, and the 17 nets that reach those pins read as partial. The stage now
+stores new names escaped. The lookup of a plain name still finds them.
+
+The clock slew fails at the 11 sinks of the clock gate of ``flag_tone``,
+whose output drives its registers with no buffer. The cone difference moved
+five more registers onto it (``done``, ``committed``, ``flagged`` and
+``flag_tone[6]`` and ``[7]``), because their enable is now that gate's, and the
+one-drive gate then drove 11 clock pins at 110.4 ps at TT against 60. The
+stage now gives three or more new sinks on a gate's own output a leaf buffer
+of their own (``abort_clock_buffer_1``, BUFx4), so that the gate keeps its
+six start sinks and one buffer input.
+
+Fix checked on the layout, r045
+-------------------------------
+
+Run r045 was ``signoff run signoff/join_initializer_abort.toml --only
+frozen,placement,routing,parasitics,power,ir,clocks,slack,electrical -j 8`` on
+the working build after ``make abort-eco`` with both fixes (153 cells added,
+59 removed, none moved or resized, 375 nets rerouted, 0 router violations,
+one leaf buffer). Frozen, placement, routing, slack (+53.0 ps, +7.4 ps) and
+electrical passed. Parasitics, power and IR now pass; they failed in that run
+only on their pending rows of r044, which are removed. The power and drop
+figures of that run (33.4 mW, 0.52%) rest on no workload, since the bench did
+not run there, and are not comparable with r044's.
+
+The clock slew check still fails, on fewer pins:
+
+.. code-block:: text
+
+   slew/func/TT: 84.576 ps (at most 60), u_status_handshake.held[78]$_DFFE_PP_/CLK; 4 of 15506 pins over
+
+The two new held bits have their clock from a leaf of the held word's gate,
+and the legalizer placed them away from their siblings in the full rows
+around the status logic. The leaf buffer rule, which asks for three new sinks,
+did not apply to them. This stays open in ``signoff/pending`` and is the next
+work: a leaf buffer for any new sink placed far from its leaf's sinks, or a
+placement of the new flops nearer their leaf, checked with ``--only
+clocks``.
+
 What was not checked
 --------------------
 
-Only the slack and electrical checks of the sign-off command have seen this
-layout, and not with the ECO's own configuration, so frozen, crossings, DRC
-and LVS are still to run. The retry after a pin without access (DRT-1231)
-never ran, since the router did not stop. The legalizer moved 17 new cells
-by up to 55.9 um from their wanted places because the rows around the
-sequencer are full, and timing was met regardless.
+Release 1.1 at the fixed commit has not had its whole clean run, so it is not
+signed off yet. The retry after a pin without access (DRT-1231) never ran,
+since the router did not stop. The legalizer moved 17 new cells by up to 55.9
+um from their wanted places because the rows around the sequencer are full,
+and timing was met regardless.

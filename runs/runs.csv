@@ -35,3 +35,7 @@ r040,2026-12-24,join_initializer,eco,46.3,0.0,3.0,,0,,1b7c768,20261224_abort_eco
 r041,2026-12-24,join_initializer,signoff,56.6,,-0.8,,,,1b7c768,20261224_abort_eco.rst
 r042,2026-12-24,join_initializer,eco,46.3,0.0,6.5,,0,,89af929,20261224_abort_eco.rst
 r043,2026-12-24,join_initializer,signoff,53.4,,7.4,,,,89af929,20261224_abort_eco.rst
+r044,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19066,cd7dbc5,20261224_abort_eco.rst
+r044,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,cd7dbc5,20261224_abort_eco.rst
+r044,2026-12-24,join_initializer-abort,signoff,53.4,0.0,7.4,0,0,,cd7dbc5,20261224_abort_eco.rst
+r045,2026-12-25,join_initializer-abort,signoff,53.0,0.0,7.4,0,0,,working build after the ECO fix,20261224_abort_eco.rst

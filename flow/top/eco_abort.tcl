@@ -106,7 +106,10 @@ proc eco_add_cell {name master} {
   if {[[ord::get_db_block] findInst $name] ne "NULL"} {
     error "eco: cell $name exists already"
   }
-  odb::dbInst_create [ord::get_db_block] [find_master $master] $name
+
+  # Store brackets escaped, as the netlist reader stored the start cells' names
+  # A plain bracket reads back as a bus bit, and the parasitics' pins on the cell then match no cell.
+  odb::dbInst_create [ord::get_db_block] [find_master $master] [string map {[ \\[ ] \\]} $name]
   lappend ::new_cells $name
 }
 proc eco_add_flop {name master} {
@@ -218,12 +221,51 @@ proc nearest {inst names} {
 }
 
 # Hang the new clock sinks on the leaf net of the nearest sibling
+set leaf_sinks {}
 foreach {name siblings} $pending_clocks {
   set inst [$block findInst $name]
   set sibling [nearest $inst $siblings]
-  [$inst findITerm CLK] connect [[$sibling findITerm CLK] getNet]
-  puts "eco: $name clocked from [[[$sibling findITerm CLK] getNet] getName] beside [$sibling getName]"
+  dict lappend leaf_sinks [[[$sibling findITerm CLK] getNet] getName] $inst
 }
+
+# Give three or more new sinks on a clock gate's own output a leaf buffer of their own
+# A gate drives its few sinks with no tree, and five more sinks there slowed its clock edge past the
+# sign-off command's bar at every one of them.
+set leaf_buffer_master BUFx4_ASAP7_75t_$primary_tag
+set leaf_buffers 0
+dict for {net_name sinks} $leaf_sinks {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[string match ICG* $driver] && [llength $sinks] >= 3} {
+    incr leaf_buffers
+    set buffer_name abort_clock_buffer_$leaf_buffers
+    eco_add_cell $buffer_name $leaf_buffer_master
+    set leaf_net [odb::dbNet_create $block abort_clock_leaf_$leaf_buffers]
+    $leaf_net setSigType CLOCK
+    set buffer [$block findInst $buffer_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    set target $leaf_net
+
+    # Place it among its sinks, which the legalizer then settles with the other new cells
+    set points [lmap inst $sinks { cell_center $inst }]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}] \
+      [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    set target $net
+  }
+  foreach inst $sinks {
+    [$inst findITerm CLK] connect $target
+    puts "eco: [$inst getName] clocked from [$target getName] beside the sinks of $net_name"
+  }
+}
+puts "eco: $leaf_buffers leaf buffers for new sinks on clock gate outputs"
 foreach {name siblings} $pending_gates {
   set inst [$block findInst $name]
   set sibling [nearest $inst $siblings]

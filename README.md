@@ -17,6 +17,41 @@ and every project script passed on those layouts: floorplan and SLVT, routed res
 
 The hand-off is built by `make handoff` into `build/handoff/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, databases and the release's macro list, with a checksum manifest) and read back by `make handoff-check`; see `doc/integration.rst`.
 
+## Release 1.1
+
+Release 1.1 adds an abort of a join that is still estimating (CONTROL[9], STATUS[6] aborted and STATUS[7] abort refused; `doc/interface.rst`, section Join abort). It is a functional ECO on release 1.0's finished top. The partition, the released RTL and the released scripts do not change, and `make signoff` still rebuilds and signs off release 1.0 before it builds release 1.1 from it.
+
+- The RTL and testbench changes are patches, `eco/abort/rtl.patch` and `eco/abort/tb.patch`, which `make abort-source` applies to a copy under `build/join_initializer_abort/src`. `make abort-synth` synthesizes the patched top with the release's settings (15,506 registers, 8 more than release 1.0).
+- `make abort-eco` compares the patched netlist with the released layout's netlist cone by cone, data and enable cones both, after a self-test in which the release's own synthesis must show no difference (`scripts/eco_cones.py`). `flow/top/eco_abort.tcl` then copies the changed cones into release 1.0's finished database, puts the changed enables onto the matching clock gates, stitches the 8 new scan flops into the chains of their clocks, removes the 59 cells that no longer drive anything, keeps every start cell locked and unsized through placement and repair, routes only the changed nets, repairs on extracted wires and finishes to GDS.
+- `signoff/join_initializer_abort.toml` (name `join_initializer-abort`) includes the top's locked limits unchanged and adds a frozen table against release 1.0's layout with goals for the ECO, both generated from the cone difference by `make abort-frozen` before the ECO runs.
+
+Release 1.1 is not signed off yet. One `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` from a clean checkout of commit cd7dbc5, with `build/` linked to an empty folder and an empty HOME (run r044, record `runs/20261224_abort_eco.rst`), rebuilt release 1.0 and then release 1.1 and gave
+
+```
+SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+SIGNOFF FAIL join_initializer-abort (not signed off): 25 passed; failed: power, ir, parasitics, clocks; not applicable: lock, antenna, rebuilt, faults, record
+```
+
+and every project script passed on both tops: the frozen table against the cone difference, floorplan, routed results, scan shift through every chain, the four-state reset checks, flat timing with the partitions, and `make targets`. The ECO had named its new flops with plain brackets where the layout's own names escape them, so the parasitics of the 17 nets that reach them did not fit the layout, and it had hung five re-clocked registers on one clock gate's unbuffered output, whose 11 clock pins then read 110.4 ps of slew at TT against 60. The ECO stage now stores the names escaped and gives such sinks a leaf buffer of their own. A check of the fixed layout with the sign-off command (r045, `--only` on the failed checks and their neighbours) passed parasitics, power, IR, frozen, routing, slack and electrical, and still read 84.6 ps of clock slew at TT on 4 pins, at the two new held bits, which stays open in `signoff/pending`. Release 1.1 waits for one whole clean run at the fixed commit. `make handoff` builds its views beside release 1.0's (42 files, and `make handoff-check` passed 17 of 17 checks on r044's layouts). The routed top of release 1.1 is pictured in `runs/images/top_abort_routed.png`.
+
+| target | required | measured | run |
+|---|---|---|---|
+| RTL change | abort accepted in ESTIMATE and SETTLE only, busy bounded | 12 bench runs pass under the sign-off command; `make abort-tests` 13 runs, 0 failed (676 s); busy falls 2,053 clk cycles after an abort in the decide cycle, the stated bound | r044, trial runs at cd7dbc5 |
+| start cells moved or resized | none | 0 moved, 0 resized | r044 |
+| cells added | at most 190 (the 95 that the patch copies, and as many for repair) | r044: 157 (95 copied, 35 slew buffers, 27 hold buffers); r045: 153 | r044, r045 |
+| cells removed | at most 59 (the cells that the patch leaves without a load) | 59 | r044 |
+| nets rerouted | at most 1,520 (eight for each cell allowed) | r044: 383; r045: 375; 0 router violations | r044, r045 |
+| core clock at SS, top | 909 ps | setup +53.4 ps, hold +7.4 ps at sign-off, both modes | r044 |
+| core clock, flat over both levels | 909 ps | setup +41.9 ps at SS, hold +6.5 ps at FF, both modes, as in release 1.0 | r044 |
+| clock slew | at most 60 ps at TT (sign-off command), 320 ps (SDC) | r044: 110.4 ps at TT on 11 pins of one gate's output net; r045: 84.6 ps at TT on 4 pins at the new held bits, open | r044, r045 |
+| scan chains | every chain whole, on one clock | top flops 1920, 1919, 1919, 1921, 1918, 1919, 1918, 1919 and 153 (chain 8), scan shift passes | r044 |
+| static IR drop, top | 2.5% | passes without a workload (0.52%, bench not run); r044 read none, as its parasitics did not fit | r045 |
+| SLVT cells, top | at most 25% | 837 of 46,024 (1.8%) | r044 |
+| mutants of the patched top | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 (survivors `skip_repeat[14]`, `join_exp_write`, `s_valid`, all listed above) | trial run at cd7dbc5 |
+
+Still open in release 1.1: the clock slew at the new held bits (`join_initializer-abort:clocks`), its whole clean run once that is mended, the bench time (`bench_time`, twelve runs take 137.9 s against the 40 s that the sign-off command advises), and the three mutant survivors named above, which release 1.1's draw shares with release 1.0's. The abort sweeps cover each class with one to three seeds, and no sweep aborts with a skipped symbol in the decide pipeline, with `sample_ready` low or with back-pressure on the store links (`runs/20261224_abort_tests.rst`).
+
 ## Targets and results
 
 Every figure is from the release run r036 at commit 6023501 unless its row names another run. Timing and power figures that touch the SRAMs rest on their typical-only views and are estimates.
@@ -45,12 +80,17 @@ Every figure is from the release run r036 at commit 6023501 unless its row names
 
 ## Status
 
-Closed: both levels signed off at one commit (r036), the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
+Closed: both levels signed off at one commit (r036) and again in r044 beside release 1.1, the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
 
 Open, each listed in `signoff/pending` or in its run record:
 
-- `bench_time`: the testbench runs take about 110 s under the sign-off command against the 40 s it advises.
-- Mutant survivors within the mutation bars: the drain engine's buffer-free bypass (not caught, since it changes only the partition's drain pauses, which the top absorbs), and six survivors of the Schur unit, the load engine, the load queue and the normalizer, of which the load engine's word count is proved equivalent, `g_lead[5]` got no answer from the equivalence checker, and four differ at their own unit's ports and stay argued at the partition's ports. The ingest's `skip_repeat[14]` needs 16,384 repeated symbols and is not reached by a bench run. The Schur unit's `x_order` mutant points at a possible fault in the flag of a tone whose previous tone's reciprocal saturates a row, which no bench case decides (`runs/20261224_survivor_proofs.rst`).
+- `bench_time`: the ten testbench runs take 112 s under the sign-off command against the 40 s it advises, and release 1.1's twelve take 137.9 s.
+- Mutant survivors within the mutation bars (`runs/20261224_survivor_proofs.rst`, section Later tests):
+  - The drain engine's buffer-free bypass is not caught, since it changes only the partition's drain pauses, which the top absorbs (`runs/20261224_drain_timing.rst`).
+  - Of the six survivors of the Schur unit, the load engine, the load queue and the normalizer, the load engine's word count is proved equivalent. The Schur unit's `x_order` mutant is now caught by the bench run `walk` (case `scale_walk`, `runs/20261224_schur_order_case.rst`), and the partition's mutation check catches 27 of 30. Its path was a real difference at the ports, and the RTL has no fault on that case.
+  - `g_lead[5]` got no answer from the equivalence checker (1,286 s of an 1,800 s budget in the latest run). The range that its argument needs, the reciprocal's step 7 product with its leading one at bit 32 or above, is proved by the unit bench `make unit-schur_g_lead` over every `qn` at the normalization bound (lowest bit 33). The reduction to those cases and the control steps are read from the RTL, so the mutant stays argued (`runs/20261224_g_lead_enumeration.rst`).
+  - The occupancy reset, `join_exp_write` and `s_valid` mutants differ at their unit's ports and stay argued at the partition's ports.
+  - The ingest's `skip_repeat[14]` needs 16,384 repeated symbols. No run of the sign-off command's bench reaches it, so that command's mutation check can still report it. `make long-tests` covers it outside CI and outside that bench: it drives 65,540 repeated symbols and reads SKIP_REPEAT at 22 checkpoints up to saturation and after it, passed in 592 s, and failed on copies with bit 14 cleared and with the saturation removed (`runs/20261224_repeat_counter.rst`).
 
 The RTL is frozen at commit 7b39011. From then on an RTL change names, in its commit message, the report, review finding or failing test that calls for it.
 
@@ -64,15 +104,22 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 
 | command | what it does |
 |---|---|
-| `make layout` | both levels from synthesis through routing, the post-route ECO stage and finish to GDS, and the partition's LEF and per-corner Liberty views |
-| `make handoff`, `make handoff-check` | every hand-off view of both levels in `build/handoff/` with a checksum manifest, and each view read back in the tool that consumes it (see `doc/integration.rst`) |
-| `make signoff` | `make layout`, a whole sign-off run of the partition and then of the top, and then the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make layout` | both levels from synthesis through routing, the post-route ECO stage and finish to GDS, the partition's LEF and per-corner Liberty views, and release 1.1's ECO |
+| `make handoff`, `make handoff-check` | every hand-off view of both levels and of release 1.1's top in `build/handoff/` with a checksum manifest, and each view read back in the tool that consumes it (see `doc/integration.rst`) |
+| `make signoff` | `make layout` (both levels and release 1.1's ECO), a whole sign-off run of the partition and then of the top, and then release 1.1's sign-off beside the project's own scripts on both tops (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make ci` | the checks of a landing (see below) |
 | `make targets` | tone period, per-tone counts, Schur chain and memory bench on the RTL |
 | `make checks-partition`, `make checks-top` | scan shift through every chain, four-state reset check on netlists and RTL, rebanked read paths, flat timing with clock trees, drop estimate |
 | `make check-floorplan`, `make check-routed` | floorplan, scan and layer targets, and routed slack and router violations against `signoff/pending` |
 | `make equiv-partition`, `make equiv-top` | the last netlist of the flow proved equal to the RTL |
 | `make prove-survivors` | the surviving mutants' units against the original RTL in the equivalence checker; fails while any is not proved (1 of 6 proved, see `runs/20261224_survivor_proofs.rst`) |
+| `make unit` | the project's unit benches: memory models, partition memories, ring, and the reciprocal's range over every `qn` (`unit-schur_g_lead`) |
+| `make long-tests` | the repeat counter up to its saturation, about 10 minutes, outside CI |
+| `make abort-source`, `make abort-synth`, `make abort-eco` | release 1.1: the patched sources, their synthesis, and the ECO on release 1.0's finished top |
+| `make abort-frozen` | the frozen table and goals of release 1.1's sign-off configuration, from the cone difference |
+| `make abort-signoff`, `make abort-checks` | release 1.1's own sign-off, and the project's scripts on its layout (frozen table against the cone difference, floorplan, routed results, scan shift, reset checks, flat timing, targets) |
+| `make abort-bench`, `make abort-tests`, `make abort-model-check` | release 1.1's testbench under the sign-off command, the abort sweeps outside it (about 12 minutes), and the model's abort self-test |
+| `make equiv-abort` | the ECO netlist proved equal to the patched RTL |
 
 Each layout stage saves its database, and a stage runs again only when the content of its inputs or settings changes. `build/` may be a link to a cache folder.
 
@@ -97,4 +144,4 @@ Run the checks of a landing with
 make ci
 ```
 
-It runs three groups side by side, on four threads each: the top's testbench with coverage and mutants under the sign-off command; the model's case check, the partition's mutants and `make targets`; and both levels at full size through detailed routing and the ECO stage, the withdrawn-macro check on every netlist and DEF, the early sign-off of each placed level, the floorplan and routed-results checks, and both equivalence proofs. It ends with a line that counts the steps passed and failed, and fails unless all 13 report. The rehearsal r038 on a clean checkout passed 13 of 13 in 22 minutes.
+It runs four groups side by side, on four threads each: the top's testbench with coverage and mutants under the sign-off command; the model's case check and abort self-test, the partition's mutants and `make targets`; release 1.1's testbench with coverage and mutants and the abort sweeps; and both levels at full size through detailed routing and the ECO stage, release 1.1's ECO, the withdrawn-macro check on every netlist and DEF, the early sign-off of each placed level and of the ECO, the floorplan checks of both tops, the routed-results check, and the three equivalence proofs. It ends with a line that counts the steps passed and failed, and fails unless all 20 report. The steps new in release 1.1 were each run on their own at commit cd7dbc5 or later before landing, as CI runs them: release 1.1's testbench, coverage and mutants (19 minutes with four jobs), the top's with its tenth run (19 minutes), the abort sweeps (676 s), the ECO's layout, early sign-off, floorplan check and equivalence. The four groups together were not rehearsed on a clean checkout.
