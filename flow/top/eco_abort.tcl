@@ -166,14 +166,14 @@ proc eco_remove_register {name} {
 source $::env(ECO_EDITS)
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed by the edit file"
 
-# Place each new cell at the middle of the placed cells that it connects to, twice so that chains settle
+# Place each new cell at the middle of the placed cells that it connects to, three times so that chains settle
 proc cell_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-foreach pass {1 2 3} {
-  foreach name $new_cells {
-    set inst [$block findInst $name]
+proc place_by_neighbours {names} {
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -192,6 +192,9 @@ foreach pass {1 2 3} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+}
+foreach pass {1 2 3} {
+  place_by_neighbours $new_cells
 }
 foreach name $new_cells {
   if {![[$block findInst $name] isPlaced]} {
@@ -220,52 +223,114 @@ proc nearest {inst names} {
   return $best
 }
 
-# Hang the new clock sinks on the leaf net of the nearest sibling
+# Hang the new clock sinks on the leaf net of the nearest sibling, and move each new flop beside that
+# sibling, so that the leaf's wire keeps its reach; a start register that changes its enable stays in place
+# A flop placed by its data alone landed 150 um from its leaf, and the leaf's clock edge at its far
+# sinks then missed the sign-off command's slew bar. The copied logic is placed again around the flops.
 set leaf_sinks {}
+set moved_flops {}
 foreach {name siblings} $pending_clocks {
   set inst [$block findInst $name]
   set sibling [nearest $inst $siblings]
   dict lappend leaf_sinks [[[$sibling findITerm CLK] getNet] getName] $inst
+  if {$name in $new_flops} {
+    $inst setLocation {*}[$sibling getLocation]
+    $inst setPlacementStatus PLACED
+    lappend moved_flops $name
+  }
+}
+foreach pass {1 2} {
+  place_by_neighbours [lmap name $new_cells { expr {$name in $moved_flops ? [continue] : $name} }]
 }
 
-# Give three or more new sinks on a clock gate's own output a leaf buffer of their own
-# A gate drives its few sinks with no tree, and five more sinks there slowed its clock edge past the
-# sign-off command's bar at every one of them.
+# Buffer the new sinks of a leaf where its own driver would reach them badly
+# - Three or more new sinks near a clock gate's own output get a leaf buffer of their own: a gate drives
+#   its few sinks with no tree, and five more sinks there slowed its clock edge past the sign-off command's
+#   bar at every one of them.
+# - A start register that changes its enable stays in place, and may lie far from every sink of the leaf
+#   that it joins (150 um in release 1.1, across a partition). Such sinks are grouped by distance, and each
+#   group gets a leaf buffer among its sinks, fed from the near leaf buffer or else from the leaf, as the
+#   released tree fed its own far leaf buffers; the long wire then ends at one buffer input.
 set leaf_buffer_master BUFx4_ASAP7_75t_$primary_tag
 set leaf_buffers 0
+set far_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc centroid {points} {
+  list [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
+}
+proc add_leaf_buffer {input sinks} {
+  global block leaf_buffers leaf_buffer_master
+  incr leaf_buffers
+  set buffer_name abort_clock_buffer_$leaf_buffers
+  eco_add_cell $buffer_name $leaf_buffer_master
+  set leaf_net [odb::dbNet_create $block abort_clock_leaf_$leaf_buffers]
+  $leaf_net setSigType CLOCK
+  set buffer [$block findInst $buffer_name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $leaf_net
+
+  # Place it among its sinks, which the legalizer then settles with the other new cells
+  $buffer setLocation {*}[centroid [lmap inst $sinks { cell_center $inst }]]
+  $buffer setPlacementStatus PLACED
+  return $leaf_net
+}
 dict for {net_name sinks} $leaf_sinks {
   set net [$block findNet $net_name]
   set driver ""
+  set anchors {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [[[$iterm getInst] getMaster] getName]
     }
+    lappend anchors [cell_center [$iterm getInst]]
   }
-  if {[string match ICG* $driver] && [llength $sinks] >= 3} {
-    incr leaf_buffers
-    set buffer_name abort_clock_buffer_$leaf_buffers
-    eco_add_cell $buffer_name $leaf_buffer_master
-    set leaf_net [odb::dbNet_create $block abort_clock_leaf_$leaf_buffers]
-    $leaf_net setSigType CLOCK
-    set buffer [$block findInst $buffer_name]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf_net
-    set target $leaf_net
 
-    # Place it among its sinks, which the legalizer then settles with the other new cells
-    set points [lmap inst $sinks { cell_center $inst }]
-    $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}] \
-      [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
-    $buffer setPlacementStatus PLACED
-  } else {
-    set target $net
-  }
+  # Split the new sinks into those near the leaf and groups of far ones, joined within the reach
+  set near {}
+  set groups {}
   foreach inst $sinks {
-    [$inst findITerm CLK] connect $target
-    puts "eco: [$inst getName] clocked from [$target getName] beside the sinks of $net_name"
+    set point [cell_center $inst]
+    if {[tcl::mathfunc::min {*}[lmap anchor $anchors { distance $anchor $point }]] <= $far_reach} {
+      lappend near $inst
+      continue
+    }
+    set joined -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      foreach member [lindex $groups $index] {
+        if {[distance [cell_center $member] $point] <= $far_reach} {
+          set joined $index
+          break
+        }
+      }
+      if {$joined >= 0} break
+    }
+    if {$joined >= 0} {
+      lset groups $joined [concat [lindex $groups $joined] [list $inst]]
+    } else {
+      lappend groups [list $inst]
+    }
+  }
+
+  set feed $net
+  if {[string match ICG* $driver] && [llength $near] >= 3} {
+    set feed [add_leaf_buffer $net $near]
+  }
+  foreach inst $near {
+    [$inst findITerm CLK] connect $feed
+    puts "eco: [$inst getName] clocked from [$feed getName] beside the sinks of $net_name"
+  }
+  foreach group $groups {
+    set target [add_leaf_buffer $feed $group]
+    foreach inst $group {
+      [$inst findITerm CLK] connect $target
+      puts "eco: [$inst getName] clocked from [$target getName], far from the sinks of $net_name"
+    }
   }
 }
-puts "eco: $leaf_buffers leaf buffers for new sinks on clock gate outputs"
+puts "eco: $leaf_buffers leaf buffers for new sinks"
 foreach {name siblings} $pending_gates {
   set inst [$block findInst $name]
   set sibling [nearest $inst $siblings]
