@@ -39,3 +39,8 @@ r044,2026-12-24,join_partition,signoff,51.8,0.0,11.2,0,0,19066,cd7dbc5,20261224_
 r044,2026-12-24,join_initializer,signoff,55.8,0.0,7.4,0,0,,cd7dbc5,20261224_abort_eco.rst
 r044,2026-12-24,join_initializer-abort,signoff,53.4,0.0,7.4,0,0,,cd7dbc5,20261224_abort_eco.rst
 r045,2026-12-25,join_initializer-abort,signoff,53.0,0.0,7.4,0,0,,working build after the ECO fix,20261224_abort_eco.rst
+r046,2026-12-25,join_initializer-abort,signoff,54.0,0.0,7.4,0,0,,working build (new flops moved to their leaf),20261225_abort_signoff.rst
+r047,2026-12-25,join_initializer-abort,signoff,53.2,0.0,7.4,0,0,,working build at 0849caf's script,20261225_abort_signoff.rst
+r048,2026-12-25,join_partition,signoff,51.8,0.0,11.2,0,0,19066,0849caf,20261225_abort_signoff.rst
+r048,2026-12-25,join_initializer,signoff,55.8,0.0,7.4,0,0,,0849caf,20261225_abort_signoff.rst
+r048,2026-12-25,join_initializer-abort,signoff,53.2,0.0,7.4,0,0,,0849caf,20261225_abort_signoff.rst

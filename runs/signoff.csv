@@ -21,7 +21,7 @@ join_initializer-abort,bench_lanes,2
 join_initializer-abort,bench_power_from_ns,46101
 join_initializer-abort,bench_power_to_ns,68207
 join_initializer-abort,bench_tone_cycles,384
-join_initializer-abort,cell_area_um2,8803.02
+join_initializer-abort,cell_area_um2,8801.76
 join_initializer-abort,core_area_um2,175816
 join_initializer-abort,die_area_um2,175816
 join_initializer-abort,excepted_endpoints,380
@@ -30,10 +30,11 @@ join_initializer-abort,hold_slack_ns,0.007374
 join_initializer-abort,lane_cycles_per_tone,768
 join_initializer-abort,max_delays_ns,0.909
 join_initializer-abort,period_ns,0.909
-join_initializer-abort,setup_slack_ns,0.053384
+join_initializer-abort,power_mw,386.518
+join_initializer-abort,setup_slack_ns,0.053236
 join_initializer-abort,synth_cells,29206
 join_initializer-abort,timed_endpoints,65102
-join_initializer-abort,wire_length_um,604320
+join_initializer-abort,wire_length_um,603754
 join_partition,bench_lanes,2
 join_partition,bench_power_from_ns,46101
 join_partition,bench_power_to_ns,68207

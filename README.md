@@ -25,32 +25,33 @@ Release 1.1 adds an abort of a join that is still estimating (CONTROL[9], STATUS
 - `make abort-eco` compares the patched netlist with the released layout's netlist cone by cone, data and enable cones both, after a self-test in which the release's own synthesis must show no difference (`scripts/eco_cones.py`). `flow/top/eco_abort.tcl` then copies the changed cones into release 1.0's finished database, puts the changed enables onto the matching clock gates, stitches the 8 new scan flops into the chains of their clocks, removes the 59 cells that no longer drive anything, keeps every start cell locked and unsized through placement and repair, routes only the changed nets, repairs on extracted wires and finishes to GDS.
 - `signoff/join_initializer_abort.toml` (name `join_initializer-abort`) includes the top's locked limits unchanged and adds a frozen table against release 1.0's layout with goals for the ECO, both generated from the cone difference by `make abort-frozen` before the ECO runs.
 
-Release 1.1 is not signed off yet. One `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` from a clean checkout of commit cd7dbc5, with `build/` linked to an empty folder and an empty HOME (run r044, record `runs/20261224_abort_eco.rst`), rebuilt release 1.0 and then release 1.1 and gave
+Release 1.1 is commit 0849caf. One `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` from a clean checkout of that commit, with `build/` linked to an empty folder and an empty HOME (run r048, 03:50 to 06:50, record `runs/20261225_abort_signoff.rst`), rebuilt release 1.0 at both levels, ran the ECO on the finished top and gave
 
 ```
 SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-SIGNOFF FAIL join_initializer-abort (not signed off): 25 passed; failed: power, ir, parasitics, clocks; not applicable: lock, antenna, rebuilt, faults, record
+SIGNOFF PASS join_initializer-abort: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 ```
 
-and every project script passed on both tops: the frozen table against the cone difference, floorplan, routed results, scan shift through every chain, the four-state reset checks, flat timing with the partitions, and `make targets`. The ECO had named its new flops with plain brackets where the layout's own names escape them, so the parasitics of the 17 nets that reach them did not fit the layout, and it had hung five re-clocked registers on one clock gate's unbuffered output, whose 11 clock pins then read 110.4 ps of slew at TT against 60. The ECO stage now stores the names escaped and gives such sinks a leaf buffer of their own. A check of the fixed layout with the sign-off command (r045, `--only` on the failed checks and their neighbours) passed parasitics, power, IR, frozen, routing, slack and electrical, and still read 84.6 ps of clock slew at TT on 4 pins, at the two new held bits, which stays open in `signoff/pending`. Release 1.1 waits for one whole clean run at the fixed commit. `make handoff` builds its views beside release 1.0's (42 files, and `make handoff-check` passed 17 of 17 checks on r044's layouts). The routed top of release 1.1 is pictured in `runs/images/top_abort_routed.png`.
+Every project script passed on both tops: the frozen table against the cone difference, floorplan, routed results, scan shift through every chain with the new chain lengths, the four-state reset checks, flat timing with the partitions, and `make targets`. Release 1.1 is signed off at that commit, and release 1.0 was signed off again in the same run. The run's finished DEFs of all three configurations are byte for byte those of the working build, and its GDS of release 1.1 differs from that build's only in the dates of its records. The earlier clean run r044 (commit cd7dbc5) had failed release 1.1 on parasitics, power, IR and clock slew; the causes and fixes are in `runs/20261224_abort_eco.rst` and `runs/20261225_abort_signoff.rst`. `make handoff` builds release 1.1's views beside release 1.0's (42 files), and `make handoff-check` passed 17 of 17 checks on the layouts of 0849caf. The routed top of release 1.1 is pictured in `runs/images/top_abort_routed.png`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| RTL change | abort accepted in ESTIMATE and SETTLE only, busy bounded | 12 bench runs pass under the sign-off command; `make abort-tests` 13 runs, 0 failed (676 s); busy falls 2,053 clk cycles after an abort in the decide cycle, the stated bound | r044, trial runs at cd7dbc5 |
-| start cells moved or resized | none | 0 moved, 0 resized | r044 |
-| cells added | at most 190 (the 95 that the patch copies, and as many for repair) | r044: 157 (95 copied, 35 slew buffers, 27 hold buffers); r045: 153 | r044, r045 |
-| cells removed | at most 59 (the cells that the patch leaves without a load) | 59 | r044 |
-| nets rerouted | at most 1,520 (eight for each cell allowed) | r044: 383; r045: 375; 0 router violations | r044, r045 |
-| core clock at SS, top | 909 ps | setup +53.4 ps, hold +7.4 ps at sign-off, both modes | r044 |
-| core clock, flat over both levels | 909 ps | setup +41.9 ps at SS, hold +6.5 ps at FF, both modes, as in release 1.0 | r044 |
-| clock slew | at most 60 ps at TT (sign-off command), 320 ps (SDC) | r044: 110.4 ps at TT on 11 pins of one gate's output net; r045: 84.6 ps at TT on 4 pins at the new held bits, open | r044, r045 |
-| scan chains | every chain whole, on one clock | top flops 1920, 1919, 1919, 1921, 1918, 1919, 1918, 1919 and 153 (chain 8), scan shift passes | r044 |
-| static IR drop, top | 2.5% | passes without a workload (0.52%, bench not run); r044 read none, as its parasitics did not fit | r045 |
-| SLVT cells, top | at most 25% | 837 of 46,024 (1.8%) | r044 |
-| mutants of the patched top | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 (survivors `skip_repeat[14]`, `join_exp_write`, `s_valid`, all listed above) | trial run at cd7dbc5 |
+| RTL change | abort accepted in ESTIMATE and SETTLE only, busy bounded | 12 bench runs pass under the sign-off command (132 s of runs); `make abort-tests` 13 runs, 0 failed (676 s); busy falls 2,053 clk cycles after an abort in the decide cycle, the stated bound | r048, trial runs at cd7dbc5 |
+| start cells moved or resized | none | 0 moved, 0 resized | r048 |
+| cells added | at most 190 (the 95 that the patch copies, and as many for repair) | 139 (95 copied, 2 leaf buffers, 27 slew buffers, 15 hold buffers) | r048 |
+| cells removed | at most 59 (the cells that the patch leaves without a load) | 59 | r048 |
+| nets rerouted | at most 1,520 (eight for each cell allowed) | 373 by the sign-off command's count, 0 router violations | r048 |
+| core clock at SS, top | 909 ps | setup +53.2 ps, hold +7.4 ps at sign-off, both modes | r048 |
+| core clock, flat over both levels | 909 ps | setup +41.9 ps at SS, hold +6.5 ps at FF, both modes, as in release 1.0 | r048 |
+| clock slew | at most 60 ps at TT (sign-off command), 320 ps (SDC) | 45.6 ps at TT; 75.5 ps at SS over every clock pin in flat timing, as in release 1.0 | r048 |
+| scan chains | every chain whole, on one clock | top flops 1920, 1919, 1919, 1921, 1918, 1919, 1918, 1919 and 153 (chain 8), scan shift passes | r048 |
+| static IR drop, top | 2.5% | 1.71% (VDD) and 1.31% (VSS) | r048 |
+| power at TT, workload | not set | 386.5 mW | r048 |
+| SLVT cells, top | at most 25% | 839 of 46,006 (1.8%) | r048 |
+| mutants of the patched top | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 (survivors `skip_repeat[14]`, `join_exp_write`, `s_valid`, all listed above) | r048 |
 
-Still open in release 1.1: the clock slew at the new held bits (`join_initializer-abort:clocks`), its whole clean run once that is mended, the bench time (`bench_time`, twelve runs take 137.9 s against the 40 s that the sign-off command advises), and the three mutant survivors named above, which release 1.1's draw shares with release 1.0's. The abort sweeps cover each class with one to three seeds, and no sweep aborts with a skipped symbol in the decide pipeline, with `sample_ready` low or with back-pressure on the store links (`runs/20261224_abort_tests.rst`).
+Still open in release 1.1: the bench time (`bench_time`, twelve runs took 132 s in r048 against the 40 s that the sign-off command advises), and the three mutant survivors named above, which release 1.1's draw shares with release 1.0's. The abort sweeps cover each class with one to three seeds, and no sweep aborts with a skipped symbol in the decide pipeline, with `sample_ready` low or with back-pressure on the store links (`runs/20261224_abort_tests.rst`).
 
 ## Targets and results
 
@@ -76,15 +77,15 @@ Every figure is from the release run r036 at commit 6023501 unless its row names
 | buffer latencies after the rebank | unchanged | inverse read reaches the lane operand registers in the macro's read cycle (+242.3 ps); estimate read-modify-write in two cycles (+51.5 ps); memory bench passes | r036, `make rebank-paths` |
 | cells | estimate about 60,000 a partition and 30,000 top (270,000 in all); corrected plan 67,875 a partition at two lanes and 29,168 top (about 300,000 in all) | partition 67,875 synthesized (80,273 routed), top 29,168 (45,926 routed) | r036 |
 | SRAMs as placed | 52 | 52 (12 in each partition, 4 at the top) | r036 |
-| power at the slow corner | not set | partition 88.3 mW, top 386.5 mW | r036 |
+| power at TT, workload run | not set | partition 88.3 mW, top 386.5 mW | r036 |
 
 ## Status
 
-Closed: both levels signed off at one commit (r036) and again in r044 beside release 1.1, the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
+Closed: both levels signed off at one commit (r036) and again in r044 and r048, release 1.1 signed off in r048 at commit 0849caf, the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
 
 Open, each listed in `signoff/pending` or in its run record:
 
-- `bench_time`: the ten testbench runs take 112 s under the sign-off command against the 40 s it advises, and release 1.1's twelve take 137.9 s.
+- `bench_time`: the ten testbench runs took 128 s under the sign-off command of the partition and 129 s under the top's in r048, against the 40 s it advises, and release 1.1's twelve took 132 s.
 - Mutant survivors within the mutation bars (`runs/20261224_survivor_proofs.rst`, section Later tests):
   - The drain engine's buffer-free bypass is not caught, since it changes only the partition's drain pauses, which the top absorbs (`runs/20261224_drain_timing.rst`).
   - Of the six survivors of the Schur unit, the load engine, the load queue and the normalizer, the load engine's word count is proved equivalent. The Schur unit's `x_order` mutant is now caught by the bench run `walk` (case `scale_walk`, `runs/20261224_schur_order_case.rst`), and the partition's mutation check catches 27 of 30. Its path was a real difference at the ports, and the RTL has no fault on that case.
