@@ -987,11 +987,11 @@ lock,design,bench,coverage,mutants``. The second runs the model's case check,
 the partition's mutants and ``make targets``. The third runs the
 flow at full size to GDS at both levels, the withdrawn macro check on every
 netlist and DEF, the floorplan check, the routed slack and router violations against
-``signoff/pending``, the equivalence check of the last netlist against the RTL and
+``tb/pending``, the equivalence check of the last netlist against the RTL and
 ``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
 from a clean checkout and runs the whole command and the checks above. The
 design is signed off only when that gives SIGNOFF PASS at both levels and the
-project's checks pass. Until then each miss stands in ``signoff/pending``
+project's checks pass. Until then each miss stands in ``tb/pending``
 with its figure. Release 1.1 has a configuration of its own,
 ``join_initializer-abort`` (see Release 1.1: join abort).
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed results of each level against signoff/pending"""
+"""Routed results of each level against tb/pending"""
 
 import re
 import sys
@@ -39,7 +39,7 @@ def read_log(path, stage):
 
 def main():
     levels = sys.argv[1:] or list(LEVELS)
-    pending_file = Path("signoff/pending")
+    pending_file = Path("tb/pending")
     listed = pending_keys(pending_file) if pending_file.exists() else set()
     failures = 0
     for level in levels:
@@ -63,9 +63,9 @@ def main():
             if good:
                 print(f"PASS {key}: {text}")
             elif key in listed:
-                print(f"OPEN {key}: {text}, listed in signoff/pending")
+                print(f"OPEN {key}: {text}, listed in tb/pending")
             else:
-                print(f"FAIL {key}: {text}, not listed in signoff/pending")
+                print(f"FAIL {key}: {text}, not listed in tb/pending")
                 failures += 1
     print(f"check_routed: {failures} failed")
     return 1 if failures else 0

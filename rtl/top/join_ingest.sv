@@ -26,6 +26,7 @@ module join_ingest (
 
   // Distributor
   input  logic        distribute_busy,
+  input  logic        symbol_hold,
   output logic        symbol_accept,
   output logic [3:0]  symbol_phase,
   output logic        symbol_first,
@@ -118,8 +119,9 @@ module join_ingest (
   );
 
   // Wait for the map reduction after the last beat
+  // An abort drops the symbols still in the pipeline, so none is accepted after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || symbol_hold) begin
       decide_pipe <= '0;
     end else begin
       decide_pipe <= {decide_pipe[DECIDE_STAGES-2:0], beat_valid & beat_last};

@@ -67,6 +67,7 @@ module join_initializer (
   logic [63:0] stage_read_data [4];
   logic        distribute_busy;
   logic        symbol_accept;
+  logic        symbol_hold;
   logic [3:0]  symbol_phase;
   logic        symbol_first;
   logic [15:0] signs;
@@ -122,16 +123,22 @@ module join_initializer (
   logic        join_committed;
   logic        join_flagged;
   logic        start_refused_core;
+  logic        join_aborted;
+  logic        abort_refused;
   logic [7:0]  flag_tone;
-  logic [77:0] status;
-  logic [77:0] snapshot;
+  logic [79:0] status;
+  logic [79:0] snapshot;
 
   // Ring
   logic        start_request;
   logic [3:0]  start_line;
   logic [2:0]  start_code;
+  logic        start_abort;
   logic        start_write;
+  logic        write_abort;
+  logic        write_both;
   logic        start_pending;
+  logic        abort_pending;
   logic        start_refused_ring;
   logic        register_write;
   logic [7:0]  register_address;
@@ -190,6 +197,7 @@ module join_initializer (
     .stage_write_address(stage_write_address),
     .stage_write_data   (stage_write_data),
     .distribute_busy    (distribute_busy),
+    .symbol_hold        (symbol_hold),
     .symbol_accept      (symbol_accept),
     .symbol_phase       (symbol_phase),
     .symbol_first       (symbol_first),
@@ -247,10 +255,13 @@ module join_initializer (
     .start_request  (start_request),
     .start_line     (start_line),
     .start_code     (start_code),
+    .start_abort    (start_abort),
     .join_start     (join_start),
     .estimating     (estimating),
     .all_accepted   (all_accepted),
     .distribute_busy(distribute_busy),
+    .symbol_accept  (symbol_accept),
+    .symbol_hold    (symbol_hold),
     .ctl_join_line  (ctl_join_line),
     .ctl_pilot_code (ctl_pilot_code),
     .ctl_start      (ctl_start),
@@ -266,6 +277,8 @@ module join_initializer (
     .committed      (join_committed),
     .flagged        (join_flagged),
     .start_refused  (start_refused_core),
+    .aborted        (join_aborted),
+    .abort_refused  (abort_refused),
     .flag_tone      (flag_tone)
   );
 
@@ -335,6 +348,8 @@ module join_initializer (
 
   // Status towards the ring
   assign status = {
+    abort_refused,
+    join_aborted,
     accepted_count,
     skip_repeat,
     skip_range,
@@ -349,7 +364,7 @@ module join_initializer (
   };
 
   join_status_handshake #(
-    .WIDTH(78)
+    .WIDTH(80)
   ) u_status_handshake (
     .clk          (clk),
     .core_rst_n   (unit_reset_n[9]),
@@ -366,15 +381,19 @@ module join_initializer (
     .ring_rst_n   (ring_reset_n),
     .core_in_reset(core_in_reset_ring),
     .start_write  (start_write),
+    .write_abort  (write_abort),
+    .write_both   (write_both),
     .write_line   (register_write_data[3:0]),
     .write_code   (register_write_data[6:4]),
     .start_pending(start_pending),
+    .abort_pending(abort_pending),
     .start_refused(start_refused_ring),
     .clk          (clk),
     .core_rst_n   (unit_reset_n[9]),
     .start_request(start_request),
     .start_line   (start_line),
-    .start_code   (start_code)
+    .start_code   (start_code),
+    .start_abort  (start_abort)
   );
 
   // Ring node and registers
@@ -399,7 +418,10 @@ module join_initializer (
     .register_write_data(register_write_data),
     .register_read_data (register_read_data),
     .start_write        (start_write),
+    .write_abort        (write_abort),
+    .write_both         (write_both),
     .start_pending      (start_pending),
+    .abort_pending      (abort_pending),
     .start_refused_ring (start_refused_ring),
     .snapshot           (snapshot)
   );

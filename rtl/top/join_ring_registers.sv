@@ -14,13 +14,16 @@ module join_ring_registers #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] register_read_data,
 
-  // Start towards the core
+  // Start and abort towards the core
   output logic        start_write,
+  output logic        write_abort,
+  output logic        write_both,
   input  logic        start_pending,
+  input  logic        abort_pending,
   input  logic        start_refused_ring,
 
   // Core status as last seen
-  input  logic [77:0] snapshot
+  input  logic [79:0] snapshot
 );
 
   localparam logic [7:0] ADDRESS_IDENTITY = 8'h00;
@@ -39,7 +42,9 @@ module join_ring_registers #(
 
   // Write the control register
   assign control_write = register_write & (register_address == ADDRESS_CONTROL);
-  assign start_write = control_write & register_write_data[8];
+  assign start_write = control_write & (register_write_data[8] | register_write_data[9]);
+  assign write_abort = register_write_data[9];
+  assign write_both = register_write_data[8] & register_write_data[9];
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -52,13 +57,13 @@ module join_ring_registers #(
   end
 
   // Merge the refusals of both sides
-  assign status_word = {10'd0, snapshot[5], snapshot[4] | start_refused_ring, snapshot[3:0]};
+  assign status_word = {8'd0, snapshot[79:78], snapshot[5], snapshot[4] | start_refused_ring, snapshot[3:0]};
 
   // Read any register
   always_comb begin
     case (register_address)
       ADDRESS_IDENTITY: register_read_data = IDENTITY;
-      ADDRESS_CONTROL: register_read_data = {7'd0, start_pending, 1'b0, control_code, control_line};
+      ADDRESS_CONTROL: register_read_data = {6'd0, abort_pending, start_pending, 1'b0, control_code, control_line};
       ADDRESS_STATUS: register_read_data = status_word;
       ADDRESS_FLAG_TONE: register_read_data = {8'd0, snapshot[13:6]};
       ADDRESS_SKIP_INCOMPLETE: register_read_data = snapshot[29:14];

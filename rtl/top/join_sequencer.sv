@@ -10,12 +10,15 @@ module join_sequencer #(
   input  logic       start_request,
   input  logic [3:0] start_line,
   input  logic [2:0] start_code,
+  input  logic       start_abort,
 
   // Estimation
   output logic       join_start,
   output logic       estimating,
   input  logic       all_accepted,
   input  logic       distribute_busy,
+  input  logic       symbol_accept,
+  output logic       symbol_hold,
 
   // Partitions
   output logic [3:0] ctl_join_line,
@@ -37,6 +40,8 @@ module join_sequencer #(
   output logic       committed,
   output logic       flagged,
   output logic       start_refused,
+  output logic       aborted,
+  output logic       abort_refused,
   output logic [7:0] flag_tone
 );
 
@@ -46,7 +51,8 @@ module join_sequencer #(
     SETTLE,
     EXTEND,
     FINISH,
-    REPORT
+    REPORT,
+    ABORT
   } state_t;
 
   state_t     state;
@@ -60,6 +66,8 @@ module join_sequencer #(
   logic [8:0] lower_pair [2];
   logic [8:0] lowest;
   logic       start_accept;
+  logic       abort_accept;
+  logic       abort_end;
 
   // Register the partition status
   always_ff @(posedge clk) begin
@@ -81,7 +89,12 @@ module join_sequencer #(
   end
 
   // Accept a start only when idle and with a legal pilot length
-  assign start_accept = start_request & (state == IDLE) & (start_code <= 3'd4);
+  assign start_accept = start_request & ~start_abort & (state == IDLE) & (start_code <= 3'd4);
+
+  // Accept an abort only before the partitions start
+  assign abort_accept = start_request & start_abort & ((state == ESTIMATE) | (state == SETTLE));
+  assign abort_end = (state == ABORT) & ~symbol_accept & ~distribute_busy;
+  assign symbol_hold = abort_accept | (state == ABORT);
 
   // Step through the join
   always_ff @(posedge clk) begin
@@ -105,7 +118,9 @@ module join_sequencer #(
           end
         end
         ESTIMATE: begin
-          if (all_accepted && !join_start) begin
+          if (abort_accept) begin
+            state <= ABORT;
+          end else if (all_accepted && !join_start) begin
             settle_count <= '0;
             state <= SETTLE;
           end
@@ -115,7 +130,9 @@ module join_sequencer #(
           if (!distribute_busy) begin
             settle_count <= settle_count + 5'd1;
           end
-          if (settle_count == 5'(SETTLE_CYCLES - 1)) begin
+          if (abort_accept) begin
+            state <= ABORT;
+          end else if (settle_count == 5'(SETTLE_CYCLES - 1)) begin
             ctl_start <= 1'b1;
             done_seen <= '0;
             state <= EXTEND;
@@ -129,6 +146,12 @@ module join_sequencer #(
         end
         FINISH: begin
           state <= REPORT;
+        end
+        ABORT: begin
+          // Wait for a symbol accepted before the abort to leave the distributor
+          if (abort_end) begin
+            state <= IDLE;
+          end
         end
         default: begin
           state <= IDLE;
@@ -167,6 +190,8 @@ module join_sequencer #(
       committed <= 1'b0;
       flagged <= 1'b0;
       start_refused <= 1'b0;
+      aborted <= 1'b0;
+      abort_refused <= 1'b0;
       flag_tone <= '0;
       cs_commit <= 1'b0;
     end else begin
@@ -177,9 +202,18 @@ module join_sequencer #(
         committed <= 1'b0;
         flagged <= 1'b0;
         start_refused <= 1'b0;
+        aborted <= 1'b0;
+        abort_refused <= 1'b0;
         flag_tone <= '0;
+      end else if (abort_accept) begin
+        aborted <= 1'b1;
+      end else if (start_request && start_abort) begin
+        abort_refused <= 1'b1;
       end else if (start_request) begin
         start_refused <= 1'b1;
+      end
+      if (abort_end) begin
+        busy <= 1'b0;
       end
       if (state == REPORT) begin
         busy <= 1'b0;

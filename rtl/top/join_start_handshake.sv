@@ -6,9 +6,12 @@ module join_start_handshake (
   input  logic       ring_rst_n,
   input  logic       core_in_reset,
   input  logic       start_write,
+  input  logic       write_abort,
+  input  logic       write_both,
   input  logic [3:0] write_line,
   input  logic [2:0] write_code,
   output logic       start_pending,
+  output logic       abort_pending,
   output logic       start_refused,
 
   // Core side
@@ -16,7 +19,8 @@ module join_start_handshake (
   input  logic       core_rst_n,
   output logic       start_request,
   output logic [3:0] start_line,
-  output logic [2:0] start_code
+  output logic [2:0] start_code,
+  output logic       start_abort
 );
 
   typedef enum logic [1:0] {
@@ -30,6 +34,7 @@ module join_start_handshake (
   logic       request;
   logic [3:0] command_line;
   logic [2:0] command_code;
+  logic       command_abort;
   logic       acknowledge;
   logic       acknowledge_seen;
   logic       request_seen;
@@ -45,9 +50,10 @@ module join_start_handshake (
   // Hold the command without reset
   // A ring reset must not change the command while the core may still take it.
   always_ff @(posedge ring_clk) begin
-    if (state == IDLE && start_write && !core_in_reset) begin
+    if (state == IDLE && start_write && !core_in_reset && !write_both) begin
       command_line <= write_line;
       command_code <= write_code;
+      command_abort <= write_abort;
     end
   end
 
@@ -60,7 +66,7 @@ module join_start_handshake (
     end else begin
       case (state)
         IDLE: begin
-          if (start_write && core_in_reset) begin
+          if (start_write && (core_in_reset || write_both)) begin
             start_refused <= 1'b1;
           end else if (start_write) begin
             start_refused <= 1'b0;
@@ -98,7 +104,8 @@ module join_start_handshake (
     end
   end
 
-  assign start_pending = (state != IDLE);
+  assign start_pending = (state != IDLE) & ~command_abort;
+  assign abort_pending = (state != IDLE) & command_abort;
 
   // See the request in the core clock
   join_sync_bit u_request_sync (
@@ -115,11 +122,13 @@ module join_start_handshake (
       start_request <= 1'b0;
       start_line <= '0;
       start_code <= '0;
+      start_abort <= 1'b0;
     end else begin
       start_request <= request_seen & ~acknowledge;
       if (request_seen && !acknowledge) begin
         start_line <= command_line;
         start_code <= command_code;
+        start_abort <= command_abort;
       end
       acknowledge <= request_seen;
     end

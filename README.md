@@ -83,7 +83,7 @@ Every figure is from the release run r036 at commit 6023501 unless its row names
 
 Closed: both levels signed off at one commit (r036) and again in r044 and r048, release 1.1 signed off in r048 at commit 0849caf, the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
 
-Open, each listed in `signoff/pending` or in its run record:
+Open, each listed in `tb/pending` or in its run record:
 
 - `bench_time`: the ten testbench runs took 128 s under the sign-off command of the partition and 129 s under the top's in r048, against the 40 s it advises, and release 1.1's twelve took 132 s.
 - Mutant survivors within the mutation bars (`runs/20261224_survivor_proofs.rst`, section Later tests):
@@ -95,7 +95,7 @@ Open, each listed in `signoff/pending` or in its run record:
 
 The RTL is frozen at commit 7b39011. From then on an RTL change names, in its commit message, the report, review finding or failing test that calls for it.
 
-Every miss stands in `signoff/pending` with its figure. Rows keyed `LEVEL:CHECK` are misses of the sign-off command, and rows without a colon are misses of the project's own scripts or targets.
+Every miss stands in `tb/pending` with its figure. Rows keyed `LEVEL:CHECK` are misses of the sign-off command, and rows without a colon are misses of the project's own scripts or targets.
 
 The lane count is 2 (`LANES` in `rtl/common/join_pkg.sv`), the least that the specification accepts. At five lanes the partition synthesized to about 95,000 cells.
 
@@ -111,7 +111,7 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 | `make ci` | the checks of a landing (see below) |
 | `make targets` | tone period, per-tone counts, Schur chain and memory bench on the RTL |
 | `make checks-partition`, `make checks-top` | scan shift through every chain, four-state reset check on netlists and RTL, rebanked read paths, flat timing with clock trees, drop estimate |
-| `make check-floorplan`, `make check-routed` | floorplan, scan and layer targets, and routed slack and router violations against `signoff/pending` |
+| `make check-floorplan`, `make check-routed` | floorplan, scan and layer targets, and routed slack and router violations against `tb/pending` |
 | `make equiv-partition`, `make equiv-top` | the last netlist of the flow proved equal to the RTL |
 | `make prove-survivors` | the surviving mutants' units against the original RTL in the equivalence checker; fails while any is not proved (1 of 6 proved, see `runs/20261224_survivor_proofs.rst`) |
 | `make unit` | the project's unit benches: memory models, partition memories, ring, and the reciprocal's range over every `qn` (`unit-schur_g_lead`) |
