@@ -2,6 +2,8 @@
 
 module join_sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [63:0] read_data,
@@ -12,10 +14,20 @@ module join_sram_256x64 (
 
   logic       chip_enable;
   logic [7:0] address;
+  logic       macro_clk;
 
   // Share the single port
   assign chip_enable = read_enable | write_enable;
   assign address = write_enable ? write_address : read_address;
+
+  // Clock the macro only in cycles that access it
+  join_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .reset_n_sync(rst_n),
+    .gated_clk   (macro_clk)
+  );
 
   // Macro
   fakeram_256x64 u_macro (
@@ -23,7 +35,7 @@ module join_sram_256x64 (
     .addr_in(address),
     .we_in  (write_enable),
     .wd_in  (write_data),
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable)
   );
 

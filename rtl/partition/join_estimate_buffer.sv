@@ -2,6 +2,8 @@
 
 module join_estimate_buffer (
   input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              correlator_read_enable,
   input  logic [5:0]        correlator_read_tone,
   input  logic [3:0]        correlator_read_word,
@@ -42,6 +44,8 @@ module join_estimate_buffer (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     join_sram_256x64 u_sram (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
       .read_enable  (bank_read[bank]),
       .read_address (read_address),
       .read_data    (bank_data[bank]),

@@ -3,6 +3,7 @@
 module join_inverse_buffer (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [3:0]             in_rd_en,
   input  logic [3:0][6:0]        in_rd_addr,
@@ -55,6 +56,8 @@ module join_inverse_buffer (
 
     join_sram_128x64 u_sram (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
       .read_enable  (in_rd_en[bank]),
       .read_address (in_rd_addr[bank]),
       .read_data    (in_rd_data[bank]),
@@ -68,6 +71,8 @@ module join_inverse_buffer (
   for (genvar bank = 0; bank < 4; bank++) begin : g_output
     join_sram_128x64 u_sram (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
       .read_enable  (drain_rd_en),
       .read_address (drain_rd_addr),
       .read_data    (drain_rd_data[bank]),

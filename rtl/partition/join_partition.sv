@@ -248,6 +248,8 @@ module join_partition (
 
   join_estimate_buffer u_estimates (
     .clk                    (clk),
+    .rst_n                  (reset_n),
+    .scan_en                (scan_en),
     .correlator_read_enable (correlator_read_enable),
     .correlator_read_tone   (correlator_read_tone),
     .correlator_read_word   (correlator_read_word),
@@ -297,6 +299,7 @@ module join_partition (
   join_inverse_buffer u_inverse (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .in_rd_en         (in_rd_en),
     .in_rd_addr       (in_rd_addr),
     .in_rd_data       (in_rd_data),

@@ -210,6 +210,8 @@ module join_initializer (
   // Staging buffer
   join_staging u_staging (
     .clk          (clk),
+    .rst_n        (unit_reset_n[0]),
+    .scan_en      (scan_en),
     .write_enable (stage_write_enable),
     .write_address(stage_write_address),
     .write_data   (stage_write_data),

@@ -2,6 +2,8 @@
 
 module join_staging (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  write_enable,
   input  logic [7:0]  write_address,
   input  logic [63:0] write_data,
@@ -14,6 +16,8 @@ module join_staging (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     join_sram_256x64 u_sram (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (scan_en),
       .read_enable  (read_enable[bank]),
       .read_address (read_address),
       .read_data    (read_data[bank]),
