@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/common.tcl
 
 open_stage 5_place
 set block [ord::get_db_block]
+source [file dirname $::env(FLOW_DIR)]/sram_clocks.tcl
+
+# Take the staging SRAMs' clock gates off the clock before the tree is built
+set sram_gates [detach_sram_gates $staging_macro]
 
 # Estimate clock wires on M5 rather than the platform's mean, which is far more resistive
 set_wire_rc -clock -layer M5
@@ -15,12 +19,19 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUFx4_ASAP7_75t_$primary_tag \
   BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
+# Hang each gate with its SRAM's buffer on the tree above the SRAM's nearest registers
+# Release 1.0 clocked the staging SRAMs 21 to 26 ps ahead of the top's registers' mean at SS and 14
+# to 19 ps at FF. Gate and buffer move until each SRAM leads by 15 to 45 ps at SS and by 8 ps or more at FF.
+set attached [attach_sram_gates $sram_gates BUFx12f_ASAP7_75t_$primary_tag 3]
+detailed_placement
+
 # Time the port budgets from the built trees
 # The SDC reads its port delays again once the tree exists, against the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+balance_sram_gates $attached clk 15.0 45.0 8.0 3
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one, then legalize
@@ -42,4 +53,5 @@ if {$imbalance > 30.0} {
 }
 
 report_stage_timing 6_cts
+check_sram_clocks $staging_macro BUFx12f*
 save_stage 6_cts
