@@ -152,7 +152,33 @@ ir-estimate: $(PART_RESULTS)/9_finish.odb $(CHECKS)/ir_estimate.tcl
 	  $(call place_route,$(CHECKS)/ir_estimate.tcl,$(CHECK_DIR_partition)/ir_estimate.log); \
 	  status=$$?; grep -E "^ir estimate|Percentage drop" $(CHECK_DIR_partition)/ir_estimate.log; exit $$status
 
-checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths ir-estimate
-checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing
+# SRAM clock gates of each level's final layout, and the self-test with one SRAM hung ungated, which must fail
+.PHONY: sram-clocks-partition sram-clocks-top sram-clocks-selftest
+sram-clocks-partition: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
+	@mkdir -p $(CHECK_DIR_partition)
+	@$(PART_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS="fakeram7_128x64 fakeram_256x64" \
+	  $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_partition)/sram_clocks.log); \
+	  status=$$?; grep "^sram clocks" $(CHECK_DIR_partition)/sram_clocks.log | tail -2; exit $$status
+
+sram-clocks-top: $(TOP_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
+	@mkdir -p $(CHECK_DIR_top)
+	@$(TOP_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS=fakeram_256x64 \
+	  $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_top)/sram_clocks.log); \
+	  status=$$?; grep "^sram clocks" $(CHECK_DIR_top)/sram_clocks.log | tail -2; exit $$status
+
+sram-clocks-selftest: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
+	@mkdir -p $(CHECK_DIR_partition)
+	@if ( $(PART_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS="fakeram7_128x64 fakeram_256x64" SRAM_CHECK_BREAK=1 \
+	  $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_partition)/sram_clocks_selftest.log) ) > /dev/null; then \
+	  echo "sram clocks self-test: FAIL, the check passed a layout with one SRAM ungated"; exit 1; \
+	fi; \
+	grep "^sram clocks" $(CHECK_DIR_partition)/sram_clocks_selftest.log; \
+	grep -q "^sram clocks: FAIL" $(CHECK_DIR_partition)/sram_clocks_selftest.log \
+	  || { echo "sram clocks self-test: FAIL, the check stopped without its verdict"; exit 1; }; \
+	echo "sram clocks self-test: PASS, the ungated SRAM was found"
+
+checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths ir-estimate \
+  sram-clocks-partition sram-clocks-selftest
+checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing sram-clocks-top
 
 endif
