@@ -127,3 +127,9 @@ clean:
 # Routed slack and router violations of both levels against the pending list
 check-routed:
 	python3 scripts/check_routed.py
+
+# Power of the last sign-off run of each level by class, with the fixed macro power of the limits taken out
+.PHONY: power-classes
+power-classes: $(KIT_DIR)/macros.txt
+	python3 scripts/power_classes.py build/signoff/join_partition --limits signoff/join_partition.limits.toml --kit $(KIT_DIR)
+	python3 scripts/power_classes.py build/signoff/join_initializer --limits signoff/join_initializer.limits.toml --kit $(KIT_DIR)

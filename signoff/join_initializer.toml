@@ -11,3 +11,9 @@ gds = "build/join_initializer/final.gds"
 scheme = "qualified"
 from = ["u_start_handshake.command_line", "u_start_handshake.command_code"]
 reason = "start command, held in the ring clock from the request until the acknowledge returns, and taken in the core clock only in the cycle that the synchronized request is first seen"
+
+# Power on the workload at TT with the four partitions, a quarter under release 1.1's 386.5 mW (run r048)
+# Gating each SRAM's clock by its own accesses is predicted to bring it to about 249 mW.
+[[goal]]
+figure = "power_mw"
+max = 290

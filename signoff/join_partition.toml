@@ -46,3 +46,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, so scan_en is held low to compare the functional mode"
+
+# Power on the workload at TT, a quarter under release 1.1's 88.3 mW (run r048)
+# Gating each SRAM's clock by its own accesses is predicted to bring it to about 56 mW.
+[[goal]]
+figure = "power_mw"
+max = 66
