@@ -156,15 +156,21 @@ ir-estimate: $(PART_RESULTS)/9_finish.odb $(CHECKS)/ir_estimate.tcl
 .PHONY: sram-clocks-partition sram-clocks-top sram-clocks-selftest
 sram-clocks-partition: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	@mkdir -p $(CHECK_DIR_partition)
-	@$(PART_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS="fakeram7_128x64 fakeram_256x64" \
-	  $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_partition)/sram_clocks.log); \
-	  status=$$?; grep "^sram clocks" $(CHECK_DIR_partition)/sram_clocks.log | tail -2; exit $$status
+	@failed=0; for corner in slow fast; do \
+	  ( $(PART_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS="fakeram7_128x64 fakeram_256x64" SRAM_CHECK_CORNER=$$corner \
+	    SRAM_CHECK_SPEF=$(PART_RESULTS)/$(PART_DESIGN).spef \
+	    $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_partition)/sram_clocks_$$corner.log) ) || failed=1; \
+	  grep "^sram clocks" $(CHECK_DIR_partition)/sram_clocks_$$corner.log; \
+	done; exit $$failed
 
 sram-clocks-top: $(TOP_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	@mkdir -p $(CHECK_DIR_top)
-	@$(TOP_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS=fakeram_256x64 \
-	  $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_top)/sram_clocks.log); \
-	  status=$$?; grep "^sram clocks" $(CHECK_DIR_top)/sram_clocks.log | tail -2; exit $$status
+	@failed=0; for corner in slow fast; do \
+	  ( $(TOP_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS=fakeram_256x64 SRAM_CHECK_CORNER=$$corner \
+	    SRAM_CHECK_SPEF=$(TOP_RESULTS)/$(TOP_DESIGN).spef \
+	    $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_top)/sram_clocks_$$corner.log) ) || failed=1; \
+	  grep "^sram clocks" $(CHECK_DIR_top)/sram_clocks_$$corner.log; \
+	done; exit $$failed
 
 sram-clocks-selftest: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	@mkdir -p $(CHECK_DIR_partition)

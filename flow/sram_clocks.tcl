@@ -255,6 +255,12 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead levels} 
   return $level_of
 }
 
+# Gate behind an SRAM's clock buffer
+proc sram_gate_of {inst} {
+  set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  return [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+}
+
 # Check that every SRAM is clocked through its own gate and a strong buffer
 proc check_sram_clocks {masters buffer_pattern} {
   set failed 0

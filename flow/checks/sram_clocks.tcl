@@ -2,9 +2,15 @@
 
 # Reads a level's database and checks that every SRAM of the release is clocked through its own
 # gate and strong buffer. With SRAM_CHECK_BREAK set, one SRAM is first hung on its gate's clock net
-# without the gate, as a self-test that must fail.
+# without the gate, as a self-test that must fail. With SRAM_CHECK_CORNER and SRAM_CHECK_SPEF set,
+# it also reports at that corner where each gate and SRAM is clocked against the registers' mean, and
+# fails where an SRAM is clocked after that mean.
 
 source $::env(FLOW_DIR)/common.tcl
+set corner [expr {[info exists ::env(SRAM_CHECK_CORNER)] ? $::env(SRAM_CHECK_CORNER) : ""}]
+if {$corner ne ""} {
+  read_libraries [list $corner [dict get {slow SS fast FF} $corner]]
+}
 read_db $::env(SRAM_CHECK_DB)
 source [file dirname $::env(FLOW_DIR)]/sram_clocks.tcl
 set masters $::env(SRAM_CHECK_MASTERS)
@@ -23,5 +29,31 @@ if {[info exists ::env(SRAM_CHECK_BREAK)] && $::env(SRAM_CHECK_BREAK) ne ""} {
 if {[catch {check_sram_clocks $masters BUFx12f*} message]} {
   puts "sram clocks: FAIL, $message"
   exit 1
+}
+
+# Report the arrivals at one corner from extracted parasitics
+if {$corner ne ""} {
+  read_spef $::env(SRAM_CHECK_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  lassign [register_arrivals clk] mean
+  set late 0
+  puts [format "sram clocks %s: registers of clk at %.1f ps on average" $corner $mean]
+  foreach inst [sram_insts $masters] {
+    set gate [sram_gate_of $inst]
+    set gate_arrival [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+    set pin [get_pins "[$inst getName]/clk"]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "sram clocks %s: %s gate at %.1f ps, SRAM at %.1f ps, %.1f ps ahead of the mean, slew %.1f ps" \
+      $corner [$inst getName] $gate_arrival $arrival [expr {$mean - $arrival}] [get_property $pin slew_max_rise]]
+    if {$arrival > $mean} {
+      set late 1
+    }
+  }
+  if {$late} {
+    puts "sram clocks: FAIL, an SRAM is clocked after the registers' mean at $corner"
+    exit 1
+  }
 }
 puts "sram clocks: PASS"

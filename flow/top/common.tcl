@@ -22,11 +22,11 @@ if {[catch {exec grep -qx $staging_macro $kit/macros.txt}]} {
 
 # Read the cell, macro and partition views at both corners
 # The staging macros have one typical view, which serves both corners with the SDC's 10% derate.
-proc read_libraries {} {
+proc read_libraries {{corners {slow SS fast FF}}} {
   global platform kit vt_list staging_macro partition_views
   set lib_dir $platform/lib/NLDM
-  define_corners slow fast
-  foreach {corner code} {slow SS fast FF} {
+  define_corners {*}[dict keys $corners]
+  foreach {corner code} $corners {
     foreach vt $vt_list {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
