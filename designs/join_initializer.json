@@ -89,7 +89,9 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=abort",
+      "+test=abort_settle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,4 @@
-# Modes, ports, macros, scan and crossings of the top, shared by both releases
+# Modes, ports, macros, scan and crossings of the top
 
 [[mode]]
 name = "func"

@@ -9,5 +9,5 @@ gds = "build/join_initializer/final.gds"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_start_handshake.command_line", "u_start_handshake.command_code"]
-reason = "start command, held in the ring clock from the request until the acknowledge returns, and taken in the core clock only in the cycle that the synchronized request is first seen"
+from = ["u_start_handshake.command_line", "u_start_handshake.command_code", "u_start_handshake.command_abort"]
+reason = "start or abort command, held in the ring clock from the request until the acknowledge returns, and taken in the core clock only in the cycle that the synchronized request is first seen"
