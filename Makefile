@@ -12,12 +12,12 @@ include tools/equiv.mk
 include model/cases.mk
 include flow/abort.mk
 include flow/handoff.mk
-include eco/abort/tests.mk
+include tests/long.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: check-routed all ci bench simulate-list targets unit long-tests layout signoff signoff-partition signoff-top early views handoff clean \
+.PHONY: check-routed all ci bench simulate-list targets unit layout signoff signoff-partition signoff-top early views handoff clean \
   abort-bench abort-signoff abort-checks
 
 all: layout
@@ -33,27 +33,6 @@ unit-%:
 	@mkdir -p build/unit
 	@$(call simulate,tests/unit/$*.f,$*_tb,1) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
 	@tail -2 build/unit/$*.log
-
-# Long tests of the top-level testbench, run neither in CI nor by the sign-off command
-# Each runs for minutes. repeat_long drives 65,540 repeated symbols to the saturation of SKIP_REPEAT.
-LONG_BUILD := build/long
-LONG_TESTS := repeat_long
-long-tests: $(CHECK_BUILD)/cells.v
-	@mkdir -p $(LONG_BUILD)
-	@{ echo $<; echo $(SRAM_MODELS) | tr ' ' '\n'; python3 -c 'import json; d = json.load(open("designs/join_initializer.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; } > $(LONG_BUILD)/files.f
-	@failed=0; \
-	for test in $(LONG_TESTS); do \
-	  echo "long tests: $$test"; \
-	  start=$$(date +%s); \
-	  { $(call simulate,$(LONG_BUILD)/files.f,join_initializer_tb,1) +test=$$test; echo "simulator exit $$?"; } 2>&1 | tee $(LONG_BUILD)/$$test.log; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if grep -q "^BENCH PASS" $(LONG_BUILD)/$$test.log && grep -q "^simulator exit 0" $(LONG_BUILD)/$$test.log; then \
-	    echo "long tests: $$test PASS in $$seconds s"; \
-	  else \
-	    echo "long tests: $$test FAIL in $$seconds s, see $(LONG_BUILD)/$$test.log"; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
 
 # One simulator run of a file list, for the project's own scripts
 simulate-list:
