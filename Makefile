@@ -10,20 +10,18 @@ include flow/partition.mk
 include flow/top.mk
 include tools/equiv.mk
 include model/cases.mk
-include flow/abort.mk
 include flow/handoff.mk
 include tests/long.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: check-routed all ci bench simulate-list targets unit layout signoff signoff-partition signoff-top early views handoff clean \
-  abort-bench abort-signoff abort-checks
+.PHONY: check-routed all ci bench simulate-list targets unit layout signoff signoff-partition signoff-top early views handoff clean
 
 all: layout
 
-# Both levels to GDS, the partition's views, and release 1.1's ECO on the finished top
-layout: part-finish part-views top-finish abort-eco
+# Both levels to GDS and the partition's views
+layout: part-finish part-views top-finish
 
 # Unit benches of the project's own, one simulator run each
 UNIT_BENCHES := sram_model partition_mem top_ring schur_g_lead
@@ -55,8 +53,7 @@ early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout, the partition first, then the top, and then release 1.1's ECO
-# beside the project's own scripts on both tops, which read no sign-off output but the partition's
+# Whole sign-off of both levels from this checkout, the partition first, then the top, then the project's own scripts
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
@@ -64,40 +61,9 @@ signoff: layout
 	@failed=0; \
 	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || failed=1; \
 	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || failed=1; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-own-checks abort-signoff || failed=1; \
-	exit $$failed
-
-.PHONY: signoff-own-checks
-signoff-own-checks: layout
-	@failed=0; \
-	for check in $(OWN_CHECKS) abort-checks; do \
+	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; failed=1; }; \
 	done; \
-	exit $$failed
-
-# Release 1.1: the testbench on the patched RTL, the ECO's own sign-off, and the project's scripts on its layout
-ABORT_CHECKS := build/checks_abort
-ABORT_TOP_RTL = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ABORT_SRC)/rtl/top/*.sv))
-abort-bench: abort-source
-	$(SIGNOFF) run signoff/join_initializer_abort.toml --only lock,design,bench --out build/bench_abort
-
-abort-signoff: abort-eco
-	$(SIGNOFF) run signoff/join_initializer_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer_abort
-
-abort-checks: abort-eco
-	@failed=0; \
-	echo "signoff: release 1.1 frozen table"; \
-	$(MAKE) --no-print-directory abort-frozen-check || failed=1; \
-	echo "signoff: release 1.1 floorplan"; \
-	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(ABORT_BUILD)/final.def TOP_LOGS=$(ABORT_LOGS) || failed=1; \
-	echo "signoff: release 1.1 routed results"; \
-	python3 scripts/check_routed.py join_initializer_abort || failed=1; \
-	echo "signoff: release 1.1 scan shift, reset checks and flat timing"; \
-	$(MAKE) --no-print-directory checks-top CHECK_BUILD=$(ROOT)/$(ABORT_CHECKS) CHECK_TOP_NETLIST=$(ABORT_BUILD)/final.v \
-	  CHECK_TOP_STITCH_LOG=$(ABORT_LOGS)/eco_abort.log FLAT_TOP_SPEF=$(ABORT_RESULTS)/$(TOP_DESIGN).spef \
-	  FLAT_TOP_DEF=$(ABORT_BUILD)/final.def TOP_RTL="$(ABORT_TOP_RTL)" || failed=1; \
-	echo "signoff: release 1.1 targets"; \
-	TARGETS_DESIGN=designs/join_initializer_abort.json TARGETS_BUILD=build/targets_abort bash scripts/targets.sh || failed=1; \
 	exit $$failed
 
 clean:

@@ -3,24 +3,20 @@
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_LOGS := $(ROOT)/build/handoff_logs
 HANDOFF_FLOW := $(ROOT)/flow/handoff
-HANDOFF_LEVELS := $(PART_DESIGN) $(TOP_DESIGN) $(TOP_DESIGN)_abort
+HANDOFF_LEVELS := $(PART_DESIGN) $(TOP_DESIGN)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_VT := $(sort $(PNR_VT) $(TOP_PNR_VT))
 
-# Views of one level, each in the level's own folder, under the design's name
-# Release 1.1's top keeps the top's name in a folder of its own beside release 1.0's.
-HANDOFF_DESIGN_$(PART_DESIGN) := $(PART_DESIGN)
-HANDOFF_DESIGN_$(TOP_DESIGN) := $(TOP_DESIGN)
-HANDOFF_DESIGN_$(TOP_DESIGN)_abort := $(TOP_DESIGN)
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(HANDOFF_DESIGN_$(1)),.gds .lef .v .odb .def \
+# Views of one level, each in the level's own folder
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .odb .def \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
   $(HANDOFF_DIR)/$(1)/macros.txt
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 .PHONY: handoff handoff-check top-views handoff-files handoff-manifest
 
-# Every view of both levels and of release 1.1's top, and the manifest of their checksums
+# Every view of both levels, and the manifest of their checksums
 handoff: layout $(HANDOFF_FILES)
 	@bash $(ROOT)/scripts/handoff_manifest.sh $(HANDOFF_DIR)
 
@@ -44,27 +40,25 @@ $(1): $(3)
 endef
 
 # Views of one level from its results folder, with its parasitics written afresh for each corner
-# Arguments: folder, results, logs, design
 define handoff_level
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4).gds,$(2)/$(4).gds,$(2)/9_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4).v,$(2)/$(4).v,$(2)/9_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4).def,$(2)/9_finish.def,$(2)/9_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4).odb,$(2)/9_finish.odb,$(2)/9_finish.odb)
-$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4).lef,$(2)/$(4).lef,$(2)/$(4).lef)
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4)_$(corner).lib,$(2)/$(4)_$(corner).lib,$(2)/$(4)_$(corner).lib))
-$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(4).$(mode).sdc,$(ROOT)/constraints/$(4).$(mode).sdc,$(ROOT)/constraints/$(4).$(mode).sdc))
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(2)/$(1).gds,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(2)/$(1).v,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).def,$(2)/9_finish.def,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).odb,$(2)/9_finish.odb,$(2)/9_finish.odb)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(2)/$(1).lef,$(2)/$(1).lef)
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib,$(2)/$(1)_$(corner).lib))
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc,$(ROOT)/constraints/$(1).$(mode).sdc,$(ROOT)/constraints/$(1).$(mode).sdc))
 $(call handoff_copy,$(HANDOFF_DIR)/$(1)/macros.txt,$(KIT_DIR)/macros.txt,$(KIT_DIR)/macros.txt)
-$(HANDOFF_DIR)/$(1)/$(4)_slow.spef: $(2)/9_finish.odb $(HANDOFF_FLOW)/write_spef.tcl
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef: $(2)/9_finish.odb $(HANDOFF_FLOW)/write_spef.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(3)
 	@echo "handoff: $(1) parasitics"
-	@DESIGN=$(4) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(2) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \
+	@DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(2) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \
 	  $$(call place_route,$(HANDOFF_FLOW)/write_spef.tcl,$(3)/handoff_spef.log)
-$(HANDOFF_DIR)/$(1)/$(4)_typical.spef $(HANDOFF_DIR)/$(1)/$(4)_fast.spef: $(HANDOFF_DIR)/$(1)/$(4)_slow.spef
+$(HANDOFF_DIR)/$(1)/$(1)_typical.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef: $(HANDOFF_DIR)/$(1)/$(1)_slow.spef
 	@test -f $$@
 endef
-$(eval $(call handoff_level,$(PART_DESIGN),$(PART_RESULTS),$(PART_LOGS),$(PART_DESIGN)))
-$(eval $(call handoff_level,$(TOP_DESIGN),$(TOP_RESULTS),$(TOP_LOGS),$(TOP_DESIGN)))
-$(eval $(call handoff_level,$(TOP_DESIGN)_abort,$(ABORT_RESULTS),$(ABORT_LOGS),$(TOP_DESIGN)))
+$(eval $(call handoff_level,$(PART_DESIGN),$(PART_RESULTS),$(PART_LOGS)))
+$(eval $(call handoff_level,$(TOP_DESIGN),$(TOP_RESULTS),$(TOP_LOGS)))
 
 # Read every view back in the tool that consumes it
 # Each check reads what the folder holds and builds nothing, so a missing view fails. Every check runs.
@@ -84,8 +78,6 @@ HANDOFF_ENV_$(PART_DESIGN) := SUPPLY_LAYER=M6
 HANDOFF_ENV_$(TOP_DESIGN) = SUPPLY_LAYER=M9 PARTITION_LEF=$(HANDOFF_DIR)/$(PART_DESIGN)/$(PART_DESIGN).lef PARTITION_COPIES=4 \
   BLOCK_VIEWS=$(HANDOFF_DIR)/$(PART_DESIGN)
 HANDOFF_GDS_$(TOP_DESIGN) = -rd copies=4 -rd partition_gds=$(HANDOFF_DIR)/$(PART_DESIGN)/$(PART_DESIGN).gds
-HANDOFF_ENV_$(TOP_DESIGN)_abort = $(HANDOFF_ENV_$(TOP_DESIGN))
-HANDOFF_GDS_$(TOP_DESIGN)_abort = $(HANDOFF_GDS_$(TOP_DESIGN))
 
 handoff-files:
 	@echo "handoff-check: files in $(HANDOFF_DIR)"
@@ -104,7 +96,7 @@ handoff-manifest:
 handoff-abstract-%:
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff-check: $* abstract and DEF"
-	@DESIGN=$(HANDOFF_DESIGN_$*) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* $(HANDOFF_CHECK_ENV) $(HANDOFF_ENV_$*) \
+	@DESIGN=$* HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* $(HANDOFF_CHECK_ENV) $(HANDOFF_ENV_$*) \
 	  openroad -no_splash -exit $(HANDOFF_FLOW)/check_abstract.tcl > $(HANDOFF_LOGS)/$*_abstract.log 2>&1; \
 	  status=$$?; grep -E "$(HANDOFF_LINES)" $(HANDOFF_LOGS)/$*_abstract.log; exit $$status
 
@@ -112,7 +104,7 @@ handoff-abstract-%:
 handoff-gds-%:
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff-check: $* GDS"
-	@klayout -zz -r $(HANDOFF_FLOW)/check_gds.py -rd gds=$(HANDOFF_DIR)/$*/$(HANDOFF_DESIGN_$*).gds -rd design=$(HANDOFF_DESIGN_$*) -rd copies=0 \
+	@klayout -zz -r $(HANDOFF_FLOW)/check_gds.py -rd gds=$(HANDOFF_DIR)/$*/$*.gds -rd design=$* -rd copies=0 \
 	  $(HANDOFF_GDS_$*) > $(HANDOFF_LOGS)/$*_gds.log 2>&1; \
 	  status=$$?; grep -E "$(HANDOFF_LINES)" $(HANDOFF_LOGS)/$*_gds.log; exit $$status
 
@@ -124,7 +116,7 @@ handoff-liberty-%:
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF_LOGS)/$*_liberty_$${corner}_$$mode.log; \
-	    DESIGN=$(HANDOFF_DESIGN_$*) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* VIEW_CORNER=$$corner VIEW_MODE=$$mode $(HANDOFF_CHECK_ENV) \
+	    DESIGN=$* HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* VIEW_CORNER=$$corner VIEW_MODE=$$mode $(HANDOFF_CHECK_ENV) \
 	      sta -no_splash -exit $(HANDOFF_FLOW)/check_liberty.tcl > $$log 2>&1 || failed=1; \
 	    grep -E "$(HANDOFF_LINES)" $$log; \
 	  done; \
@@ -135,7 +127,7 @@ handoff-liberty-%:
 handoff-netlist-%:
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff-check: $* netlist and SPEF"
-	@DESIGN=$(HANDOFF_DESIGN_$*) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* $(HANDOFF_CHECK_ENV) $(HANDOFF_ENV_$*) \
+	@DESIGN=$* HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* $(HANDOFF_CHECK_ENV) $(HANDOFF_ENV_$*) \
 	  $(call place_route,$(HANDOFF_FLOW)/check_netlist.tcl,$(HANDOFF_LOGS)/$*_netlist.log)
 	@grep -E "$(HANDOFF_LINES)" $(HANDOFF_LOGS)/$*_netlist.log
 
@@ -143,5 +135,5 @@ handoff-netlist-%:
 handoff-database-%:
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "handoff-check: $* database"
-	@DESIGN=$(HANDOFF_DESIGN_$*) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* $(call place_route,$(HANDOFF_FLOW)/check_database.tcl,$(HANDOFF_LOGS)/$*_database.log)
+	@DESIGN=$* HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$* $(call place_route,$(HANDOFF_FLOW)/check_database.tcl,$(HANDOFF_LOGS)/$*_database.log)
 	@grep -E "$(HANDOFF_LINES)" $(HANDOFF_LOGS)/$*_database.log

@@ -8,7 +8,6 @@ from pathlib import Path
 LEVELS = {
     "join_partition": ("build/join_partition/logs/7_route.log", "7_route"),
     "join_initializer": ("build/join_initializer/logs/7_route.log", "7_route"),
-    "join_initializer_abort": ("build/join_initializer_abort/logs/eco_abort.log", "eco_abort"),
 }
 SUMMARY = r"^{}: worst setup slack (-?[\d.]+) ps, total (-?[\d.]+) ps, worst hold slack (-?[\d.]+) ps"
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")

@@ -29,18 +29,11 @@ signoff_only() {
   signoff run "$config" --only "$only" -j 4 --out "$folder"
 }
 
-# Check every netlist and layout of both levels and of release 1.1's ECO for withdrawn macros
+# Check every netlist and layout of both levels for withdrawn macros
 withdrawn() {
   flow/check_no_withdrawn.sh build/join_partition/synth/join_partition.v build/join_partition/results/join_partition.v \
     build/join_partition/results/[5-9]_*.def build/join_initializer/synth/join_initializer.v \
-    build/join_initializer/results/join_initializer.v build/join_initializer/results/[5-9]_*.def \
-    build/join_initializer_abort/synth/join_initializer.v build/join_initializer_abort/final.v \
-    build/join_initializer_abort/final.def
-}
-
-# Patched sources of release 1.1, then its testbench, coverage and mutants
-function_abort() {
-  make abort-source && signoff_only signoff/join_initializer_abort.toml lock,design,bench,coverage,mutants build/ci/function_abort
+    build/join_initializer/results/join_initializer.v build/join_initializer/results/[5-9]_*.def
 }
 
 # Testbench group: the top's testbench, coverage and mutants, on four jobs
@@ -48,40 +41,32 @@ testbench() {
   step function_top signoff_only signoff/join_initializer.toml lock,design,bench,coverage,mutants build/ci/function_top
 }
 
-# Model group: cases, the abort model, the partition's mutants and the targets, on four jobs
+# Model group: cases, the partition's mutants and the targets, on four jobs
 model() {
   step cases make cases-check
-  step abort_model make abort-model-check
   step function_partition signoff_only signoff/join_partition.toml lock,design,mutants build/ci/function_partition
   step targets make targets
 }
 
-# Release 1.1 group: the patched top's testbench, coverage and mutants, and the abort sweeps, on four jobs
-release11() {
-  step function_abort function_abort
+# Abort group: the model's abort self-test and the abort sweeps, on two threads
+abort_checks() {
+  step abort_model make abort-model-check
   step abort_tests make abort-tests
 }
 
-# Layout group: both levels at full size through detailed routing, release 1.1's ECO, and the checks on them,
-# on four threads
+# Layout group: both levels at full size through detailed routing, and the checks on them, on four threads
 layout() {
   step layout_partition make part-finish part-views
   step layout_top make top-finish
-  step layout_abort make abort-eco
   step withdrawn withdrawn
   step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/5_place.def \
     --out build/ci/early_partition
   step early_top signoff run signoff/join_initializer.toml --early build/join_initializer/results/5_place.def \
     --out build/ci/early_top
-  step early_abort signoff run signoff/join_initializer_abort.toml --early build/join_initializer_abort/final.def \
-    --out build/ci/early_abort
   step floorplan make check-floorplan
-  step floorplan_abort make top-check TOP_CHECK_DEF=build/join_initializer_abort/final.def \
-    TOP_LOGS=build/join_initializer_abort/logs
   step routed make check-routed
   step equiv_partition make equiv-partition
   step equiv_top make equiv-top
-  step equiv_abort make equiv-abort
 }
 
 # Run the four groups side by side
@@ -89,17 +74,17 @@ testbench &
 testbench_pid=$!
 model &
 model_pid=$!
-release11 &
-release11_pid=$!
+abort_checks &
+abort_pid=$!
 layout &
 layout_pid=$!
-wait $testbench_pid $model_pid $release11_pid $layout_pid
+wait $testbench_pid $model_pid $abort_pid $layout_pid
 
 # Count the outcomes
 passed=$(grep -l passed "$out"/*.status 2>/dev/null | wc -l)
 failures=$(grep -l failed "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(echo $failures | wc -w)
-expected=20
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) of $expected steps reported an outcome"
   failed=$((failed + 1))

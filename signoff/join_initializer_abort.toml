@@ -1,15 +1,0 @@
-include = ["signoff/join_initializer.limits.toml", "signoff/join_initializer.power.toml", "signoff/join_initializer.common.toml",
-  "signoff/join_initializer_abort.frozen.toml"]
-name = "join_initializer-abort"
-design = "designs/join_initializer_abort.json"
-patience = 4
-
-[files]
-synth = "build/join_initializer_abort/synth/join_initializer.v"
-def = "build/join_initializer_abort/final.def"
-gds = "build/join_initializer_abort/final.gds"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_start_handshake.command_line", "u_start_handshake.command_code", "u_start_handshake.command_abort"]
-reason = "start or abort command, held in the ring clock from the request until the acknowledge returns, and taken in the core clock only in the cycle that the synchronized request is first seen"
