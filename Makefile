@@ -11,6 +11,7 @@ include flow/top.mk
 include tools/equiv.mk
 include model/cases.mk
 include flow/handoff.mk
+include flow/cones.mk
 include tests/long.mk
 
 SIGNOFF ?= signoff
