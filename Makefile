@@ -56,16 +56,19 @@ ci:
 
 # Whole sign-off of both levels from this checkout, the partition first, then the top, then the project's own scripts
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+# The sign-off runs stay on lines without a sub-make, so that make -n only prints them.
 SIGNOFF_ARGS ?=
+SIGNOFF_FAILED := build/signoff/failed
 OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
 signoff: layout
-	@failed=0; \
-	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || failed=1; \
-	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || failed=1; \
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || touch $(SIGNOFF_FAILED)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)); \
 	for check in $(OWN_CHECKS); do \
-	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; failed=1; }; \
+	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; touch $(SIGNOFF_FAILED); }; \
 	done; \
-	exit $$failed
+	test ! -e $(SIGNOFF_FAILED)
 
 clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) build/unit build/bench build/early build/ci
