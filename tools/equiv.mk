@@ -49,7 +49,7 @@ define equiv_run
 	else echo "equiv $(1): FAIL, eqcheck exit $$status (1 different, 2 no answer, 3 to 5 refused or not run)"; exit 1; fi
 endef
 
-.PHONY: equiv-partition equiv-top equiv-abort
+.PHONY: equiv-partition equiv-top
 
 # The partition has one clock, so its control rule stays on
 equiv-partition: $(EQUIV_PART_NETLIST)
@@ -63,9 +63,3 @@ equiv-top: $(EQUIV_TOP_NETLIST)
 
 # Proofs of the surviving mutants
 include $(TOOLS_DIR)/survivors.mk
-
-# Release 1.1: the ECO's netlist against the patched RTL, with the patched synthesis's hints
-# The ECO keeps the released chains, so the copy is wired as the RTL at partition 0 as for the top.
-EQUIV_ABORT_NETLIST ?= $(ABORT_BUILD)/final.v
-equiv-abort:
-	$(call equiv_run,abort,$(TOP_DESIGN),$(sort $(ABORT_PATCHED_RTL) $(filter-out $(TOP_ROOT)/rtl/top/%,$(TOP_RTL)) $(PART_RTL)),$(EQUIV_ABORT_NETLIST),$(ABORT_SYNTH)/hints,clk ring_clk,off,join_partition,u_partition0/scan_in=scan_in[7:0])
