@@ -69,15 +69,10 @@ instead of the 5% OCV of the cells.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 (the join abort) is an ECO on release 1.0's finished top, and its
-views go into a third folder, ``build/handoff/join_initializer_abort``, under
-the top's own file names (``join_initializer.gds``, ``join_initializer.lef``
-and so on). The partition's folder serves both releases, because the
-partition is unchanged. Release 1.1's top has the same ports, pins, outline
-and supply pins as release 1.0's, and its register map adds CONTROL[9] and
-STATUS[6] and [7] (see `Interface <interface.rst>`_). You replace release
-1.0's top views with the folder's files as one set. ``make handoff`` writes
-both tops and lists all three folders in the one manifest.
+Release 1.1 adds the join abort to the top. Its top has the same ports, pins,
+outline and supply pins as release 1.0's, and its register map adds CONTROL[9]
+and STATUS[6] and [7] (see `Interface <interface.rst>`_). The partition is
+unchanged. You replace release 1.0's top views with release 1.1's as one set.
 
 Reading the views back
 ----------------------

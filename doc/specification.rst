@@ -908,9 +908,9 @@ four partitions) and ``FIGURE lanes N``. Their product must be at most 775,
 and it is 768 at two lanes (770 at five). The partitions are tested where
 they stand, in the top testbench.
 
-The bench has ten runs (at most twelve are allowed), each named by its
-``+test`` argument. Together they take about two minutes in the simulator,
-above the 40 seconds that the sign-off command advises, so gate-level
+The bench has twelve runs, the most that are allowed, each named by its
+``+test`` argument. Together they take about two and a half minutes in the
+simulator, above the 40 seconds that the sign-off command advises, so gate-level
 simulation and mutants run long:
 
 ==============  ==============================================================
@@ -931,10 +931,11 @@ reset_core      core reset during estimation and during extension with reads
 reset_ring      ring reset while a frame is on its way and during a join
 reset_both      both resets during estimation and extension, in either order
 reset_sweep     each reset at its minimum length swept over the start handshake
+abort           aborts while idle, after a last beat in t-3 and in the decide
+                cycle, then a committed join with an abort refused in EXTEND
+abort_settle    aborts in the last counted SETTLE cycle, at the first sample,
+                during an abort's wait and while idle
 ==============  ==============================================================
-
-Release 1.1 adds the abort bench runs, which run on the patched RTL (see
-Release 1.1: join abort).
 
 Project checks
 ~~~~~~~~~~~~~~
@@ -974,17 +975,17 @@ database is copied through unchanged, and the stage says so in its log and in
 global routes, legalizes only the new and resized cells, unroutes every net
 whose pins changed and routes those nets again in detail. It moves no macro,
 pin or outline, fails where the SLVT share passes 25%, and lists every
-changed cell with the slack before and after. The functional ECO of release
-1.1 is a script of its own (see Release 1.1: join abort).
+changed cell with the slack before and after.
 
 Sign-off
 ~~~~~~~~
 
 The sign-off command, ``signoff``, is configured in ``signoff/`` for the
-partition and for the top. On every landing CI runs three groups side by side,
-each on four threads. The first runs the top's ``signoff run --only
+partition and for the top. On every landing CI runs four groups side by
+side. The first runs the top's ``signoff run --only
 lock,design,bench,coverage,mutants``. The second runs the model's case check,
-the partition's mutants and ``make targets``. The third runs the
+the partition's mutants and ``make targets``. The third runs the model's
+abort check and the abort sweeps (``make abort-tests``). The fourth runs the
 flow at full size to GDS at both levels, the withdrawn macro check on every
 netlist and DEF, the floorplan check, the routed slack and router violations against
 ``tb/pending``, the equivalence check of the last netlist against the RTL and
@@ -992,8 +993,7 @@ netlist and DEF, the floorplan check, the routed slack and router violations aga
 from a clean checkout and runs the whole command and the checks above. The
 design is signed off only when that gives SIGNOFF PASS at both levels and the
 project's checks pass. Until then each miss stands in ``tb/pending``
-with its figure. Release 1.1 has a configuration of its own,
-``join_initializer-abort`` (see Release 1.1: join abort).
+with its figure.
 
 Measured figures
 ----------------
@@ -1032,12 +1032,12 @@ and any other traffic on the links is cut. A joining line that never delivers
 L distinct pilot indices therefore holds the initializer in estimation until
 such a reset. The abort ends that join and leaves the links up.
 
-Release 1.1 is a functional ECO on the released top. The partition, its RTL
-and its layout do not change, and release 1.0 still builds from its own RTL
-and scripts. The ports are those of release 1.0. The registers change only in
-CONTROL[9:8], STATUS[7:6] and the ring side's part of STATUS[4], and
-`Interface <interface.rst>`_ gives them with the outcome of every request that
-can meet an abort.
+The abort changes five files of the top's RTL (``join_initializer``,
+``join_ring_registers``, ``join_start_handshake``, ``join_sequencer`` and
+``join_ingest``), and the partition does not change. The ports are those of
+release 1.0. The registers change only in CONTROL[9:8], STATUS[7:6] and the
+ring side's part of STATUS[4], and `Interface <interface.rst>`_ gives them
+with the outcome of every request that can meet an abort.
 
 Abort command
 ~~~~~~~~~~~~~
@@ -1171,48 +1171,6 @@ The minimum reset lengths are those of release 1.0. The abort crosses through
 the start handshake, which they already cover, and its wait and the decide
 pipeline lie in the core and are reset with it.
 
-ECO on the released top
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 is built from release 1.0's finished top database, not from a new
-layout.
-
-1. The RTL change is the patch ``eco/abort/rtl.patch`` to five files of the
-   top: ``join_initializer``, ``join_ring_registers``,
-   ``join_start_handshake``, ``join_sequencer`` and ``join_ingest``. ``make
-   abort-source`` applies it to a copy of the RTL and the testbench under
-   ``build/join_initializer_abort/src``, and ``rtl/`` stays as released.
-2. ``make abort-synth`` synthesizes the patched top with the release's
-   settings, constraints and macro list and checks it for withdrawn macros.
-   Its netlist has 15,506 registers, the release's 15,498 and the 8 of the
-   abort, and it is the reference of the ECO's equivalence check.
-3. ``make abort-eco`` compares the patched netlist with the released
-   layout's netlist cone by cone (``scripts/eco_cones.py``, after a self-test
-   in which the release's own synthesis must show no difference), and the
-   stage script ``flow/top/eco_abort.tcl`` applies the difference to the
-   released top's finished database. Synthesis puts a clock gate on every register enable of four bits or
-   more, and the new command bit shares the enable of the held command word.
-   The script therefore matches the gates of the two netlists by the
-   registers that they gate and compares enable cones as well as data cones.
-   A changed enable goes onto the matching gate, and a new gate takes
-   ``scan_en`` on its test enable and its clock from the old gate's clock
-   leaf. The new flops join the scan chains of their clock. The three on
-   ``ring_clk`` (``command_abort`` and two snapshot bits) join chain 8, and
-   the five on clk join the core chains. Gates that the patch leaves without
-   a load are removed. The new cells are placed with every start cell
-   locked, also through the timing repair, and the changed nets are routed
-   again.
-4. The sign-off configuration ``join_initializer-abort``
-   (``signoff/join_initializer_abort.toml``) has the top's limits and the
-   modes, ports and crossings common to both releases. Its design file
-   (``designs/join_initializer_abort.json``) lists the patched RTL, so that
-   the RTL check compares the ECO layout with release 1.1 and not with 1.0.
-   Its ``[frozen]`` table holds the layout to the released database, with
-   each removed gate listed under ``except`` with its reason. Its own targets
-   allow for the repair buffers in the count of added cells, and its list of
-   qualified crossings holds ``command_abort`` with ``command_line`` and
-   ``command_code``.
-
 Verification of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1226,8 +1184,7 @@ cycles and the last one, EXTEND, FINISH, REPORT and idle. Further aborts are
 crossed by a core reset, a ring reset and both. After every abort a normal
 join runs and must commit with every coefficient equal to the model's. The
 bench reads STATUS 12 ring_clk cycles after CONTROL[8] and CONTROL[9] both
-read 0 and checks the bound on busy. At most two short abort runs join the
-sign-off command's bench, because its ten runs already take about 110
-seconds, and the longer sweeps run under ``make abort-tests``. The ECO
-netlist is proved equal to the patched synthesis, and the scan shift
-simulation runs through chain 8 and the core chain that takes the new flops.
+read 0 and checks the bound on busy. Two short abort runs, ``abort`` and
+``abort_settle``, are in the sign-off command's bench at both levels, and the
+longer sweeps run under ``make abort-tests``. The abort's registers are in
+the top's equivalence proof and in its scan chains.
