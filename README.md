@@ -4,6 +4,13 @@ The joining initializer estimates the crosstalk of a line that joins a 16-line G
 
 ![Routed top level](runs/images/top_routed.png)
 
+| release | commit | sign-off run | rebuild |
+|---|---|---|---|
+| 1.0 | 6023501 | r036, `runs/20261224_release.rst` | `git checkout 6023501`, then `make signoff` with `build/` linked to an empty folder |
+| 1.1, join abort | 0849caf | r048, `runs/20261225_abort_signoff.rst` | `git checkout 0849caf`, then `make signoff` with `build/` linked to an empty folder |
+
+The abort of release 1.1 is now part of `rtl/` and `tb/`, and both levels' benches run its two short runs. Its patches, its ECO configuration and its ECO stage left the main branch, so release 1.1 is rebuilt from 0849caf, where `make signoff` rebuilds release 1.0 and runs the ECO on its finished top. The sections below record both releases as they were signed off.
+
 ## Release 1.0
 
 Release 1.0 is commit 6023501. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit (run r036, record `runs/20261224_release.rst`) gave
@@ -105,9 +112,9 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 
 | command | what it does |
 |---|---|
-| `make layout` | both levels from synthesis through routing, the post-route ECO stage and finish to GDS, the partition's LEF and per-corner Liberty views, and release 1.1's ECO |
-| `make handoff`, `make handoff-check` | every hand-off view of both levels and of release 1.1's top in `build/handoff/` with a checksum manifest, and each view read back in the tool that consumes it (see `doc/integration.rst`) |
-| `make signoff` | `make layout` (both levels and release 1.1's ECO), a whole sign-off run of the partition and then of the top, and then release 1.1's sign-off beside the project's own scripts on both tops (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make layout` | both levels from synthesis through routing, the post-route ECO stage and finish to GDS, and the partition's LEF and per-corner Liberty views |
+| `make handoff`, `make handoff-check` | every hand-off view of both levels in `build/handoff/` with a checksum manifest, and each view read back in the tool that consumes it (see `doc/integration.rst`) |
+| `make signoff` | `make layout`, a whole sign-off run of the partition and then of the top, and then the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make ci` | the checks of a landing (see below) |
 | `make targets` | tone period, per-tone counts, Schur chain and memory bench on the RTL |
 | `make checks-partition`, `make checks-top` | scan shift through every chain, four-state reset check on netlists and RTL, rebanked read paths, flat timing with clock trees, drop estimate |
@@ -116,11 +123,8 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 | `make prove-survivors` | the surviving mutants' units against the original RTL in the equivalence checker; fails while any is not proved (1 of 6 proved, see `runs/20261224_survivor_proofs.rst`) |
 | `make unit` | the project's unit benches: memory models, partition memories, ring, and the reciprocal's range over every `qn` (`unit-schur_g_lead`) |
 | `make long-tests` | the repeat counter up to its saturation, about 10 minutes, outside CI |
-| `make abort-source`, `make abort-synth`, `make abort-eco` | release 1.1: the patched sources, their synthesis, and the ECO on release 1.0's finished top |
-| `make abort-frozen` | the frozen table and goals of release 1.1's sign-off configuration, from the cone difference |
-| `make abort-signoff`, `make abort-checks` | release 1.1's own sign-off, and the project's scripts on its layout (frozen table against the cone difference, floorplan, routed results, scan shift, reset checks, flat timing, targets) |
-| `make abort-bench`, `make abort-tests`, `make abort-model-check` | release 1.1's testbench under the sign-off command, the abort sweeps outside it (about 12 minutes), and the model's abort self-test |
-| `make equiv-abort` | the ECO netlist proved equal to the patched RTL |
+| `make abort-tests`, `make abort-model-check` | the abort sweeps outside the sign-off command's bench (about 12 minutes), and the model's abort self-test |
+| `make cones-check` | the cone difference of a functional ECO (`scripts/eco_cones.py`) on the top's own synthesis against its finished layout, which must show none, outside CI |
 
 Each layout stage saves its database, and a stage runs again only when the content of its inputs or settings changes. `build/` may be a link to a cache folder.
 
@@ -145,4 +149,6 @@ Run the checks of a landing with
 make ci
 ```
 
-It runs four groups side by side, on four threads each: the top's testbench with coverage and mutants under the sign-off command; the model's case check and abort self-test, the partition's mutants and `make targets`; release 1.1's testbench with coverage and mutants and the abort sweeps; and both levels at full size through detailed routing and the ECO stage, release 1.1's ECO, the withdrawn-macro check on every netlist and DEF, the early sign-off of each placed level and of the ECO, the floorplan checks of both tops, the routed-results check, and the three equivalence proofs. It ends with a line that counts the steps passed and failed, and fails unless all 20 report. The steps new in release 1.1 were each run on their own at commit cd7dbc5 or later before landing, as CI runs them: release 1.1's testbench, coverage and mutants (19 minutes with four jobs), the top's with its tenth run (19 minutes), the abort sweeps (676 s), the ECO's layout, early sign-off, floorplan check and equivalence. The four groups together were not rehearsed on a clean checkout.
+It runs four groups side by side: the top's testbench with coverage and mutants under the sign-off command, on four jobs; the model's case check, the partition's mutants and `make targets`; the model's abort self-test and the abort sweeps; and both levels at full size through detailed routing and the ECO stage, the withdrawn-macro check on every netlist and DEF, the early sign-off of each placed level, the floorplan checks, the routed-results check and both equivalence proofs. It ends with a line that counts the steps passed and failed, and fails unless all 15 report.
+
+A rehearsal of `.ci/run` on a clean clone of commit 9e90945, with an empty HOME, passed all 20 steps of that commit's CI in 28 minutes (07:01 to 07:29 on 2026-12-25). The present 15 steps were not rehearsed together. Of the steps that changed, `make abort-tests` ran on the main sources (13 of 13 runs passed, 708 s), and both levels' benches passed with twelve runs under the sign-off command (`--only lock,design,bench`, 139 s of runs for the partition and 154 s for the top). Coverage and mutants on twelve runs, the layout group and the whole of CI did not run with these changes.
