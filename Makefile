@@ -10,20 +10,19 @@ include flow/partition.mk
 include flow/top.mk
 include tools/equiv.mk
 include model/cases.mk
-include flow/abort.mk
 include flow/handoff.mk
-include eco/abort/tests.mk
+include flow/cones.mk
+include tests/long.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: check-routed all ci bench simulate-list targets unit long-tests layout signoff signoff-partition signoff-top early views handoff clean \
-  abort-bench abort-signoff abort-checks
+.PHONY: check-routed all ci bench simulate-list targets unit layout signoff signoff-partition signoff-top early views handoff clean
 
 all: layout
 
-# Both levels to GDS, the partition's views, and release 1.1's ECO on the finished top
-layout: part-finish part-views top-finish abort-eco
+# Both levels to GDS and the partition's views
+layout: part-finish part-views top-finish
 
 # Unit benches of the project's own, one simulator run each
 UNIT_BENCHES := sram_model partition_mem top_ring schur_g_lead
@@ -33,27 +32,6 @@ unit-%:
 	@mkdir -p build/unit
 	@$(call simulate,tests/unit/$*.f,$*_tb,1) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
 	@tail -2 build/unit/$*.log
-
-# Long tests of the top-level testbench, run neither in CI nor by the sign-off command
-# Each runs for minutes. repeat_long drives 65,540 repeated symbols to the saturation of SKIP_REPEAT.
-LONG_BUILD := build/long
-LONG_TESTS := repeat_long
-long-tests: $(CHECK_BUILD)/cells.v
-	@mkdir -p $(LONG_BUILD)
-	@{ echo $<; echo $(SRAM_MODELS) | tr ' ' '\n'; python3 -c 'import json; d = json.load(open("designs/join_initializer.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; } > $(LONG_BUILD)/files.f
-	@failed=0; \
-	for test in $(LONG_TESTS); do \
-	  echo "long tests: $$test"; \
-	  start=$$(date +%s); \
-	  { $(call simulate,$(LONG_BUILD)/files.f,join_initializer_tb,1) +test=$$test; echo "simulator exit $$?"; } 2>&1 | tee $(LONG_BUILD)/$$test.log; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if grep -q "^BENCH PASS" $(LONG_BUILD)/$$test.log && grep -q "^simulator exit 0" $(LONG_BUILD)/$$test.log; then \
-	    echo "long tests: $$test PASS in $$seconds s"; \
-	  else \
-	    echo "long tests: $$test FAIL in $$seconds s, see $(LONG_BUILD)/$$test.log"; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
 
 # One simulator run of a file list, for the project's own scripts
 simulate-list:
@@ -76,50 +54,21 @@ early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout, the partition first, then the top, and then release 1.1's ECO
-# beside the project's own scripts on both tops, which read no sign-off output but the partition's
+# Whole sign-off of both levels from this checkout, the partition first, then the top, then the project's own scripts
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+# The sign-off runs stay on lines without a sub-make, so that make -n only prints them.
 SIGNOFF_ARGS ?=
+SIGNOFF_FAILED := build/signoff/failed
 OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
 signoff: layout
-	@failed=0; \
-	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || failed=1; \
-	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || failed=1; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-own-checks abort-signoff || failed=1; \
-	exit $$failed
-
-.PHONY: signoff-own-checks
-signoff-own-checks: layout
-	@failed=0; \
-	for check in $(OWN_CHECKS) abort-checks; do \
-	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; failed=1; }; \
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || touch $(SIGNOFF_FAILED)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; touch $(SIGNOFF_FAILED); }; \
 	done; \
-	exit $$failed
-
-# Release 1.1: the testbench on the patched RTL, the ECO's own sign-off, and the project's scripts on its layout
-ABORT_CHECKS := build/checks_abort
-ABORT_TOP_RTL = $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ABORT_SRC)/rtl/top/*.sv))
-abort-bench: abort-source
-	$(SIGNOFF) run signoff/join_initializer_abort.toml --only lock,design,bench --out build/bench_abort
-
-abort-signoff: abort-eco
-	$(SIGNOFF) run signoff/join_initializer_abort.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer_abort
-
-abort-checks: abort-eco
-	@failed=0; \
-	echo "signoff: release 1.1 frozen table"; \
-	$(MAKE) --no-print-directory abort-frozen-check || failed=1; \
-	echo "signoff: release 1.1 floorplan"; \
-	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(ABORT_BUILD)/final.def TOP_LOGS=$(ABORT_LOGS) || failed=1; \
-	echo "signoff: release 1.1 routed results"; \
-	python3 scripts/check_routed.py join_initializer_abort || failed=1; \
-	echo "signoff: release 1.1 scan shift, reset checks and flat timing"; \
-	$(MAKE) --no-print-directory checks-top CHECK_BUILD=$(ROOT)/$(ABORT_CHECKS) CHECK_TOP_NETLIST=$(ABORT_BUILD)/final.v \
-	  CHECK_TOP_STITCH_LOG=$(ABORT_LOGS)/eco_abort.log FLAT_TOP_SPEF=$(ABORT_RESULTS)/$(TOP_DESIGN).spef \
-	  FLAT_TOP_DEF=$(ABORT_BUILD)/final.def TOP_RTL="$(ABORT_TOP_RTL)" || failed=1; \
-	echo "signoff: release 1.1 targets"; \
-	TARGETS_DESIGN=designs/join_initializer_abort.json TARGETS_BUILD=build/targets_abort bash scripts/targets.sh || failed=1; \
-	exit $$failed
+	test ! -e $(SIGNOFF_FAILED)
 
 clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) build/unit build/bench build/early build/ci
