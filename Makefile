@@ -27,10 +27,12 @@ layout: part-finish part-views top-finish
 # Unit benches of the project's own, one simulator run each
 UNIT_BENCHES := sram_model partition_mem top_ring schur_g_lead
 unit: $(addprefix unit-,$(UNIT_BENCHES))
-unit-%:
+# The cell models come first, for the SRAM wrappers' clock gates
+unit-%: $(CHECK_BUILD)/cells.v
 	@echo "unit: $*"
 	@mkdir -p build/unit
-	@$(call simulate,tests/unit/$*.f,$*_tb,1) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
+	@{ echo $(CHECK_BUILD)/cells.v; cat tests/unit/$*.f; } > build/unit/$*.f
+	@$(call simulate,build/unit/$*.f,$*_tb,1) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
 	@tail -2 build/unit/$*.log
 
 # One simulator run of a file list, for the project's own scripts

@@ -1,4 +1,5 @@
 rtl/common/join_pkg.sv
+rtl/common/join_clock_gate.sv
 rtl/common/join_sram_128x64.sv
 rtl/common/join_sram_256x64.sv
 rtl/models/fakeram7_128x64.sv

@@ -88,6 +88,8 @@ module partition_mem_tb;
 
   join_estimate_buffer u_estimates (
     .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (1'b0),
     .correlator_read_enable (correlator_read_enable),
     .correlator_read_tone   (correlator_read_tone),
     .correlator_read_word   (correlator_read_word),
@@ -380,6 +382,7 @@ module partition_mem_tb;
   join_inverse_buffer u_inverse (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .in_rd_en         (in_rd_en),
     .in_rd_addr       (in_rd_addr),
     .in_rd_data       (in_rd_data),

@@ -46,8 +46,15 @@ module top_ring_tb;
   logic        join_flagged;
   logic        start_refused_core;
   logic [7:0]  flag_tone;
-  logic [77:0] status;
-  logic [77:0] snapshot;
+  logic [79:0] status;
+  logic [79:0] snapshot;
+  logic        start_abort;
+  logic        write_abort;
+  logic        write_both;
+  logic        abort_pending;
+  logic        symbol_hold;
+  logic        join_aborted;
+  logic        abort_refused;
 
   // Ring side of the design
   logic        start_write;
@@ -102,6 +109,9 @@ module top_ring_tb;
     .start_request  (start_request),
     .start_line     (start_line),
     .start_code     (start_code),
+    .start_abort    (start_abort),
+    .symbol_accept  (1'b0),
+    .symbol_hold    (symbol_hold),
     .join_start     (join_start),
     .estimating     (estimating),
     .all_accepted   (all_accepted),
@@ -121,15 +131,17 @@ module top_ring_tb;
     .committed      (join_committed),
     .flagged        (join_flagged),
     .start_refused  (start_refused_core),
+    .aborted        (join_aborted),
+    .abort_refused  (abort_refused),
     .flag_tone      (flag_tone)
   );
 
   // Give every counter a pattern of its own
-  assign status = {16'hA007, 16'hA006, 16'hA005, 16'hA004, flag_tone, link_up, start_refused_core,
+  assign status = {abort_refused, join_aborted, 16'hA007, 16'hA006, 16'hA005, 16'hA004, flag_tone, link_up, start_refused_core,
                    join_flagged, join_committed, join_done, join_busy};
 
   join_status_handshake #(
-    .WIDTH(78)
+    .WIDTH(80)
   ) u_status_handshake (
     .clk          (clk),
     .core_rst_n   (core_reset_n),
@@ -147,13 +159,17 @@ module top_ring_tb;
     .start_write  (start_write),
     .write_line   (register_write_data[3:0]),
     .write_code   (register_write_data[6:4]),
+    .write_abort  (write_abort),
+    .write_both   (write_both),
+    .abort_pending(abort_pending),
     .start_pending(start_pending),
     .start_refused(start_refused_ring),
     .clk          (clk),
     .core_rst_n   (core_reset_n),
     .start_request(start_request),
     .start_line   (start_line),
-    .start_code   (start_code)
+    .start_code   (start_code),
+    .start_abort  (start_abort)
   );
 
   join_ring_node u_ring_node (
@@ -179,6 +195,9 @@ module top_ring_tb;
     .start_write        (start_write),
     .start_pending      (start_pending),
     .start_refused_ring (start_refused_ring),
+    .write_abort        (write_abort),
+    .write_both         (write_both),
+    .abort_pending      (abort_pending),
     .snapshot           (snapshot)
   );
 
