@@ -52,7 +52,7 @@ PART_SETTINGS_7_route = $(PART_COMMON_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_M
 PART_SETTINGS_8_eco = $(PART_COMMON_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) EXTRACT_TIMING_ARGS=$(EXTRACT_TIMING_ARGS)
 PART_SETTINGS_9_finish = $(PART_COMMON_SETTINGS) EXTRACT_TIMING_ARGS=$(EXTRACT_TIMING_ARGS)
 
-.PHONY: part-kit part-synth part-floorplan part-pdn part-scan part-place part-cts part-route part-eco part-finish part-views part-picture part-clean FORCE
+.PHONY: part-kit part-synth part-floorplan part-pdn part-scan part-place part-cts part-route part-eco part-finish part-views part-picture part-picture-gates part-clean FORCE
 FORCE:
 
 # Record a content hash of a stage's inputs and settings, rewritten only when it changes
@@ -134,6 +134,14 @@ part-picture:
 	  PICTURE_FILE=$(PART_REPORTS)/$(PART_PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(PART_FLOW)/picture.tcl > $(PART_LOGS)/picture.log 2>&1
 	@echo "picture: $(PART_REPORTS)/$(PART_PICTURE_STAGE).png"
+
+# Picture of the SRAM gates beside one column of inverse banks, every other cell and signal wire left out
+part-picture-gates:
+	PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(PART_RESULTS)/9_finish.def \
+	  PICTURE_FILE=$(PART_REPORTS)/sram_gates.png PICTURE_CELLS="*u_sram.u_gate* clkbuf_sram_*" \
+	  PICTURE_WIRES="clknet_sram_* *u_sram*" PICTURE_AREA="95 100 140 145" PICTURE_RESOLUTION=0.05 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PART_FLOW)/picture.tcl > $(PART_LOGS)/picture_gates.log 2>&1
+	@echo "picture: $(PART_REPORTS)/sram_gates.png"
 
 part-clean:
 	rm -rf $(PART_BUILD)/results $(PART_BUILD)/reports $(PART_BUILD)/logs $(PART_BUILD)/hash $(PART_BUILD)/synth
