@@ -172,6 +172,18 @@ sram-clocks-top: $(TOP_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	  grep "^sram clocks" $(CHECK_DIR_top)/sram_clocks_$$corner.log; \
 	done; exit $$failed
 
+# Setup slack into the partition's SRAM gate enables, at placement and on the final layout
+.PHONY: sram-enables
+sram-enables: $(PART_RESULTS)/5_place.odb $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_enables.tcl
+	@mkdir -p $(CHECK_DIR_partition)
+	@failed=0; for stage in 5_place 9_finish; do \
+	  spef=$$([ $$stage = 9_finish ] && echo $(PART_RESULTS)/$(PART_DESIGN).spef); \
+	  ( $(PART_ENV) SRAM_ENABLE_STAGE=$$stage SRAM_ENABLE_SPEF=$$spef \
+	    SRAM_ENABLE_REPORT=$(CHECK_DIR_partition)/sram_enables_$$stage.rpt \
+	    $(call place_route,$(CHECKS)/sram_enables.tcl,$(CHECK_DIR_partition)/sram_enables_$$stage.log) ) || failed=1; \
+	  grep "^sram enables" $(CHECK_DIR_partition)/sram_enables_$$stage.log; \
+	done; exit $$failed
+
 sram-clocks-selftest: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	@mkdir -p $(CHECK_DIR_partition)
 	@if ( $(PART_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS="fakeram7_128x64 fakeram_256x64" SRAM_CHECK_BREAK=1 \
@@ -184,7 +196,7 @@ sram-clocks-selftest: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	echo "sram clocks self-test: PASS, the ungated SRAM was found"
 
 checks-partition: scan-shift-partition reset-check-partition reset-check-partition-rtl rebank-paths ir-estimate \
-  sram-clocks-partition sram-clocks-selftest
+  sram-clocks-partition sram-clocks-selftest sram-enables
 checks-top: scan-shift-top reset-check-top reset-check-top-rtl flat-timing sram-clocks-top
 
 endif
