@@ -56,21 +56,27 @@ early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout, the partition first, then the top, then the project's own scripts
+# Whole sign-off of both levels from this checkout: the partition first, then the top beside the project's own
+# scripts, which read no sign-off output but the partition's
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 # The sign-off runs stay on lines without a sub-make, so that make -n only prints them.
 SIGNOFF_ARGS ?=
 SIGNOFF_FAILED := build/signoff/failed
 OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
+.PHONY: signoff-top-run signoff-own-checks
 signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/join_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_partition || touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top-run signoff-own-checks
+	@test ! -e $(SIGNOFF_FAILED)
+
+signoff-top-run: layout
 	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || touch $(SIGNOFF_FAILED)
-	@mkdir -p $(dir $(SIGNOFF_FAILED)); \
-	for check in $(OWN_CHECKS); do \
+
+signoff-own-checks: layout
+	@for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; touch $(SIGNOFF_FAILED); }; \
-	done; \
-	test ! -e $(SIGNOFF_FAILED)
+	done
 
 clean:
 	rm -rf $(PART_BUILD) $(TOP_BUILD) build/unit build/bench build/early build/ci
