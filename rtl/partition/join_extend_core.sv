@@ -5,6 +5,7 @@ module join_extend_core
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic [3:0]            join_line,
   input  logic [2:0]            pilot_code,
@@ -90,6 +91,39 @@ module join_extend_core
     end
   end
 
+  // Datapath clock enable, from start until the datapath has drained
+  // The enable rises with start_held and busy, so the datapath is clocked from the edge at
+  // which the sequencer starts. The longest path of an operation through the lanes, the
+  // reduction, the Schur unit and the normalizer is 4 cycles to the last pass-1 accumulation
+  // and at most 28 more to the first write, so the enable stays high for 32 cycles after busy falls.
+  localparam int DRAIN_CYCLES = 32;
+  logic [5:0] drain_count;
+  logic       datapath_enable;
+  logic       datapath_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+      datapath_enable <= 1'b0;
+    end else begin
+      if (start || busy) begin
+        drain_count <= 6'(DRAIN_CYCLES - 1);
+      end else if (drain_count != 6'd0) begin
+        drain_count <= drain_count - 6'd1;
+      end
+      datapath_enable <= start || busy || drain_count != 6'd0;
+    end
+  end
+
+  // Gate the datapath clock
+  join_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .reset_n_sync(rst_n),
+    .gated_clk   (datapath_clk)
+  );
+
   // Operands
   logic [1:0][15:0][31:0]       column_operand;
   logic [15:0][35:0]            row_operand;
@@ -139,7 +173,7 @@ module join_extend_core
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     join_mac_lane u_lane (
-      .clk              (clk),
+      .clk              (datapath_clk),
       .operation        (read_operation[lane]),
       .bank_data        (in_rd_data),
       .column_operand   (column_operand),
@@ -169,7 +203,7 @@ module join_extend_core
   logic                        y_saturated;
 
   join_lane_reduction u_reduction (
-    .clk              (clk),
+    .clk              (datapath_clk),
     .rst_n            (rst_n),
     .operation        (product_operation),
     .product_re       (product_re),
@@ -198,7 +232,7 @@ module join_extend_core
   logic              x_ready;
 
   join_schur_unit u_schur (
-    .clk          (clk),
+    .clk          (datapath_clk),
     .rst_n        (rst_n),
     .u_done       (u_done),
     .u_row        (u_row),
@@ -227,7 +261,7 @@ module join_extend_core
   logic exp_overflow;
 
   join_normalizer u_normalizer (
-    .clk             (clk),
+    .clk             (datapath_clk),
     .rst_n           (rst_n),
     .operation       (z_operation),
     .z_re            (z_re),

@@ -11,6 +11,7 @@ module ext_core_tb;
 
   logic                  clk;
   logic                  rst_n;
+  logic                  scan_en;
   logic                  start;
   logic [3:0]            join_line;
   logic [2:0]            pilot_code;
@@ -243,6 +244,7 @@ module ext_core_tb;
     int interval_min;
     int interval_max;
     rst_n = 1'b0;
+    scan_en = 1'b0;
     start = 1'b0;
     started = 1'b0;
     errors = 0;
