@@ -91,27 +91,18 @@ module join_extend_core
     end
   end
 
-  // Datapath clock enable, from start until the datapath has drained
-  // The enable rises with start_held and busy, so the datapath is clocked from the edge at
-  // which the sequencer starts. The longest path of an operation through the lanes, the
-  // reduction, the Schur unit and the normalizer is 4 cycles to the last pass-1 accumulation
-  // and at most 28 more to the first write, so the enable stays high for 32 cycles after busy falls.
-  localparam int DRAIN_CYCLES = 32;
-  logic [5:0] drain_count;
-  logic       datapath_enable;
-  logic       datapath_clk;
+  // Datapath clock enable, from start while busy
+  // The enable rises with start_held and busy, so the datapath is clocked from the edge at which
+  // the sequencer starts. The last write of a join clears the write-port registers at the edge
+  // that also clears busy, so nothing is left in flight when the gate closes.
+  logic datapath_enable;
+  logic datapath_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_count <= '0;
       datapath_enable <= 1'b0;
     end else begin
-      if (start || busy) begin
-        drain_count <= 6'(DRAIN_CYCLES - 1);
-      end else if (drain_count != 6'd0) begin
-        drain_count <= drain_count - 6'd1;
-      end
-      datapath_enable <= start || busy || drain_count != 6'd0;
+      datapath_enable <= start || busy;
     end
   end
 
@@ -303,7 +294,7 @@ module join_extend_core
         flag_tone <= '0;
       end else if (|out_slot_written) begin
         written_count <= written_count + 7'd1;
-        if (written_count == 7'd63) begin
+        if (written_count == 7'd63 && !start) begin
           busy <= 1'b0;
         end
         if (tone_flag && !flag) begin
@@ -363,6 +354,12 @@ module join_extend_core
     if (reset_seen && rst_n && first_write) begin
       assert (scale_valid)
         else $error("join_extend_core: row j written before its scale factors");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset_seen && rst_n && read_operation[lane].valid) begin
+        assert (datapath_enable)
+          else $error("join_extend_core: lane %0d operation issued with the datapath clock gated", lane);
+      end
     end
   end
 `endif

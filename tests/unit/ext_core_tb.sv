@@ -254,7 +254,7 @@ module ext_core_tb;
     join_line = parameters[0][3:0];
     pilot_code = parameters[1][2:0];
     $display("ext_core_tb: LANES %0d, period %0d, join line %0d, pilot code %0d, load delay %0d, drain delay %0d, case %s", LANES, PERIOD, join_line, pilot_code, load_delay, drain_delay, case_dir);
-    repeat (3) @(posedge clk);
+    repeat (14) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
     start <= 1'b1;
