@@ -320,3 +320,147 @@ abort in the cases in which it refuses a start, and reports it in STATUS[4].
 An abort and a start cannot reach the core in one cycle, because they share
 one handshake. The ECO's design file must list the patched RTL, or the RTL
 check compares the ECO layout with release 1.0.
+
+Release 1.2
+-----------
+
+One reviewer who had no part in the plan read the requirements, the plan with
+its release 1.2 section, the released specification, SRAM and clock-gate
+wrappers, buffers, constraints, partition flow scripts and sign-off
+configurations, and the macros' Liberty. Nothing was run for the review. The
+plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - An ICGx1, the only gate cell that synthesis may use, cannot drive a
+       macro's 25 fF clock pin. Its output rises in 84 ps with a 161 ps edge
+       at FF and 196 ps with a 385 ps edge at SS, against the sign-off's 60 ps
+       clock slew. Balanced as a register, each macro would also be clocked
+       about 84 ps after its registers, while release 1.0 clocked every macro
+       a few ps ahead of them, because a macro clocked 16 ps late broke its
+       50 ps hold window.
+     - serious
+     - Each gate drives a BUFx12f beside its macro. The tree stage hangs the
+       gate a few levels above the macro's nearest register leaf and moves it
+       until the macro leads the registers' mean by 20 to 45 ps at SS (15 to
+       45 at the top) and by 8 ps or more at FF. The specification's section
+       SRAM clocks gives the arrivals.
+     - The clocks and slack checks of both levels' sign-off (@R_SIGNOFF@),
+       ``make sram-clocks-partition`` and ``make sram-clocks-top`` at SS and
+       FF, and the clock slew over every macro clock pin in ``make
+       flat-timing``.
+   * - 30
+     - The released tree stage took every macro's clock pin off the clock and
+       walked its old net through buffers only to a register leaf. Behind a
+       gate that net has no other sink, so the stage stopped with "no
+       register leaf", and started at the gate's input it would have hung the
+       macro on a new ungated buffer, leaving the gate driving nothing and the
+       power near 88 mW.
+     - serious
+     - The stage moves the gate with its buffer and macro behind it, places
+       the gate beside its macro's clock pin found by query, and fails if any
+       macro clock pin is not driven through its own gate and buffer.
+     - The stage's own check, seen to fail once with one macro hung ungated
+       on the partition's layout (``make sram-clocks-selftest``), and the
+       sign-off power figure (@R_SIGNOFF@).
+   * - 31
+     - No power window was set. The plan counted accesses from the first to
+       the last store write, but the sign-off power covers the whole workload,
+       two thirds of it estimation, in which an estimate bank and a staging
+       bank are each accessed about every cycle.
+     - minor
+     - The prediction is restated for the whole run, about 56 mW a
+       partition and 249 mW at the top. No window is added, because the
+       release 1.1 figures were measured without one.
+     - The sign-off power figures against the goals of 66 mW and 290 mW
+       (@R_SIGNOFF@).
+   * - 32
+     - The largest class left after gating would have been a fixed adder. The
+       limits add 2 mW for each 128x64 and 3 mW for each 256x64 macro
+       whatever its activity, 28 mW of the predicted 56 mW a partition, so
+       ranked with it the macro class would have been picked for further
+       recovery and nothing found.
+     - minor
+     - ``make power-classes`` takes the fixed macro power out before it ranks
+       the classes of the sign-off's instance power.
+     - The class tables of the power record (``runs/20261225_macro_gating.rst``).
+   * - 33
+     - The plan said that the chip enables are low in reset. Resets are
+       synchronous, so in the first reset cycle a non-empty load queue still
+       pops and the correlator's write stage still writes, through an open
+       gate, as in release 1.0.
+     - minor
+     - The specification says that no access follows the first reset edge and
+       that no buffer content is specified across a reset. It is harmless,
+       because nothing reads a buffer's content from before a reset.
+     - The four-state reset checks of both levels and the reset runs of the
+       bench (@R_SIGNOFF@).
+
+The reviewer also checked and found sound the clock energy arithmetic
+(2.96 mW a macro), the access counts of the input and output banks, that the
+sign-off counts gated clock pins, the estimate read-modify-write under one
+gated pin, scan shift with ``scan_en`` on the test enable, the unchanged read
+latencies and the four-state reset behaviour. The reviewer took the chip
+enables to be registered or nearly so. They are not all registered: the
+output banks' enable comes from the drain engine through about nine levels of
+logic. Their slack at placement is given in the power record.
+
+After the SRAM gates, the largest class of the partition's power was the
+registers of the extension core's datapath, which took every clock edge also
+while no join was being extended. A gate on the clock of the lanes, the lane
+reduction, the Schur unit and the normalizer changes the clock plan of the
+partition, so it was reviewed in the same way by a reviewer who had no part in
+it. The reviewer worked starts, ends of joins, resets, flags and scan through
+the RTL cycle by cycle and ran short unit simulations. The fixes below are in
+the RTL and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - A start sampled in the cycle in which the 64th tone's write clears busy
+       left busy at 0, because the clear came after the set. With the enable
+       taken from busy, the gate then closed while the sequencer still ran,
+       and the join hung with no write. The partition cannot send such a
+       start, because its busy holds until the last drain beat.
+     - minor
+     - A start keeps busy set in that cycle. An RTL assertion holds that no
+       lane operation is issued while the datapath clock is gated.
+     - The assertion in every bench run and in the core's unit bench.
+   * - 35
+     - The enable first stayed high for 32 cycles after busy fell, to let
+       operations drain. Nothing is in flight then: the write-port registers
+       clear at the edge that clears busy, which the enable still clocks. The
+       counter could not be caught by any test.
+     - minor
+     - The counter is removed, and the enable is start or busy.
+     - The core's unit bench at two to five lanes and the twelve bench runs.
+   * - 36
+     - The lanes' operation registers have no reset. Before the gate the
+       free clock flushed them after any reset. Now only the reset's own edges
+       do, six edges after the core's operation register, and the core's unit
+       bench held its reset for five edges.
+     - minor
+     - The specification states the six edges, which the minimum core reset
+       of 16 cycles covers, and the unit bench holds its reset for 16 edges.
+     - The four-state reset checks of the partition on RTL and netlist.
+   * - 37
+     - The gate and its enable were not described in the specification.
+     - minor
+     - The section Clocks and modes describes the gated units, the enable
+       and what a closed gate keeps.
+     - This review.

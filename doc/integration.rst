@@ -74,6 +74,17 @@ outline and supply pins as release 1.0's, and its register map adds CONTROL[9]
 and STATUS[6] and [7] (see `Interface <interface.rst>`_). The partition is
 unchanged. You replace release 1.0's top views with release 1.1's as one set.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 gates the clock of every SRAM by its own accesses and the clock
+of each partition's extension datapath while no join is being extended. Both
+levels are rebuilt from the RTL. The ports, pins, outlines, supply pins,
+register map and function are those of release 1.1, so you replace release
+1.1's views of both levels with release 1.2's as one set. Memory content is
+not kept over a scan shift. The power on the workload at TT is given in the
+README with the run that measured it.
+
 Reading the views back
 ----------------------
 

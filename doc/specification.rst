@@ -440,6 +440,16 @@ The platform ships no model of fakeram7_128x64, and its model of
 fakeram_256x64 ORs each write into the old word. The project's own models in
 ``rtl/models/`` write plainly and state their read-during-write result.
 
+Each wrapper clocks its macro through its own clock gate, enabled by the
+macro's chip enable for the cycle (a read or a write), so a macro sees a clock
+edge only in a cycle that accesses it. The macro's Liberty charges 1.345 pJ on
+every clock edge whatever ``ce_in`` holds, which is 2.96 mW a macro at 1.1 GHz
+when the clock runs free. ``ce_in`` still carries the chip enable, so the
+macro's function does not depend on the gate. The gate changes no read
+latency: the inverse read still reaches the lane operand registers in the
+macro's read cycle, and the estimate buffer keeps its two-cycle
+read-modify-write, in which each of the two cycles opens the gate.
+
 Clocks and modes
 ----------------
 
@@ -462,7 +472,25 @@ domain. No chain mixes clocks.
 Clock gates use the ICGx1_ASAP7_75t_R cell behind the ``join_clock_gate``
 wrapper, with ``scan_en`` on the test enable. The wrapper takes its domain's
 synchronized reset into the enable, so a gate is open while its domain is in
-reset and the synchronously reset flops behind it see clock edges.
+reset and the synchronously reset flops behind it see clock edges. The SRAM
+gates follow the same rule. In shift mode ``scan_en`` opens every SRAM gate,
+so the macros take the shift clock as before. Memory content is not kept over
+a scan shift, because the macros' inputs follow the shifting flops.
+
+The extension core's datapath (both MAC lanes, the lane reduction, the Schur
+unit and the normalizer) runs on a gated clock of its own, from one gate in
+``join_extend_core``. Its enable is a flop, set one cycle after the start
+reaches the core and held while the core is busy, so the datapath takes its
+first edge as the sequencer starts and its last one in the cycle after the
+last write of the join, which clears the write ports. A start in the cycle in
+which busy falls keeps busy set. The extension sequencer, the operand unit and
+the status flops stay on the free clock. A flop without a reset in the gated
+units is either a pipeline register whose consumer qualifies it with a valid
+bit, or state that is written on a valid operation and rewritten for every
+tone before it is used, so the value that it keeps while the gate is closed is
+never read. The lanes' operation registers have no reset and are cleared by
+the reset's own edges, through the open gate, six edges after the core's
+operation register, which the minimum core reset below covers.
 
 Resets
 ------
@@ -517,6 +545,11 @@ both         Everything above. The order in which they end does not matter.
              STATUS reads 0x0000 until the first copy and then 0x0020 once the
              link is up.
 ===========  ================================================================
+
+Resets are synchronous and the SRAM gates are open in reset. In the first
+cycle of a core reset a non-empty load queue or the correlator's write stage
+may therefore still access a macro, as in release 1.0. No access follows the
+first reset edge, and no buffer content is specified across a reset.
 
 What each port does during a transfer that a reset cuts is given in
 `Interface <interface.rst>`_. Release 1.1 adds the resets of an abort (see
@@ -824,6 +857,30 @@ other at the same derate. The rest of the skew between them is the derate on
 the part of the tree that they do not share (about 440 ps of it at SS on the
 worst setup path), which balancing leaves as it is.
 
+SRAM clocks
+~~~~~~~~~~~
+
+An ICGx1 cannot drive a macro's 25 fF clock pin within the sign-off's 60 ps
+clock slew, so each SRAM gate drives a BUFx12f placed beside the macro's clock
+pin, and the gate stands beside the buffer. The tree stage of each level
+(``6_cts``) takes the gates off the clock before the tree is built, because the
+tree builder would balance a gate as a register and clock its macro about one
+gate and buffer later than its registers. After the tree is built, the stage
+hangs each gate on the tree a few levels above the register leaf nearest its
+macro and moves it up or down one level at a time until the macro's clock pin
+leads the mean arrival of the level's registers by 20 to 45 ps at SS and by
+8 ps or more at FF (15 to 45 ps at the top). A macro clocked after its
+registers takes from the 50 ps hold window of its inputs, and a macro clocked
+far ahead takes from the setup of its write data. The stage fails if any macro
+is not clocked through its own gate and buffer.
+
+The table gives the arrivals on the final layouts, read with extracted
+parasitics by ``make sram-clocks-partition`` and ``make sram-clocks-top`` at
+each corner in a session of its own. Arrivals are from the level's clock pin
+or port, and the lead is against the mean arrival of that level's registers.
+
+@SRAM_CLOCK_TABLE@
+
 Port budgets
 ------------
 
@@ -960,6 +1017,10 @@ floorplan and scan check                 utilization, keep-out (no instance or M
                                          and routing layers, seen to fail once
 withdrawn macro check                    no netlist or layout holds fakeram_256x128 or a
                                          macro outside the release
+SRAM clock check                         every macro clocked through its own gate and
+                                         buffer and ahead of the registers' mean at SS
+                                         and FF, seen to fail once with one macro
+                                         hung ungated
 SLVT share                               at most 25% of the cells at each level
 =======================================  ===================================================
 
@@ -1188,3 +1249,49 @@ read 0 and checks the bound on busy. Two short abort runs, ``abort`` and
 ``abort_settle``, are in the sign-off command's bench at both levels, and the
 longer sweeps run under ``make abort-tests``. The abort's registers are in
 the top's equivalence proof and in its scan chains.
+
+Release 1.2: SRAM clock gating
+------------------------------
+
+Release 1.2 gates the clock of every macro by its own accesses, to cut the
+power of both levels. The function, the ports, the register map, the outline,
+the pins and both floorplans are those of release 1.1, and both levels are
+rebuilt from the RTL.
+
+In release 1.1 a partition drew 88.3 mW on the workload at TT, of which its
+twelve macros drew 65.2 mW: 35.5 mW of clock, 28 mW of the fixed power that
+the limits add for IR (2 mW for each 128x64 and 3 mW for each 256x64 macro),
+1.6 mW of leakage and the rest on signal pins. The top drew 386.5 mW with its
+four partitions. The macros' Liberty charges 1.345 pJ on each clock edge with
+no condition on ``ce_in``, so each macro drew 2.96 mW of clock whether it was
+accessed or not.
+
+The workload is about two thirds estimation, in which the inverse banks are
+idle and an estimate bank and a staging bank each take about one access a
+cycle. In extension and drain an input bank is accessed in about 94 of the
+384 cycles of a tone period, an output bank in about 64, an estimate bank only
+for the operand fetch and a staging macro not at all. Gating each macro by its
+accesses therefore leaves about 56 mW a partition and 249 mW at the top, and
+the goals are set a quarter under release 1.1, at 66 mW and 290 mW, on the
+sign-off command's ``power_mw`` in ``signoff/join_partition.toml`` and
+``signoff/join_initializer.toml``. No power window is set, so the figure
+covers the whole workload as in release 1.1.
+
+The SRAM wrappers, the gates' clock drive and the tree stage are described
+in the sections Memories, Clocks and modes, Resets and SRAM clocks above. A
+gate's latch closes at the gate's own clock edge, which comes before the
+macro's by the delay of the gate and its buffer, and the gate stands several
+tree levels above the registers that drive its enable. The enable therefore
+has less of the cycle than ``ce_in`` had. Most enables are not registered:
+the output banks' enable comes from the drain engine through about nine
+levels of logic, and the estimate banks' from the correlator through about
+seven. Their setup slack was read at placement at SS with OCV and uncertainty
+before anything else changed, and again on the final layouts (see the power
+record).
+
+``make power-classes`` ranks the instance power of the last sign-off run of
+each level by class (macro clock pins, macro signal pins, macro leakage,
+clock tree, registers, logic and, at the top, partitions), with the fixed
+macro power of the limits taken out, since no design change moves it.
+
+@RELEASE12_FIGURES@
