@@ -419,8 +419,12 @@ while no join was being extended. A gate on the clock of the lanes, the lane
 reduction, the Schur unit and the normalizer changes the clock plan of the
 partition, so it was reviewed in the same way by a reviewer who had no part in
 it. The reviewer worked starts, ends of joins, resets, flags and scan through
-the RTL cycle by cycle and ran short unit simulations. The fixes below are in
-the RTL and the specification.
+the RTL cycle by cycle and ran short unit simulations. The fixes below were
+made, and the gate was then taken out of the release again, because the
+partition's clock tree with it drove the top's tree 180 ps deeper and put the
+partitions' registers up to 38.6 ps off the top's mean, over the 30 ps that
+the port budgets allow (run r052 in ``runs/20261225_macro_gating.rst``). The
+rows stay as a record of the review.
 
 .. list-table::
    :header-rows: 1

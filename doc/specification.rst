@@ -477,21 +477,6 @@ gates follow the same rule. In shift mode ``scan_en`` opens every SRAM gate,
 so the macros take the shift clock as before. Memory content is not kept over
 a scan shift, because the macros' inputs follow the shifting flops.
 
-The extension core's datapath (both MAC lanes, the lane reduction, the Schur
-unit and the normalizer) runs on a gated clock of its own, from one gate in
-``join_extend_core``. Its enable is a flop, set one cycle after the start
-reaches the core and held while the core is busy, so the datapath takes its
-first edge as the sequencer starts and its last one in the cycle after the
-last write of the join, which clears the write ports. A start in the cycle in
-which busy falls keeps busy set. The extension sequencer, the operand unit and
-the status flops stay on the free clock. A flop without a reset in the gated
-units is either a pipeline register whose consumer qualifies it with a valid
-bit, or state that is written on a valid operation and rewritten for every
-tone before it is used, so the value that it keeps while the gate is closed is
-never read. The lanes' operation registers have no reset and are cleared by
-the reset's own edges, through the open gate, six edges after the core's
-operation register, which the minimum core reset below covers.
-
 Resets
 ------
 

@@ -5,7 +5,6 @@ module join_extend_core
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic                  start,
   input  logic [3:0]            join_line,
   input  logic [2:0]            pilot_code,
@@ -91,30 +90,6 @@ module join_extend_core
     end
   end
 
-  // Datapath clock enable, from start while busy
-  // The enable rises with start_held and busy, so the datapath is clocked from the edge at which
-  // the sequencer starts. The last write of a join clears the write-port registers at the edge
-  // that also clears busy, so nothing is left in flight when the gate closes.
-  logic datapath_enable;
-  logic datapath_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      datapath_enable <= 1'b0;
-    end else begin
-      datapath_enable <= start || busy;
-    end
-  end
-
-  // Gate the datapath clock
-  join_clock_gate u_datapath_gate (
-    .clk         (clk),
-    .enable      (datapath_enable),
-    .test_enable (scan_en),
-    .reset_n_sync(rst_n),
-    .gated_clk   (datapath_clk)
-  );
-
   // Operands
   logic [1:0][15:0][31:0]       column_operand;
   logic [15:0][35:0]            row_operand;
@@ -164,7 +139,7 @@ module join_extend_core
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     join_mac_lane u_lane (
-      .clk              (datapath_clk),
+      .clk              (clk),
       .operation        (read_operation[lane]),
       .bank_data        (in_rd_data),
       .column_operand   (column_operand),
@@ -194,7 +169,7 @@ module join_extend_core
   logic                        y_saturated;
 
   join_lane_reduction u_reduction (
-    .clk              (datapath_clk),
+    .clk              (clk),
     .rst_n            (rst_n),
     .operation        (product_operation),
     .product_re       (product_re),
@@ -223,7 +198,7 @@ module join_extend_core
   logic              x_ready;
 
   join_schur_unit u_schur (
-    .clk          (datapath_clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .u_done       (u_done),
     .u_row        (u_row),
@@ -252,7 +227,7 @@ module join_extend_core
   logic exp_overflow;
 
   join_normalizer u_normalizer (
-    .clk             (datapath_clk),
+    .clk             (clk),
     .rst_n           (rst_n),
     .operation       (z_operation),
     .z_re            (z_re),
@@ -294,7 +269,7 @@ module join_extend_core
         flag_tone <= '0;
       end else if (|out_slot_written) begin
         written_count <= written_count + 7'd1;
-        if (written_count == 7'd63 && !start) begin
+        if (written_count == 7'd63) begin
           busy <= 1'b0;
         end
         if (tone_flag && !flag) begin
@@ -354,12 +329,6 @@ module join_extend_core
     if (reset_seen && rst_n && first_write) begin
       assert (scale_valid)
         else $error("join_extend_core: row j written before its scale factors");
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (reset_seen && rst_n && read_operation[lane].valid) begin
-        assert (datapath_enable)
-          else $error("join_extend_core: lane %0d operation issued with the datapath clock gated", lane);
-      end
     end
   end
 `endif

@@ -268,7 +268,6 @@ module join_partition (
   join_extend_core u_core (
     .clk             (clk),
     .rst_n           (reset_n),
-    .scan_en         (scan_en),
     .start           (core_start),
     .join_line       (join_line),
     .pilot_code      (pilot_code),

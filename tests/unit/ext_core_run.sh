@@ -7,10 +7,6 @@ build=${BUILD:-$root/build/ext/unit}
 lanes_list=${LANES_LIST:-"5 4 3 2"}
 mkdir -p "$build"
 
-# Build the cell models, for the datapath's clock gate
-echo "ext_core_run: cell models"
-make --no-print-directory -C "$root" "$root/build/checks/cells.v" > "$build/cells.log" 2>&1 || { echo "ext_core_run: cell models FAIL, see $build/cells.log"; exit 1; }
-
 # Write the cases: join line, pilot code, seed, extra arguments
 echo "ext_core_run: writing vectors into $build"
 while read -r name line code seed extra; do
@@ -31,9 +27,7 @@ for lanes in $lanes_list; do
   mkdir -p "$work"
   sed "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" "$root/rtl/common/join_pkg.sv" > "$work/join_pkg.sv"
   {
-    echo "$root/build/checks/cells.v"
     echo "$work/join_pkg.sv"
-    echo "$root/rtl/common/join_clock_gate.sv"
     for file in join_extend_pkg join_multiplier join_complex_multiplier join_lane_multiplier join_mac_lane \
                 join_lane_reduction join_schur_unit join_normalizer join_extend_operands join_extend_sequencer \
                 join_extend_core; do
