@@ -353,7 +353,7 @@ plan carries every fix below.
        until the macro leads the registers' mean by 20 to 45 ps at SS (15 to
        45 at the top) and by 8 ps or more at FF. The specification's section
        SRAM clocks gives the arrivals.
-     - The clocks and slack checks of both levels' sign-off (@R_SIGNOFF@),
+     - The clocks and slack checks of both levels' sign-off (run r053),
        ``make sram-clocks-partition`` and ``make sram-clocks-top`` at SS and
        FF, and the clock slew over every macro clock pin in ``make
        flat-timing``.
@@ -370,7 +370,7 @@ plan carries every fix below.
        macro clock pin is not driven through its own gate and buffer.
      - The stage's own check, seen to fail once with one macro hung ungated
        on the partition's layout (``make sram-clocks-selftest``), and the
-       sign-off power figure (@R_SIGNOFF@).
+       sign-off power figure (run r053).
    * - 31
      - No power window was set. The plan counted accesses from the first to
        the last store write, but the sign-off power covers the whole workload,
@@ -381,7 +381,7 @@ plan carries every fix below.
        partition and 249 mW at the top. No window is added, because the
        release 1.1 figures were measured without one.
      - The sign-off power figures against the goals of 66 mW and 290 mW
-       (@R_SIGNOFF@).
+       (run r053).
    * - 32
      - The largest class left after gating would have been a fixed adder. The
        limits add 2 mW for each 128x64 and 3 mW for each 256x64 macro
@@ -402,7 +402,7 @@ plan carries every fix below.
        that no buffer content is specified across a reset. It is harmless,
        because nothing reads a buffer's content from before a reset.
      - The four-state reset checks of both levels and the reset runs of the
-       bench (@R_SIGNOFF@).
+       bench (run r053).
 
 The reviewer also checked and found sound the clock energy arithmetic
 (2.96 mW a macro), the access counts of the input and output banks, that the

@@ -859,12 +859,40 @@ registers takes from the 50 ps hold window of its inputs, and a macro clocked
 far ahead takes from the setup of its write data. The stage fails if any macro
 is not clocked through its own gate and buffer.
 
-The table gives the arrivals on the final layouts, read with extracted
-parasitics by ``make sram-clocks-partition`` and ``make sram-clocks-top`` at
-each corner in a session of its own. Arrivals are from the level's clock pin
-or port, and the lead is against the mean arrival of that level's registers.
+The table gives the arrivals in ps on the final layouts of run r053, read
+with extracted parasitics by ``make sram-clocks-partition`` and ``make
+sram-clocks-top`` at each corner in a session of its own. Arrivals are from
+the level's clock pin or port, and the lead is against the mean arrival of
+that level's registers (263.7 ps at SS and 153.2 ps at FF in the partition,
+572.4 ps and 348.6 ps at the top). Read in the same way on run r048's
+layouts, release 1.0 clocked the partition's macros
+21 to 38 ps ahead of that mean at SS and 7 to 21 ps at FF, and the staging
+macros 21 to 26 ps and 14 to 19 ps. The slew at every macro clock pin is 25.9
+ps or less at SS and 14.5 ps or less at FF. The staging gates stand farther
+from their tree nets than the partition's, and ``make flat-timing`` reads up
+to 138.9 ps of slew at a staging gate's clock pin at SS, within the SDC's
+320 ps.
 
-@SRAM_CLOCK_TABLE@
+===========  ==========================  ========  ========  ========  ========  ========  ========
+level        SRAM                        gate SS   SRAM SS   lead SS   gate FF   SRAM FF   lead FF
+===========  ==========================  ========  ========  ========  ========  ========  ========
+partition    ``u_estimates.g_bank[0]``   127.0     212.4     51.3      81.1      124.1     29.1
+partition    ``u_estimates.g_bank[1]``   165.0     246.7     17.0      99.1      140.8     12.4
+partition    ``u_estimates.g_bank[2]``   125.3     209.7     54.0      79.3      121.8     31.4
+partition    ``u_estimates.g_bank[3]``   163.7     244.6     19.0      97.8      139.1     14.1
+partition    ``u_inverse.g_input[0]``    132.8     218.7     45.0      86.9      130.2     23.0
+partition    ``u_inverse.g_input[1]``    131.5     218.1     45.6      85.5      129.1     24.1
+partition    ``u_inverse.g_input[2]``    146.4     227.2     36.5      87.3      128.3     24.8
+partition    ``u_inverse.g_input[3]``    122.7     207.5     56.2      76.6      119.0     34.2
+partition    ``u_inverse.g_output[0]``   146.6     226.9     36.8      87.5      128.3     24.9
+partition    ``u_inverse.g_output[1]``   145.7     226.2     37.4      86.5      127.3     25.9
+partition    ``u_inverse.g_output[2]``   145.0     226.2     37.5      85.8      126.9     26.3
+partition    ``u_inverse.g_output[3]``   137.0     217.1     46.6      79.3      119.9     33.3
+top          ``u_staging.g_bank[0]``     451.8     529.8     42.6      284.5     324.2     24.4
+top          ``u_staging.g_bank[1]``     456.7     529.6     42.8      282.6     320.2     28.4
+top          ``u_staging.g_bank[2]``     419.5     508.2     64.2      275.2     319.9     28.8
+top          ``u_staging.g_bank[3]``     421.7     510.9     61.6      277.6     322.4     26.2
+===========  ==========================  ========  ========  ========  ========  ========  ========
 
 Port budgets
 ------------
@@ -1279,4 +1307,31 @@ each level by class (macro clock pins, macro signal pins, macro leakage,
 clock tree, registers, logic and, at the top, partitions), with the fixed
 macro power of the limits taken out, since no design change moves it.
 
-@RELEASE12_FIGURES@
+The clean run r053 (commit 6346260) signed both levels off with these
+figures. The power rests on the SRAMs' typical-only views and the fixed power
+of the limits, so it is an estimate.
+
+=======================================  ============  ============  =========
+figure                                   target        measured      run
+=======================================  ============  ============  =========
+partition power at TT, workload          <= 66 mW      56.2 mW       r053
+top power at TT, workload                <= 290 mW     247.0 mW      r053
+partition WNS at SS, func                >= 0 ps       +31.1 ps      r053
+top WNS at SS, func                      >= 0 ps       +93.5 ps      r053
+hold at FF, partition and top            >= 0 ps       +11.3, +3.9   r053
+clock slew at TT, partition and top      <= 60 ps      33.9, 34.0    r053
+SRAM gate enables, worst at SS           >= 0 ps       +154.4 ps     r053
+partition static IR drop                 <= 0.5%       0.30%         r053
+top static IR drop                       <= 2.5%       1.09%         r053
+SLVT share, partition and top            <= 25%        18.4%, 1.9%   r053
+Schur chain, longest in any run          <= 28         23            targets
+``FIGURE tone_cycles`` (workload)        384           384           r053
+macros as placed                         52            52            r053
+=======================================  ============  ============  =========
+
+A gate on the clock of the extension core's datapath was also tried after
+the SRAM gates, since the core's flops without an enable took every clock
+edge in estimation. It measured 45.4 mW for the partition, but the partition's
+clock tree behind it made the top's tree builder place the partitions'
+registers up to 38.6 ps off the top's mean, over the 30 ps that the port
+budgets allow, so it is not in release 1.2.

@@ -44,3 +44,10 @@ r047,2026-12-25,join_initializer-abort,signoff,53.2,0.0,7.4,0,0,,working build a
 r048,2026-12-25,join_partition,signoff,51.8,0.0,11.2,0,0,19066,0849caf,20261225_abort_signoff.rst
 r048,2026-12-25,join_initializer,signoff,55.8,0.0,7.4,0,0,,0849caf,20261225_abort_signoff.rst
 r048,2026-12-25,join_initializer-abort,signoff,53.2,0.0,7.4,0,0,,0849caf,20261225_abort_signoff.rst
+r049,2026-12-25,join_partition,route,5.5,0.0,11.9,,,,1c695d5+,20261225_macro_gating.rst
+r050,2026-12-25,join_partition,signoff,31.1,,11.3,0,0,,2c4ffd5,20261225_macro_gating.rst
+r050,2026-12-25,join_initializer,signoff,93.5,,3.9,0,0,,2c4ffd5,20261225_macro_gating.rst
+r051,2026-12-25,join_partition,signoff,9.5,,11.7,0,0,,da00f4e,20261225_macro_gating.rst
+r052,2026-12-25,join_initializer,cts,,,,,,,45cf5e4,20261225_macro_gating.rst
+r053,2026-12-25,join_partition,signoff,31.1,0.0,11.3,0,0,19033,6346260,20261225_macro_gating.rst
+r053,2026-12-25,join_initializer,signoff,93.5,0.0,3.9,0,0,,6346260,20261225_macro_gating.rst

@@ -3,20 +3,20 @@ join_initializer,bench_lanes,2
 join_initializer,bench_power_from_ns,46101
 join_initializer,bench_power_to_ns,68207
 join_initializer,bench_tone_cycles,384
-join_initializer,cell_area_um2,8793.02
+join_initializer,cell_area_um2,8723.68
 join_initializer,core_area_um2,175816
 join_initializer,die_area_um2,175816
-join_initializer,excepted_endpoints,368
+join_initializer,excepted_endpoints,380
 join_initializer,exceptions,18
-join_initializer,hold_slack_ns,0.007374
+join_initializer,hold_slack_ns,0.003861
 join_initializer,lane_cycles_per_tone,768
 join_initializer,max_delays_ns,0.909
 join_initializer,period_ns,0.909
-join_initializer,power_mw,386.513
-join_initializer,setup_slack_ns,0.055822
-join_initializer,synth_cells,29168
-join_initializer,timed_endpoints,65072
-join_initializer,wire_length_um,602003
+join_initializer,power_mw,247.037
+join_initializer,setup_slack_ns,0.093539
+join_initializer,synth_cells,29202
+join_initializer,timed_endpoints,65116
+join_initializer,wire_length_um,606194
 join_initializer-abort,bench_lanes,2
 join_initializer-abort,bench_power_from_ns,46101
 join_initializer-abort,bench_power_to_ns,68207
@@ -39,16 +39,16 @@ join_partition,bench_lanes,2
 join_partition,bench_power_from_ns,46101
 join_partition,bench_power_to_ns,68207
 join_partition,bench_tone_cycles,384
-join_partition,cell_area_um2,13368.4
+join_partition,cell_area_um2,13334.5
 join_partition,core_area_um2,30461.9
 join_partition,die_area_um2,31236.1
 join_partition,excepted_endpoints,0
 join_partition,exceptions,2
-join_partition,hold_slack_ns,0.011239
+join_partition,hold_slack_ns,0.01132
 join_partition,lane_cycles_per_tone,768
 join_partition,period_ns,0.909
-join_partition,power_mw,88.287
-join_partition,setup_slack_ns,0.051839
-join_partition,synth_cells,67875
-join_partition,timed_endpoints,68992
-join_partition,wire_length_um,580256
+join_partition,power_mw,56.2396
+join_partition,setup_slack_ns,0.031112
+join_partition,synth_cells,68343
+join_partition,timed_endpoints,69016
+join_partition,wire_length_um,581542

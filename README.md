@@ -8,8 +8,54 @@ The joining initializer estimates the crosstalk of a line that joins a 16-line G
 |---|---|---|---|
 | 1.0 | 6023501 | r036, `runs/20261224_release.rst` | `git checkout 6023501`, then `make signoff` with `build/` linked to an empty folder |
 | 1.1, join abort | 0849caf | r048, `runs/20261225_abort_signoff.rst` | `git checkout 0849caf`, then `make signoff` with `build/` linked to an empty folder |
+| 1.2, SRAM clock gating | 6346260 | r053, `runs/20261225_macro_gating.rst` | `git checkout 6346260`, then `make signoff` with `build/` linked to an empty folder |
 
-The abort of release 1.1 is now part of `rtl/` and `tb/`, and both levels' benches run its two short runs. Its patches, its ECO configuration and its ECO stage left the main branch, so release 1.1 is rebuilt from 0849caf, where `make signoff` rebuilds release 1.0 and runs the ECO on its finished top. The sections below record both releases as they were signed off.
+The abort of release 1.1 is now part of `rtl/` and `tb/`, and both levels' benches run its two short runs. Its patches, its ECO configuration and its ECO stage left the main branch, so release 1.1 is rebuilt from 0849caf, where `make signoff` rebuilds release 1.0 and runs the ECO on its finished top. The sections below record each release as it was signed off.
+
+## Release 1.2
+
+Release 1.2 gates the clock of every SRAM by its own accesses, a power respin of both levels from the RTL. The function, ports, register map, outlines, pins and floorplans are those of release 1.1.
+
+- Each SRAM wrapper clocks its macro through the project's clock-gate wrapper, enabled by that macro's read or write in the cycle, with `scan_en` on the test enable and the domain's reset opening the gate. Read latencies, the estimate buffer's two-cycle read-modify-write and the inverse read's same-cycle path to the lane operand registers are unchanged (`make targets`, `make rebank-paths`).
+- Each gate drives a BUFx12f beside its macro's clock pin. The tree stage of both levels (`flow/sram_clocks.tcl`) takes the gates off the clock, builds the tree, hangs each gate a few levels above its macro's nearest registers and moves it until the macro leads the registers' mean by 20 to 45 ps at SS and by 8 ps or more at FF, and fails where a macro is not clocked through its own gate and buffer. The arrivals are tabled in `doc/specification.rst`, section SRAM clocks.
+- The power goals, at most 66 mW a partition and 290 mW at the top on the workload at TT, stand on `power_mw` in `signoff/join_partition.toml` and `signoff/join_initializer.toml`. `make power-classes` ranks a sign-off run's power by class with the fixed macro power of the limits taken out.
+- The abort of release 1.1 is part of `rtl/` and `tb/`. Its patches, ECO configuration and ECO stage left the main branch.
+
+Release 1.2 is commit 6346260. One `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` from a fresh clone of that commit, with `build/` linked to an empty folder and an empty HOME (run r053, 10:30 to 12:44, record `runs/20261225_macro_gating.rst`), gave
+
+```
+SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+```
+
+and every project script passed: floorplan and SLVT, routed results, scan shift through every chain, four-state reset checks on netlists and RTL, rebanked read paths, the partition's drop estimate, flat timing with the clock trees, the SRAM clock gates with their self-test and enables, and `make targets`. `make handoff` built 28 views and `make handoff-check` passed 12 of 12 checks @HANDOFF@.
+
+| target | required | release 1.1 (r048) | release 1.2 (r053) |
+|---|---|---|---|
+| power at TT, workload, top | at most 290 mW | 386.5 mW | 247.0 mW |
+| power at TT, workload, partition | at most 66 mW | 88.3 mW | 56.2 mW |
+| core clock at SS, partition | 909 ps, both modes, SS and FF | setup +51.8 ps, hold +11.2 ps | setup +31.1 ps, hold +11.3 ps |
+| core clock at SS, top | 909 ps, both modes, SS and FF | setup +55.8 ps, hold +7.4 ps | setup +93.5 ps, hold +3.9 ps |
+| core clock, flat over both levels | 909 ps | setup +41.9 ps at SS, hold +6.5 ps at FF | setup +36.5 ps at SS, hold +3.2 ps at FF (`make flat-timing`) |
+| clock slew | at most 60 ps at TT (sign-off), 320 ps at SS (SDC) | partition 26.5 ps, top 28.2 ps at TT | partition 33.9 ps, top 34.0 ps at TT; 138.9 ps at SS at a staging gate's clock pin (`make flat-timing`) |
+| SRAM clock pins | ahead of the registers, within the clock slew | 21 to 38 ps ahead at SS (partition) | 17.0 to 56.2 ps ahead at SS and 12.4 to 34.2 ps at FF (partition), 42.6 to 64.2 ps and 24.4 to 28.8 ps (top), slew 25.9 ps at most |
+| SRAM gate enables | setup met at SS | no gates | worst +154.7 ps placed, +154.4 ps routed (`make sram-enables`) |
+| static IR drop | 0.5% partition, 2.5% top | 0.37%, 1.71% | 0.30%, 1.09% |
+| SLVT cells | at most 25% | 22.5%, 1.8% | 18.4%, 1.9% |
+| partition utilization | 63% | 63.1% | 63.0% |
+| cells, synthesized and routed | about 68,000 and 29,000 planned | partition 67,875 and 80,273, top 29,168 and 45,926 | partition 68,343 and 80,321, top 29,202 and 44,727 |
+| wire length | not set | partition 580,256 um, top 602,003 um | partition 581,542 um, top 606,194 um |
+| Schur chain, tone period, per-tone counts | at most 28 cycles, 775 lane cycles, equal to the model | 23, 768, equal | 23, 768, equal (`make targets`) |
+| macros as placed | 52 | 52 | 52 |
+| scan chains | every chain whole, on one clock | 9 chains | 9 chains, partition chains of 1,989 and 1,990 flops, scan shift passes |
+| mutants | 85% and 70% (sign-off bars) | partition 27 of 30, top 30 of 30 | partition 26 of 30 and 19 of 20, top 30 of 30 and 17 of 20 |
+
+The power figures rest on the SRAMs' typical-only views and the fixed per-macro power of the limits, so they are estimates. Still open in release 1.2, each in `tb/pending` or in the record:
+
+- `bench_time`: the twelve bench runs took 136 s under the partition's sign-off command and 154 s under the top's in r053, against the 40 s that the command advises.
+- A gate on the extension core's datapath clock saved a further 10.8 mW a partition (45.4 mW, run r051), but the partition's clock tree behind it made the top's tree builder put the partitions' registers up to 38.6 ps off the top's mean, over the 30 ps that the port budgets allow, so it is not in this release (`runs/20261225_macro_gating.rst`).
+- Mutant survivors: those of release 1.1, listed under Status, and a new one in the partition's draw, `next_tone == 64` stuck at 0 in the extension sequencer, which leaves `running` set after the last tone. `running` is read only where a tone starts, which also requires `next_tone` below 64, and only a start clears `next_tone` and sets `running` again, so the mutant is equivalent. This is argued from the RTL, not proved.
+- The enables of the output and estimate banks' gates are not registered (about nine and seven levels of logic). They meet setup with at least 154 ps at SS.
 
 ## Release 1.0
 
@@ -60,7 +106,7 @@ Every project script passed on both tops: the frozen table against the cone diff
 
 Still open in release 1.1: the bench time (`bench_time`, twelve runs took 132 s in r048 against the 40 s that the sign-off command advises), and the three mutant survivors named above, which release 1.1's draw shares with release 1.0's. The abort sweeps cover each class with one to three seeds, and no sweep aborts with a skipped symbol in the decide pipeline, with `sample_ready` low or with back-pressure on the store links (`runs/20261224_abort_tests.rst`).
 
-## Targets and results
+## Release 1.0 targets and results
 
 Every figure is from the release run r036 at commit 6023501 unless its row names another run. Timing and power figures that touch the SRAMs rest on their typical-only views and are estimates.
 
@@ -88,11 +134,11 @@ Every figure is from the release run r036 at commit 6023501 unless its row names
 
 ## Status
 
-Closed: both levels signed off at one commit (r036) and again in r044 and r048, release 1.1 signed off in r048 at commit 0849caf, the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
+Closed: release 1.2 signed off at both levels in r053 at commit 6346260 with its power goals met, both levels signed off at one commit (r036) and again in r044 and r048, release 1.1 signed off in r048 at commit 0849caf, the frozen outline, the ECO stage at both levels (exercised on real hold misses in r035, -8.7 ps to +11.2 ps), the hand-off views with their read-back, the withdrawn-macro check in CI (seen to fail on `tests/cases/withdrawn/`), and a note per rebanked buffer in `doc/integration.rst`.
 
 Open, each listed in `tb/pending` or in its run record:
 
-- `bench_time`: the ten testbench runs took 128 s under the sign-off command of the partition and 129 s under the top's in r048, against the 40 s it advises, and release 1.1's twelve took 132 s.
+- `bench_time`: the twelve testbench runs took 136 s under the sign-off command of the partition and 154 s under the top's in r053, against the 40 s it advises.
 - Mutant survivors within the mutation bars (`runs/20261224_survivor_proofs.rst`, section Later tests):
   - The drain engine's buffer-free bypass is not caught, since it changes only the partition's drain pauses, which the top absorbs (`runs/20261224_drain_timing.rst`).
   - Of the six survivors of the Schur unit, the load engine, the load queue and the normalizer, the load engine's word count is proved equivalent. The Schur unit's `x_order` mutant is now caught by the bench run `walk` (case `scale_walk`, `runs/20261224_schur_order_case.rst`), and the partition's mutation check catches 27 of 30. Its path was a real difference at the ports, and the RTL has no fault on that case.
@@ -117,7 +163,9 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 | `make signoff` | `make layout`, a whole sign-off run of the partition and then of the top, and then the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make ci` | the checks of a landing (see below) |
 | `make targets` | tone period, per-tone counts, Schur chain and memory bench on the RTL |
-| `make checks-partition`, `make checks-top` | scan shift through every chain, four-state reset check on netlists and RTL, rebanked read paths, flat timing with clock trees, drop estimate |
+| `make checks-partition`, `make checks-top` | scan shift through every chain, four-state reset check on netlists and RTL, rebanked read paths, flat timing with clock trees, drop estimate, SRAM clock gates and their arrivals at SS and FF with the gate check's self-test, and the SRAM gate enables' slack at placement and routed |
+| `make power-classes` | the instance power of the last sign-off run of each level by class, with the fixed macro power of the limits taken out |
+| `make part-picture-gates` | a picture of the SRAM gates beside a column of inverse banks |
 | `make check-floorplan`, `make check-routed` | floorplan, scan and layer targets, and routed slack and router violations against `tb/pending` |
 | `make equiv-partition`, `make equiv-top` | the last netlist of the flow proved equal to the RTL |
 | `make prove-survivors` | the surviving mutants' units against the original RTL in the equivalence checker; fails while any is not proved (1 of 6 proved, see `runs/20261224_survivor_proofs.rst`) |
