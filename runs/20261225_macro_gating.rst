@@ -145,7 +145,8 @@ checks on netlists and RTL, rebanked read paths (+229.6 ps for the inverse
 read, +41.0 ps for the estimate read-modify-write), the partition's drop
 estimate (0.33% and 0.32%), flat timing in both modes with the clock trees,
 the SRAM clock checks at SS and FF with the self-test, the SRAM enables, and
-``make targets``.
+``make targets``. ``make handoff`` then built the 28 files of both levels'
+views on r053's build, and ``make handoff-check`` passed 12 of 12 checks.
 
 The class tables of r053, from ``make power-classes`` on its sign-off runs:
 
@@ -199,10 +200,10 @@ deeper and wider tree (mean latency 241.4 ps against 231.8 ps at SS, clock
 skew 41.1 ps against 23.3 ps). The SRAM paths are not the worst: the inverse
 read has +229.6 ps and the estimate read-modify-write +41.0 ps in ``make
 rebank-paths``.
+
 The picture ``runs/images/partition_sram_gates.png`` shows a column of inverse
 banks with each gate and buffer beside its macro's clock pin, every other cell
 and signal wire left out (``make part-picture-gates``).
-
 
 What was not run
 ----------------
@@ -216,7 +217,9 @@ What was not run
   SRAM clocked after the registers' mean.
 - The datapath gate's saving was measured on r051's partition alone. The top
   was not signed off with it.
-- CI as a whole was rehearsed on a clean clone at commit ae578fa (15 of 15
-  steps in 33 minutes under the load of this session's other runs) and again
-  at @CI_COMMIT@.
+- CI as a whole was rehearsed with an empty HOME on clean clones of commit
+  ae578fa (15 of 15 steps in 33 minutes, beside this session's other runs)
+  and of commit dd5a2eb, which declares the release (15 of 15 steps in 22
+  minutes, 12:45 to 13:07, the longest step the abort sweeps at 1,313 s).
+  The later commits change documents only.
 

@@ -28,7 +28,7 @@ SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, r
 SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 ```
 
-and every project script passed: floorplan and SLVT, routed results, scan shift through every chain, four-state reset checks on netlists and RTL, rebanked read paths, the partition's drop estimate, flat timing with the clock trees, the SRAM clock gates with their self-test and enables, and `make targets`. `make handoff` built 28 views and `make handoff-check` passed 12 of 12 checks @HANDOFF@.
+and every project script passed: floorplan and SLVT, routed results, scan shift through every chain, four-state reset checks on netlists and RTL, rebanked read paths, the partition's drop estimate, flat timing with the clock trees, the SRAM clock gates with their self-test and enables, and `make targets`. `make handoff` built the 28 files of both levels' views on r053's build, and `make handoff-check` passed 12 of 12 checks there (the manifest names 6346260-dirty, since the run's `--record` had renewed `runs/signoff.csv` in that clone).
 
 | target | required | release 1.1 (r048) | release 1.2 (r053) |
 |---|---|---|---|
@@ -48,7 +48,7 @@ and every project script passed: floorplan and SLVT, routed results, scan shift 
 | Schur chain, tone period, per-tone counts | at most 28 cycles, 775 lane cycles, equal to the model | 23, 768, equal | 23, 768, equal (`make targets`) |
 | macros as placed | 52 | 52 | 52 |
 | scan chains | every chain whole, on one clock | 9 chains | 9 chains, partition chains of 1,989 and 1,990 flops, scan shift passes |
-| mutants | 85% and 70% (sign-off bars) | partition 27 of 30, top 30 of 30 | partition 26 of 30 and 19 of 20, top 30 of 30 and 17 of 20 |
+| mutants | 85% and 70% (sign-off bars) | partition 27 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | partition 26 of 30 and 19 of 20, top 30 of 30 and 17 of 20 |
 
 The power figures rest on the SRAMs' typical-only views and the fixed per-macro power of the limits, so they are estimates. Still open in release 1.2, each in `tb/pending` or in the record:
 
@@ -199,4 +199,4 @@ make ci
 
 It runs four groups side by side: the top's testbench with coverage and mutants under the sign-off command, on four jobs; the model's case check, the partition's mutants and `make targets`; the model's abort self-test and the abort sweeps; and both levels at full size through detailed routing and the ECO stage, the withdrawn-macro check on every netlist and DEF, the early sign-off of each placed level, the floorplan checks, the routed-results check and both equivalence proofs. It ends with a line that counts the steps passed and failed, and fails unless all 15 report.
 
-A rehearsal of `.ci/run` on a clean clone of commit 9e90945, with an empty HOME, passed all 20 steps of that commit's CI in 28 minutes (07:01 to 07:29 on 2026-12-25). The present 15 steps were not rehearsed together. Of the steps that changed, `make abort-tests` ran on the main sources (13 of 13 runs passed, 708 s), and both levels' benches passed with twelve runs under the sign-off command (`--only lock,design,bench`, 139 s of runs for the partition and 154 s for the top). Coverage and mutants on twelve runs, the layout group and the whole of CI did not run with these changes.
+Rehearsals of `.ci/run` on clean clones with an empty HOME passed all 20 steps of that time's CI at commit 9e90945 in 28 minutes (07:01 to 07:29 on 2026-12-25), and all 15 present steps at commit ae578fa in 33 minutes (beside other runs) and at commit dd5a2eb, which declares release 1.2, in 22 minutes (12:45 to 13:07). The longest steps were the abort sweeps (1,313 s) and the top's testbench with coverage and mutants (1,181 s).
