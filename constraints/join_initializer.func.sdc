@@ -1,7 +1,7 @@
 # Joining initializer, functional mode
 
 # Core and ring clocks
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -9,9 +9,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+# The sign-off holds clock pins to 60 ps at TT. A BUFx4 edge is 1.52 times slower at SS than at TT
+# (74.1 against 48.7 ps at 23 fF), so the tree is bound to 90 ps at the slow corner.
+set_max_transition -clock_path 90 [all_clocks]
+
 # Scan enable
 # Hold scan_en low, because shift is timed in a mode of its own.
 set_case_analysis 0 [get_ports scan_en]
+
+# Scan inputs
+# The scan flops' Liberty keeps an SI check without a condition beside those on SE, so case analysis
+# on scan_en leaves scan_in to SI timed. Disable that check, since a flop takes D alone while SE is 0.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 # Board drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -75,11 +85,11 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 # request paths are bounded to one core period, so that a held word settles well before the
 # two-flop synchronizer lets the other side sample it.
 # Bound ring-to-core paths without clock latency, since the two trees are unrelated.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 833
 # Drop hold on ring-to-core paths, which the handshake keeps stable while they are sampled.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound core-to-ring paths the same way.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 833
 # Drop hold on core-to-ring paths for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
@@ -89,10 +99,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Bound the wire from rst_n to its first stage to one core period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 833
 # Drop hold on rst_n, whose synchronizer resolves any arrival time.
 set_false_path -hold -from [get_ports rst_n]
 # Bound the wire from ring_rst_n to its first stage the same way.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 833
 # Drop hold on ring_rst_n for the same reason.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -9,6 +9,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+# The sign-off holds clock pins to 60 ps at TT. A BUFx4 edge is 1.52 times slower at SS than at TT
+# (74.1 against 48.7 ps at 23 fF), so the tree is bound to 90 ps at the slow corner.
+set_max_transition -clock_path 90 [all_clocks]
+
 # Scan enable
 # Hold scan_en high, so every scan flop takes its scan input in this mode.
 set_case_analysis 1 [get_ports scan_en]
@@ -73,11 +78,11 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 # The clocks are asynchronous and every crossing goes through a handshake synchronizer. The bound of
 # the functional mode stays, because the wires are the same, and no chain crosses between the clocks.
 # Bound ring-to-core paths without clock latency, since the two trees are unrelated.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 833
 # Drop hold on ring-to-core paths, which the handshake keeps stable while they are sampled.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound core-to-ring paths the same way.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 833
 # Drop hold on core-to-ring paths for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
@@ -87,10 +92,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Bound the wire from rst_n to its first stage as in the functional mode.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 833
 # Drop hold on rst_n, whose synchronizer resolves any arrival time.
 set_false_path -hold -from [get_ports rst_n]
 # Bound the wire from ring_rst_n to its first stage the same way.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 833
 # Drop hold on ring_rst_n for the same reason.
 set_false_path -hold -from [get_ports ring_rst_n]

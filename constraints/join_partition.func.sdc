@@ -3,7 +3,7 @@
 # Times are in ps and capacitances in fF, the units of the standard-cell Liberty.
 source /opt/signoff/sdc.tcl
 
-set period 909
+set period 833
 
 # Clock clk
 create_clock -name clk -period $period [get_ports clk]
@@ -13,9 +13,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+# The sign-off holds clock pins to 60 ps at TT. A BUFx4 edge is 1.52 times slower at SS than at TT
+# (74.1 against 48.7 ps at 23 fF), so the tree is bound to 90 ps at the slow corner.
+set_max_transition -clock_path 90 [all_clocks]
+
 # Mode
 # Hold the scan enable low, so that every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
+
+# Scan inputs
+# The scan flops' Liberty keeps an SI check without a condition beside those on SE, so case analysis
+# on scan_en leaves scan_in to SI timed. Disable that check, since a flop takes D alone while SE is 0.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

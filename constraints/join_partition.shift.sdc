@@ -13,6 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+# The sign-off holds clock pins to 60 ps at TT. A BUFx4 edge is 1.52 times slower at SS than at TT
+# (74.1 against 48.7 ps at 23 fF), so the tree is bound to 90 ps at the slow corner.
+set_max_transition -clock_path 90 [all_clocks]
+
 # Mode
 # Hold the scan enable high, so that every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -17,3 +17,8 @@ reason = "start or abort command, held in the ring clock from the request until 
 [[goal]]
 figure = "power_mw"
 max = 290
+
+# Release 1.3's speed grade, under the specification's ceiling of 0.909 ns
+[[goal]]
+figure = "period_ns"
+max = 0.833

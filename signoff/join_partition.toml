@@ -18,8 +18,8 @@ sdc = ["constraints/join_partition.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5454]
-output_ns = [0.0, 0.5454]
+input_ns = [0.0, 0.4998]
+output_ns = [0.0, 0.4998]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
@@ -52,3 +52,8 @@ reason = "scan flops and chains are inserted after synthesis, so scan_en is held
 [[goal]]
 figure = "power_mw"
 max = 66
+
+# Release 1.3's speed grade, under the specification's ceiling of 0.909 ns
+[[goal]]
+figure = "period_ns"
+max = 0.833

@@ -45,7 +45,7 @@ abort-tests: $(TESTS_BUILD)/files.f
 	  echo "abort-tests: $$family, seed $$seed"; \
 	  start=$$(date +%s); \
 	  $(call simulate,$<,join_initializer_tb,$$seed) \
-	    +test=abort_sweep +family=$$family +seed=$$seed +period_ns=0.909 > $$log 2>&1; \
+	    +test=abort_sweep +family=$$family +seed=$$seed +period_ns=0.833 > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \

@@ -30,6 +30,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 balance_sram_gates $attached clk 20.0 45.0 8.0 3
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/6_cts.skew.rpt

@@ -73,7 +73,8 @@ proc set_wires {} {
 }
 
 # Open the database of an earlier stage with the functional constraints
-# The flow leaves the scan enable free, so that shift paths are timed and repaired for hold too.
+# The flow leaves the scan enable free and times the scan inputs again, so that shift paths are
+# repaired for hold too.
 proc open_stage {name {tree_built 0}} {
   global results
   read_libraries
@@ -81,6 +82,7 @@ proc open_stage {name {tree_built 0}} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
   set_cell_rules
   set_wires
 }
@@ -194,11 +196,12 @@ proc repair_setup {} {
   cap_slvt_share $slvt_cap
 }
 
-# Clock pins of the registers that the input ports feed, through their port buffers
+# Clock pins of the registers that the functional input ports feed, through their port buffers
 proc port_register_clocks {} {
   set clocks {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en}} continue
+    if {[string match scan_in* [$bterm getName]]} continue
     set pending [list [$bterm getNet]]
     while {[llength $pending]} {
       set pending [lassign $pending net]

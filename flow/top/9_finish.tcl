@@ -6,6 +6,7 @@ open_stage 8_eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 set_propagated_clock [all_clocks]
 
 # Fill every row gap and join the new cells to the supplies

@@ -68,13 +68,15 @@ proc set_wires {} {
 }
 
 # Open the database of an earlier stage with the functional constraints
-# The flow leaves the scan enable free, so that shift paths are timed and repaired for hold too.
+# The flow leaves the scan enable free and times the scan inputs again, so that shift paths are
+# repaired for hold too.
 proc open_stage {name} {
   global results
   read_libraries
   read_db $results/$name.odb
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
   set_cell_rules
   set_wires
 }
