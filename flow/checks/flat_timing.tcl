@@ -27,13 +27,15 @@ foreach file [list $::env(FLAT_CLOCK_TREE) $sdc_file $top_netlist $top_spef $par
 }
 file mkdir $reports
 
-# Read the cells and SRAMs at both corners
-# The SRAMs have one typical view, which serves both corners.
+# Read the cells and SRAMs at the slow, fast and typical corners
+# The SRAMs have one typical view, which serves every corner. The typical corner is read for the
+# clock slew alone.
+set session_start [clock seconds]
 set channel [open $macro_list]
 set macros [split [string trim [read $channel]] "\n"]
 close $channel
-define_corners slow fast
-foreach {corner code} {slow SS fast FF} {
+define_corners slow fast typical
+foreach {corner code} {slow SS fast FF typical TT} {
   foreach vt $vt_list {
     foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
@@ -81,7 +83,7 @@ foreach path $partitions {
 puts "flat timing $mode: linked $top with [llength $partitions] partitions"
 
 # Read the top's parasitics and each partition copy's, for each corner
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   read_spef -corner $corner $top_spef
   foreach path $partitions {
     read_spef -corner $corner -path $path $partition_spef
@@ -121,9 +123,24 @@ if {[llength $missing]} {
   fail "[llength $missing] loaded drivers without parasitics"
 }
 
-# Time with the built clock tree
+# Time with the built clock tree, and record each clock's slew bound as the constraints set it
+# The timer keeps the bound but offers no query for it, so set_max_transition is wrapped while the
+# constraints are read.
 set ::clock_tree_built 1
+set clock_slew_bounds {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    foreach clock [lindex $args end] {
+      dict set ::clock_slew_bounds [get_name $clock] [lindex $args end-1]
+    }
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
 read_sdc $sdc_file
+rename set_max_transition {}
+rename sdc_set_max_transition set_max_transition
+puts "flat timing $mode: constraints read in [expr {[clock seconds] - $session_start}] s, clock-path slew bounds: [expr {[dict size $clock_slew_bounds] ? $clock_slew_bounds : "none"}]"
 
 # Derate every SRAM by 10%, since each has only a typical view
 # The top's constraints name only its own macro, and the partitions' macros need the same.
@@ -133,6 +150,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Measure the clock trees across the hierarchy
 set tree_corners {slow fast}
+set slew_corners {slow fast typical}
 source $::env(FLAT_CLOCK_TREE)
 
 # Report the worst setup and hold slack of each corner, with the ports and without them
@@ -166,7 +184,15 @@ foreach paths {all internal} {
     }
   }
 }
+puts "flat timing $mode: session took [expr {[clock seconds] - $session_start}] s"
+set problems {}
+if {$tree_failed} {
+  lappend problems "clock figures missing or clock slew over its bound (see $reports/$mode.clocks.rpt)"
+}
 if {$failed} {
-  fail "negative slack or no paths, see $reports/$mode.*.internal.*.rpt"
+  lappend problems "negative slack or no paths (see $reports/$mode.*.internal.*.rpt)"
+}
+if {[llength $problems]} {
+  fail [join $problems ", and "]
 }
 puts "flat timing $mode: PASS"
