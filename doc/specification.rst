@@ -469,6 +469,15 @@ clk domain and run through the top's own flops and then partitions 0, 1, 2
 and 3 in order, eight chains in each partition. Chain 8 is in the ring_clk
 domain. No chain mixes clocks.
 
+Release 1.3's SDCs bound the slew on clock paths at 90 ps in every mode of
+both levels (``set_max_transition -clock_path``). The bound is the sign-off's
+60 ps at TT taken to the slow corner. A BUFx4 edge is 1.52 times slower at SS
+than at TT (74.1 against 48.7 ps at 23 fF), so 60 ps at TT is about 90 ps at
+SS. The sign-off's electrical check holds every clock pin to the bound, and
+``make flat-timing`` reads the slew at every pin of the clock trees (buffers,
+gates, muxes and clock pins) across both levels at each corner and mode, and
+fails where one is over. The trees are built to meet the bound at SS.
+
 Clock gates use the ICGx1_ASAP7_75t_R cell behind the ``join_clock_gate``
 wrapper, with ``scan_en`` on the test enable. The wrapper takes its domain's
 synchronized reset into the enable, so a gate is open while its domain is in
@@ -870,8 +879,10 @@ layouts, release 1.0 clocked the partition's macros
 macros 21 to 26 ps and 14 to 19 ps. The slew at every macro clock pin is 25.9
 ps or less at SS and 14.5 ps or less at FF. The staging gates stand farther
 from their tree nets than the partition's, and ``make flat-timing`` reads up
-to 138.9 ps of slew at a staging gate's clock pin at SS, within the SDC's
-320 ps.
+to 138.9 ps of slew at a staging gate's clock pin at SS. Release 1.2's SDCs
+set no bound on clock-path slew, and that figure was judged only against the
+flat timing script's own default limit of 320 ps. It is over the 90 ps that
+release 1.3's SDCs set (section Clocks and modes).
 
 ===========  ==========================  ========  ========  ========  ========  ========  ========
 level        SRAM                        gate SS   SRAM SS   lead SS   gate FF   SRAM FF   lead FF
@@ -1024,7 +1035,9 @@ reset runs                               each reset alone in mid-traffic, both t
                                          the minimum length, and an access in the first
                                          cycle after each reset ends
 flat timing                              the top with the partitions' parasitics, across
-                                         the hierarchy
+                                         the hierarchy, and the slew at every clock-tree
+                                         pin against the SDCs' 90 ps at each corner and
+                                         mode
 floorplan and scan check                 utilization, keep-out (no instance or M1 to M4
                                          shape in it), pin sides, macro orientation, chains
                                          and routing layers, seen to fail once
