@@ -468,3 +468,76 @@ rows stay as a record of the review.
      - The section Clocks and modes describes the gated units, the enable
        and what a closed gate keeps.
      - This review.
+
+Release 1.3
+-----------
+
+Release 1.3 moves both levels from 909 ps to 833 ps. One reviewer who had no
+part in the plan read the requirements, the plan with its release 1.3
+section, and the released specification, constraints, sign-off
+configurations, partition flow scripts, run records and the kit's Liberty.
+Nothing was run for the review. The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The plan closed the estimate read-modify-write with a faster adder
+       alone. No third cycle is possible, because all samples of a tone go to
+       one single-port bank and a read two cycles later would meet the write,
+       so the bank's output must reach its input in one cycle. Uncertainty,
+       the macro's input setup and its derated access time leave 518 ps of
+       the period (833 - 25 - 50 - 218 x 1.10), against 553 ps used in r053.
+       The partition's hold repair sets 70 ps of hold uncertainty on the
+       SRAM clocks, which pads the write data (r049 found five hold buffers
+       on that path).
+     - serious
+     - The repair's SRAM hold uncertainty is re-derived from extracted hold
+       on the gated clocks, and estimate banks 1 and 3 are led more at FF,
+       since the lead cancels on the read-modify-write itself. Only then is
+       the adder placed between the bank's pins.
+     - ``make rebank-paths`` printing the hold buffers on the worst path
+       before and after, and the sign-off's slack check at 833 ps (run
+       @RUN@).
+   * - 39
+     - Raising the partition's minimum input delay removes only about one of
+       the six hold buffers on ``sample_data``. The chains come mainly from
+       the 40 ps of port-register hold uncertainty that the partition's hold
+       repair sets (the SDC has 10). The top's registers are clocked about
+       31 ps ahead of the partition's at FF, so a derived minimum delay is 5
+       to 20 ps and the input class stays near -20 ps.
+     - serious
+     - The repair's port uncertainty is re-derived from extraction, the
+       minimum delays are derived for each port group from the flat paths in
+       both modes, and flat hold at FF is the proof.
+     - The flat timing script's hold at FF in both modes, and the count of
+       hold buffers on the partition's inputs before and after (run @RUN@).
+   * - 40
+     - The new clock-path transition bound of 90 ps at SS fails on the
+       staging gates, whose clock pins read 138.9 ps at SS in r053, and the
+       plan fixed nothing there. With the bound in the SDC, the sign-off's
+       electrical check fails the top as well as the project's own check.
+     - serious
+     - Each staging gate's clock pin is driven from a buffer beside it or
+       hung on a nearer tree net, the top's tree stage checks the slew at SS,
+       and the staging leads are set again after.
+     - The sign-off's electrical check at the top, and the flat timing
+       script's clock-pin slew at every corner and mode (run @RUN@).
+   * - 41
+     - More configuration moves with the period than the goal. Both design
+       files still gave 0.909 ns for the bench's clock and the workload
+       clock, which the power check holds within 1% of the SDC's period, so
+       power failed at both levels at 833 ps. The partition's
+       ``[[timing.port]]`` entries bound the SDC's minimum (0) and maximum
+       (545.4 ps) delays, so a raised minimum or a smaller top share failed
+       the sdc check.
+     - minor
+     - The SDCs, both design files and the partition's port entries move
+       together.
+     - The sign-off's power and sdc checks at both levels (run @RUN@).
