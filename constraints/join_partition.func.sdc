@@ -48,15 +48,18 @@ set_load 4 [all_outputs]
 # costs about 55 ps of clock to output, 80 ps of buffered wire, 30 ps of skew between the
 # two trees and 25 ps of uncertainty. The top keeps 60% of the period, which also covers
 # the detours round the keep-out, and the partition gets the rest for its port buffer and
-# the wire to its port register. The minimum delays are 0, so that the partition meets
-# hold at its input registers without help from the wires at the top.
+# the wire to its port register.
+# An input's minimum delay is the earliest arrival of its group in flat timing at FF on
+# release 1.2's layout, counted from the partition's registers without the top tree's
+# lateness, rounded down to 5 ps (sample 48, load 28, drain_ready 33, control 33, reset 27 and
+# scan 36 ps). Outputs keep 0, which the top's own hold repair covers.
 set outside [at_mean_arrival clk]
 set top_share [expr {0.6 * $period}]
 
 # Sample port
 set sample_inputs [get_ports {sample_valid sample_data* sample_line* sample_tone* sample_sign_line sample_sign_join sample_first}]
 set_input_delay {*}$outside -max $top_share $sample_inputs
-set_input_delay {*}$outside -min 0 $sample_inputs
+set_input_delay {*}$outside -min 45 $sample_inputs
 set_output_delay {*}$outside -max $top_share [get_ports sample_ready]
 set_output_delay {*}$outside -min 0 [get_ports sample_ready]
 
@@ -64,14 +67,14 @@ set_output_delay {*}$outside -min 0 [get_ports sample_ready]
 set load_inputs [get_ports {load_req_ready load_valid load_data* load_exp*}]
 set load_outputs [get_ports {load_req_valid load_req_tone* load_req_row* load_req_half}]
 set_input_delay {*}$outside -max $top_share $load_inputs
-set_input_delay {*}$outside -min 0 $load_inputs
+set_input_delay {*}$outside -min 25 $load_inputs
 set_output_delay {*}$outside -max $top_share $load_outputs
 set_output_delay {*}$outside -min 0 $load_outputs
 
 # Drain link
 set drain_outputs [get_ports {drain_valid drain_data* drain_tone* drain_row* drain_half drain_exp*}]
 set_input_delay {*}$outside -max $top_share [get_ports drain_ready]
-set_input_delay {*}$outside -min 0 [get_ports drain_ready]
+set_input_delay {*}$outside -min 30 [get_ports drain_ready]
 set_output_delay {*}$outside -max $top_share $drain_outputs
 set_output_delay {*}$outside -min 0 $drain_outputs
 
@@ -79,16 +82,16 @@ set_output_delay {*}$outside -min 0 $drain_outputs
 set control_inputs [get_ports {ctl_join_line* ctl_pilot_code* ctl_start}]
 set control_outputs [get_ports {ctl_busy ctl_done ctl_flag ctl_flag_tone*}]
 set_input_delay {*}$outside -max $top_share $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min 30 $control_inputs
 set_output_delay {*}$outside -max $top_share $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
 # Reset
 set_input_delay {*}$outside -max $top_share [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max $top_share [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 35 [get_ports scan_in*]
 set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

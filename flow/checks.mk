@@ -30,7 +30,7 @@ FLAT_VT ?= LVT RVT SLVT
 CHECK_DIR_partition = $(CHECK_BUILD)/partition
 CHECK_DIR_top = $(CHECK_BUILD)/top
 
-.PHONY: scan-shift-partition scan-shift-top reset-check-partition reset-check-partition-rtl \
+.PHONY: path-classes scan-shift-partition scan-shift-top reset-check-partition reset-check-partition-rtl \
   reset-check-top reset-check-top-rtl flat-timing rebank-paths ir-estimate checks-partition checks-top
 
 # Cell models of every threshold flavour
@@ -143,6 +143,20 @@ rebank-paths: $(PART_RESULTS)/9_finish.odb $(CHECKS)/rebank_paths.tcl
 	@$(PART_ENV) REBANK_DB=$< REBANK_SPEF=$(PART_RESULTS)/$(PART_DESIGN).spef REBANK_REPORTS=$(CHECK_DIR_partition) \
 	  $(call place_route,$(CHECKS)/rebank_paths.tcl,$(CHECK_DIR_partition)/rebank.log); \
 	  status=$$?; grep "^rebank" $(CHECK_DIR_partition)/rebank.log; exit $$status
+
+# Setup at SS and hold at FF of each level's final layout by path class, for the run records
+path-classes: $(PART_RESULTS)/9_finish.odb $(TOP_RESULTS)/9_finish.odb $(CHECKS)/path_classes.tcl
+	@mkdir -p $(CHECK_DIR_partition) $(CHECK_DIR_top)
+	@for corner in slow fast; do \
+	  $(PART_ENV) CLASS_LEVEL=partition CLASS_CORNER=$$corner CLASS_WINDOW=100 CLASS_DB=$(PART_RESULTS)/9_finish.odb \
+	    CLASS_SPEF=$(PART_RESULTS)/$(PART_DESIGN).spef CLASS_REPORTS=$(CHECK_DIR_partition) \
+	    $(call place_route,$(CHECKS)/path_classes.tcl,$(CHECK_DIR_partition)/path_classes_$$corner.log) || exit 1; \
+	  grep "^path classes" $(CHECK_DIR_partition)/path_classes_$$corner.log; \
+	  $(TOP_ENV) CLASS_LEVEL=top CLASS_CORNER=$$corner CLASS_WINDOW=100 CLASS_DB=$(TOP_RESULTS)/9_finish.odb \
+	    CLASS_SPEF=$(TOP_RESULTS)/$(TOP_DESIGN).spef CLASS_REPORTS=$(CHECK_DIR_top) \
+	    $(call place_route,$(CHECKS)/path_classes.tcl,$(CHECK_DIR_top)/path_classes_$$corner.log) || exit 1; \
+	  grep "^path classes" $(CHECK_DIR_top)/path_classes_$$corner.log; \
+	done
 
 # Static drop estimate of the partition's grid, with the workload's instance power of the last sign-off run if there is one
 IR_POWER ?= $(wildcard $(CHECKS_ROOT)/build/signoff/join_partition/power/instances.tsv)

@@ -149,12 +149,63 @@ proc set_sram_gate_level {inst gate leaf levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set feed [tree_parent $feed]
   }
-  set clock_pin [$gate findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    $clock_pin disconnect
-  }
-  $clock_pin connect $feed
+  set_sram_gate_net $inst $gate $feed
   return $feed
+}
+
+# Buffers between a tree net and a clock pin, in the order from the pin back to the tree
+proc feed_chain {inst pin_name prefix} {
+  set chain {}
+  set net [[$inst findITerm $pin_name] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Join a clock pin to a tree net directly or through buffers of one master spaced at most 50 um apart
+# A gate hung on the tree net above its SRAM's nearest registers had a wire of up to 113 um and 116 ps
+# of slew at SS, so the balance below looks for a nearer net, and a far one gets buffers.
+proc build_feed_chain {inst pin_name feed prefix master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [$inst findITerm $pin_name]
+  foreach buffer [feed_chain $inst $pin_name $prefix] {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+
+  # Space the buffers evenly from the tree net's driver to the pin
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+  } else {
+    set x $pin_x
+    set y $pin_y
+  }
+  set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+  set count [expr {max(0, int(ceil($distance / 50.0)) - 1)}]
+  set net $feed
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block clknet_[string range $prefix 7 end]_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $pin connect $net
 }
 
 # Mean rising arrival at the clock pins of every register of a clock, late and early
@@ -178,42 +229,72 @@ proc register_arrivals {clock} {
   return [list [expr {$late / $count}] [expr {$early / $count}]]
 }
 
-# Level whose leads lie nearest the window
-# A late SRAM clock takes from the hold window of its inputs, so a level that leads at the fast
-# corner is kept if there is one.
-proc nearest_sram_gate_level {leads min_lead max_lead min_fast_lead} {
-  set best ""
-  set best_distance inf
-  dict for {level figures} $leads {
-    lassign $figures lead fast_lead
-    set distance [expr {$lead < $min_lead ? $min_lead - $lead : max(0.0, $lead - $max_lead)}]
-    if {$fast_lead < $min_fast_lead} {
-      set distance [expr {$distance + 1000.0 + $min_fast_lead - $fast_lead}]
+# Nets of a clock tree below its root, each with its driving buffer's output pin and place
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] found x y
+      lappend nets [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $x $y]
     }
-    if {$distance < $best_distance} {
-      set best $level
-      set best_distance $distance
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_sram* [$inst getName]] || \
+          [string match clkbuf_partition* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
     }
   }
-  return $best
+  return $nets
 }
 
-# Move each gate up or down the tree until its SRAM is clocked a little ahead of the registers
-# A level holds when the SRAM's clock pin leads the mean register arrival by min_lead to max_lead ps
-# at the slow corner and by min_fast_lead ps or more at the fast corner, where hold is checked.
-# Where neither of two neighbouring levels holds, the gate takes the nearer of the two.
-proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead levels} {
-  set level_of {}
-  set leads {}
+# Tree net that feeds a gate, at the start of its chain
+proc sram_feed_net {inst gate} {
+  set prefix clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set chain [feed_chain $gate CLK $prefix]
+  if {[llength $chain]} {
+    return [[[lindex $chain end] findITerm A] getNet]
+  }
+  return [[$gate findITerm CLK] getNet]
+}
+
+# Hang each gate on the tree net nearest to it that clocks its SRAM a little ahead of the registers
+# A gate holds when its SRAM's clock pin leads the mean register arrival by min_lead to max_lead ps at
+# the slow corner and by min_fast_lead ps or more at the fast corner, where hold is checked. Each round
+# asks for the arrival that would put the lead mid-window, and takes the nearest tree net that gives it
+# within 12 ps, counting about 18 ps at SS for each buffer that a far net's chain needs, among the nets
+# whose drivers lie within max_distance um. A gate that does not settle keeps the best net that it was
+# tried on.
+proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_distance 1e9}} {
+  set target [expr {($min_lead + $max_lead) / 2.0}]
+  set chain_delay 18.0
+  set roots {}
   dict for {inst entry} $attached {
-    dict set level_of $inst $levels
+    dict set roots [[lindex $entry 1] getName] [lindex $entry 1]
   }
   set settled {}
-  for {set round 1} {$round <= 6} {incr round} {
+  set best {}
+  for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
     lassign [register_arrivals $clock] mean fast_mean
     puts [format "sram clocks: round %d, registers of %s at %.1f ps (slow) and %.1f ps (fast) on average" \
       $round $clock $mean $fast_mean]
+    set candidates {}
+    dict for {name root} $roots {
+      foreach entry [tree_nets $root] {
+        lassign $entry net pin x y
+        lappend candidates [list $net [get_property [get_pins $pin] arrival_max_rise] $x $y]
+      }
+    }
     set moved 0
     dict for {inst entry} $attached {
       if {[dict exists $settled $inst]} continue
@@ -221,38 +302,80 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead levels} 
       set pin [get_pins "[$inst getName]/clk"]
       set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
       set fast_lead [expr {$fast_mean - [get_property $pin arrival_min_rise]}]
-      set level [dict get $level_of $inst]
-      dict set leads $inst $level [list $lead $fast_lead]
-      puts [format "sram clocks: round %d, %s at level %d leads by %.1f ps (slow) and %.1f ps (fast)" $round \
-        [$inst getName] $level $lead $fast_lead]
-      set next $level
-      if {($lead < $min_lead || $fast_lead < $min_fast_lead) && $level < 8} {
-        set next [expr {$level + 1}]
-      } elseif {$lead > $max_lead && $level > 1} {
-        set next [expr {$level - 1}]
+      set feed [sram_feed_net $inst $gate]
+      puts [format "sram clocks: round %d, %s on %s leads by %.1f ps (slow) and %.1f ps (fast)" $round \
+        [$inst getName] [$feed getName] $lead $fast_lead]
+      set miss [expr {$lead < $min_lead ? $min_lead - $lead : max(0.0, $lead - $max_lead)}]
+      if {$fast_lead < $min_fast_lead} {
+        set miss [expr {$miss + 1000.0 + $min_fast_lead - $fast_lead}]
       }
-      if {$next == $level} {
+      if {![dict exists $best $inst] || $miss < [lindex [dict get $best $inst] 0]} {
+        dict set best $inst [list $miss $feed]
+      }
+      if {$miss == 0.0} {
         dict set settled $inst 1
         continue
       }
-      if {[dict exists $leads $inst $next]} {
-        set level [nearest_sram_gate_level [dict get $leads $inst] $min_lead $max_lead $min_fast_lead]
+
+      # Ask for an earlier or later tree net by what the lead misses
+      set driver [$feed getFirstOutput]
+      set arrival 0.0
+      if {$driver ne "NULL"} {
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      }
+      set shift [expr {$target - $lead}]
+      if {$fast_lead < $min_fast_lead} {
+        set shift [expr {max($shift, 1.5 * ($min_fast_lead - $fast_lead))}]
+      }
+      lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set chain_now [llength [feed_chain $gate CLK clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]]]
+      set choice ""
+      set choice_cost inf
+      foreach candidate $candidates {
+        lassign $candidate net net_arrival x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $max_distance} continue
+        set chain [expr {max(0, int(ceil($distance / 50.0)) - 1)}]
+        set error [expr {abs($net_arrival - $arrival + $chain_delay * ($chain - $chain_now) + $shift)}]
+        set cost [expr {$error <= 12.0 ? $distance : 1e12 + $error}]
+        if {$cost < $choice_cost} {
+          set choice $net
+          set choice_cost $cost
+        }
+      }
+      if {$choice eq "" || [$choice getName] eq [$feed getName]} {
         dict set settled $inst 1
-      } else {
-        set level $next
+        continue
       }
-      if {$level != [dict get $level_of $inst]} {
-        set_sram_gate_level $inst $gate $leaf $level
-        dict set level_of $inst $level
-        incr moved
-      }
+      set_sram_gate_net $inst $gate $choice
+      incr moved
     }
     if {$moved == 0} break
   }
-  if {$moved} {
-    error "sram clocks: the gate levels did not settle"
+
+  # Put each gate that did not settle back on its best net
+  set restored 0
+  dict for {inst entry} $attached {
+    if {[dict exists $settled $inst]} continue
+    lassign [dict get $best $inst] miss net
+    set_sram_gate_net $inst [lindex $entry 0] $net
+    incr restored
   }
-  return $level_of
+  if {$restored} {
+    estimate_parasitics -placement
+  }
+  dict for {inst figures} $best {
+    puts [format "sram clocks: %s settled on %s, %.1f ps outside the window" [$inst getName] \
+      [[lindex $figures 1] getName] [lindex $figures 0]]
+  }
+}
+
+# Feed a gate from a given tree net
+proc set_sram_gate_net {inst gate net} {
+  set strong [[[[[[$inst findITerm clk] getNet] getFirstOutput] getInst] getMaster] getName]
+  build_feed_chain $gate CLK $net clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]] \
+    [[ord::get_db] findMaster [string map {BUFx12f BUFx6f} $strong]]
 }
 
 # Gate behind an SRAM's clock buffer
@@ -297,4 +420,41 @@ proc check_sram_clocks {masters buffer_pattern} {
     error "sram clocks: an SRAM clock pin is not driven through its own gate and buffer"
   }
   puts "sram clocks: every SRAM clocked through its own gate and buffer"
+}
+
+# Clock-path slew bound of an SDC, in ps
+proc sdc_clock_slew_limit {sdc_file} {
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $text -> limit]} {
+    error "sram clocks: $sdc_file sets no clock-path transition"
+  }
+  return $limit
+}
+
+# Check the slew at every pin between the tree and each SRAM at the slow corner
+proc check_sram_clock_slew {masters limit} {
+  set worst 0.0
+  set worst_pin ""
+  foreach inst [sram_insts $masters] {
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set gate [sram_gate_of $inst]
+    set names [list [$inst getName]/clk [$buffer getName]/A [$gate getName]/CLK]
+    set prefix clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+    foreach feed_buffer [feed_chain $gate CLK $prefix] {
+      lappend names [$feed_buffer getName]/A
+    }
+    foreach name $names {
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  puts [format "sram clocks: largest slew %.1f ps at %s, limit %.1f ps" $worst $worst_pin $limit]
+  if {$worst > $limit} {
+    error [format "sram clocks: slew %.1f ps at %s is over the clock-path limit of %.1f ps" $worst $worst_pin $limit]
+  }
 }

@@ -15,11 +15,44 @@ sdc = ["constraints/join_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/join_partition.shift.sdc"]
 
+# Port budgets: the top keeps 60% of 833 ps, and each input group's minimum delay is its own
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.4998]
+input_ns = [0.045, 0.4998]
 output_ns = [0.0, 0.4998]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "load_*"
+modes = ["func"]
+input_ns = [0.025, 0.4998]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "drain_ready"
+modes = ["func"]
+input_ns = [0.030, 0.4998]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.030, 0.4998]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.025, 0.4998]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
@@ -27,8 +60,48 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.045, 6.0]
 output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "load_*"
+modes = ["shift"]
+input_ns = [0.025, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "drain_ready"
+modes = ["shift"]
+input_ns = [0.030, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.030, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.025, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.035, 6.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"

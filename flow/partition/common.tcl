@@ -226,16 +226,16 @@ proc port_register_clocks {} {
 }
 
 # Repair hold, asking the SRAMs' inputs and the input port registers for more than the rest
-# The router's estimates put the SRAM clocks up to 53 ps, and the port registers' clocks up to
-# 25 ps, earlier against their launch than extraction does, so those paths get 60 ps and 30 ps
-# more hold uncertainty while they are repaired.
+# On release 1.2's layout the router's estimates read hold at FF up to 21.0 ps better than sign-off at
+# the SRAM inputs (estimate bank 1, global routes) and up to 17.6 ps better at the input registers
+# (ctl_*, placement), so those paths get 25 ps and 22 ps of hold uncertainty while they are repaired.
 proc repair_hold {} {
   global slvt_cap
   set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 6}]
   set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
   set port_clocks [get_pins [port_register_clocks]]
-  set_clock_uncertainty -hold 70 $sram_clocks
-  set_clock_uncertainty -hold 40 $port_clocks
+  set_clock_uncertainty -hold 25 $sram_clocks
+  set_clock_uncertainty -hold 22 $port_clocks
   repair_timing -hold -hold_margin $margin
   unset_clock_uncertainty -hold $sram_clocks
   unset_clock_uncertainty -hold $port_clocks

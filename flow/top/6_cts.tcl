@@ -6,23 +6,28 @@ open_stage 5_place
 set block [ord::get_db_block]
 source [file dirname $::env(FLOW_DIR)]/sram_clocks.tcl
 
-# Take the staging SRAMs' clock gates off the clock before the tree is built
+# Take the staging SRAMs' clock gates and the partitions' clk pins off the clock before the tree is built
 set sram_gates [detach_sram_gates $staging_macro]
+set partition_pins [detach_partition_pins]
 
 # Estimate clock wires on M5 rather than the platform's mean, which is far more resistive
 set_wire_rc -clock -layer M5
 
-# Build the trees of clk and ring_clk, with a bounded skew
-# The builder balances each partition's clk pin against the registers with the partition's own tree
-# delay (max_clock_tree_path in its view) taken in.
+# Build the trees of clk and ring_clk for the top's registers, with a bounded skew
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUFx4_ASAP7_75t_$primary_tag \
   BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
 # Hang each gate with its SRAM's buffer on the tree above the SRAM's nearest registers
-# Release 1.0 clocked the staging SRAMs 21 to 26 ps ahead of the top's registers' mean at SS and 14
-# to 19 ps at FF. Gate and buffer move until each SRAM leads by 15 to 45 ps at SS and by 8 ps or more at FF.
+# Below 18 ps of lead at FF every input of an SRAM needs hold buffers for its 50 ps window. The gate
+# then moves to the nearest tree net that has its SRAM lead by 15 to 60 ps at SS and by 18 ps or more
+# at FF.
 set attached [attach_sram_gates $sram_gates BUFx12f_ASAP7_75t_$primary_tag 3]
+
+# Hang each partition's clk pin on the tree through a buffer of its own
+# Its registers must lie within 30 ps of the top's mean, which the port budgets allow between the two
+# trees. Each pin starts six levels above its nearest registers, about its own tree's delay.
+set attached_partitions [attach_partition_pins $partition_pins BUFx12_ASAP7_75t_$primary_tag 6]
 detailed_placement
 
 # Time the port budgets from the built trees
@@ -32,7 +37,12 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 set_propagated_clock [all_clocks]
-balance_sram_gates $attached clk 15.0 45.0 8.0 3
+# Hang the staging gates only on nets within 60 um, since a longer chain of feed buffers crosses the
+# partitions and is legalized far from its line.
+balance_sram_gates $attached clk 15.0 60.0 18.0 60.0
+balance_partition_levels $attached_partitions slow 6
+balance_partition_pins slow BUFx12_ASAP7_75t_$primary_tag
+detailed_placement
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one, then legalize
@@ -55,4 +65,5 @@ if {$imbalance > 30.0} {
 
 report_stage_timing 6_cts
 check_sram_clocks $staging_macro BUFx12f*
+check_sram_clock_slew $staging_macro [sdc_clock_slew_limit $::env(SDC_FUNC)]
 save_stage 6_cts

@@ -212,3 +212,165 @@ proc report_partition_balance {corner} {
   }
   return $worst
 }
+
+# Take the partitions' clk pins off the clock before the tree is built
+# The builder balanced each pin by the view's own tree delay, and from one placement to the next it
+# reached the pins 80 ps later and made the top's tree as much deeper, with port registers up to 68 ps
+# off the mean at FF. The tree is built for the top's registers alone, and the pins are hung after.
+proc detach_partition_pins {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "join_partition"} continue
+    set pin [$inst findITerm clk]
+    dict set detached $inst [$pin getNet]
+    $pin disconnect
+  }
+  if {[llength $detached] == 0} {
+    error "balance: no partition placed"
+  }
+  return $detached
+}
+
+# Hang each partition's clk pin through buffers of its own on the tree above its nearest registers
+proc attach_partition_pins {detached buffer_master levels} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  set attached {}
+  dict for {inst root} $detached {
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance inf
+    foreach leaf [leaf_nets $root] {
+      lassign $leaf net registers
+      foreach register $registers {
+        lassign [$register getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "balance: no register leaf for [$inst getName]"
+    }
+    dict set attached $inst [list $master $best]
+    set_partition_level $inst $master $best $levels
+  }
+  return $attached
+}
+
+# Feed a partition from the given number of buffer levels above a register leaf
+proc set_partition_level {inst master leaf levels} {
+  set feed $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set feed [tree_parent $feed]
+  }
+  build_feed_chain $inst clk $feed clkbuf_partition_feed_[string map {. _} [$inst getName]] $master
+}
+
+# Move each partition up or down the tree until its registers lie no later than the top's mean
+# and less than one level early
+proc balance_partition_levels {attached corner levels} {
+  set level_of {}
+  dict for {inst entry} $attached {
+    dict set level_of $inst $levels
+  }
+  set settled {}
+  set tried {}
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set offsets [partition_offsets $corner]
+    set moved 0
+    dict for {inst entry} $attached {
+      if {[dict exists $settled $inst]} continue
+      lassign $entry master leaf
+      set level [dict get $level_of $inst]
+      set offset [dict get $offsets [$inst getName]]
+      dict set tried $inst $level $offset
+      puts [format "balance: round %d, %s at level %d, registers %+.1f ps from the top's mean" $round [$inst getName] $level $offset]
+      set next $level
+      if {$offset > 5.0} {
+        set next [expr {$level + 1}]
+      } elseif {$offset < -35.0 && $level > 1} {
+        set next [expr {$level - 1}]
+      }
+      if {$next == $level || [dict exists $tried $inst $next]} {
+        # Keep the latest level that is not late
+        set best $level
+        dict for {candidate value} [dict get $tried $inst] {
+          set best_value [dict get $tried $inst $best]
+          if {($value <= 5.0 && ($best_value > 5.0 || $value > $best_value))} {
+            set best $candidate
+          }
+        }
+        dict set settled $inst 1
+        set next $best
+      }
+      if {$next != $level} {
+        set_partition_level $inst $master $leaf $next
+        dict set level_of $inst $next
+        incr moved
+      }
+    }
+    if {$moved == 0} break
+  }
+  if {$moved} {
+    error "balance: the partition levels did not settle"
+  }
+  return $level_of
+}
+
+# Delay each partition's clk pin until its registers lie within a few ps of the top's mean
+# A tree level is about 40 ps at SS and a buffer beside the pin about 15 ps, so one is added to each
+# partition that is more than 10 ps early, until none is.
+proc balance_partition_pins {corner buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set offsets [partition_offsets $corner]
+    set moved 0
+    dict for {name offset} $offsets {
+      if {$offset >= -10.0} continue
+      set inst [$block findInst $name]
+      set pin [$inst findITerm clk]
+      set net [$pin getNet]
+      lassign [$pin getAvgXY] found x y
+      set buffer [odb::dbInst_create $block $master clkbuf_partition_[string map {. _} $name]_$round]
+      set delayed [odb::dbNet_create $block clknet_partition_[string map {. _} $name]_$round]
+      $delayed setSigType CLOCK
+      $pin disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $pin connect $delayed
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "balance: %s registers %+.1f ps from the top's mean, buffer %d added at its clk pin" $name $offset $round]
+      incr moved
+      incr added
+    }
+    if {$moved == 0} break
+  }
+  return $added
+}
+
+# Offset of each partition's registers from the top's registers' mean, in ps
+proc partition_offsets {corner} {
+  set arrivals {}
+  foreach cell [all_registers -clock clk -cells] {
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    set arrival [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set offsets {}
+  foreach cell [get_cells -filter "ref_name == join_partition" *] {
+    set pin [get_pins -of_objects $cell -filter "name == clk"]
+    set inside [partition_tree_delay $corner [get_property $pin slew_max_rise]]
+    dict set offsets [get_full_name $cell] [expr {[get_property $pin arrival_max_rise] + $inside - $mean}]
+  }
+  return $offsets
+}
