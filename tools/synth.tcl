@@ -59,6 +59,15 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Build the estimate banks' adders for speed
+# The read-modify-write runs from a bank's read data through its adder to its own write data in one
+# cycle. Timed against the whole cycle, synthesis built a ripple adder of about 400 ps, and the layout
+# then left 6 ps at SS. Bound the paths into the write data to the derated read (240 ps) and 190 ps.
+set estimate_inputs [get_pins -hierarchical -quiet -filter "direction == input" *u_estimates*u_macro/wd_in*]
+if {[llength $estimate_inputs]} {
+  set_max_delay 430 -to $estimate_inputs
+}
+
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
 report_results
