@@ -153,6 +153,14 @@ proc set_sram_gate_level {inst gate leaf levels} {
   return $feed
 }
 
+# Buffers that a feed chain of the given length in um takes
+proc feed_chain_length {distance from_driver} {
+  if {$distance <= 50.0} {
+    return 0
+  }
+  expr {$from_driver ? int(ceil($distance / 70.0)) : int(ceil($distance / 50.0)) - 1}
+}
+
 # Buffers between a tree net and a clock pin, in the order from the pin back to the tree
 proc feed_chain {inst pin_name prefix} {
   set chain {}
@@ -166,10 +174,12 @@ proc feed_chain {inst pin_name prefix} {
   return $chain
 }
 
-# Join a clock pin to a tree net directly or through buffers of one master spaced at most 50 um apart
+# Join a clock pin to a tree net directly or through buffers of one master spaced at most 70 um apart
 # A gate hung on the tree net above its SRAM's nearest registers had a wire of up to 113 um and 116 ps
-# of slew at SS, so the balance below looks for a nearer net, and a far one gets buffers.
-proc build_feed_chain {inst pin_name feed prefix master} {
+# of slew at SS, so the balance below looks for a nearer net, and a far one gets buffers. With
+# from_driver set, the first buffer stands beside the tree net's driver, so that a net high in the tree
+# takes no long stub (a 50 um stub on the root's net read 95 ps at SS).
+proc build_feed_chain {inst pin_name feed prefix master {from_driver 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [$inst findITerm $pin_name]
@@ -185,17 +195,22 @@ proc build_feed_chain {inst pin_name feed prefix master} {
   # Space the buffers evenly from the tree net's driver to the pin
   lassign [$pin getAvgXY] found pin_x pin_y
   set driver [$feed getFirstOutput]
+  set ports [$feed getBTerms]
   if {$driver ne "NULL"} {
     lassign [$driver getAvgXY] found x y
+  } elseif {[llength $ports]} {
+    set box [[lindex $ports 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   } else {
     set x $pin_x
     set y $pin_y
   }
   set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
-  set count [expr {max(0, int(ceil($distance / 50.0)) - 1)}]
+  set count [feed_chain_length $distance $from_driver]
   set net $feed
   for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {double($index) / ($count + 1)}]
+    set share [expr {$from_driver ? double($index - 1) / $count : double($index) / ($count + 1)}]
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     set output [odb::dbNet_create $block clknet_[string range $prefix 7 end]_$index]
     $output setSigType CLOCK
@@ -242,6 +257,9 @@ proc tree_nets {root} {
     if {$driver ne "NULL"} {
       lassign [$driver getAvgXY] found x y
       lappend nets [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $x $y]
+    } elseif {[llength [$net getBTerms]]} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      lappend nets [list $net "" [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -274,7 +292,7 @@ proc sram_feed_net {inst gate} {
 # within 12 ps, counting about 18 ps at SS for each buffer that a far net's chain needs, among the nets
 # whose drivers lie within max_distance um. A gate that does not settle keeps the best net that it was
 # tried on.
-proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_distance 1e9}} {
+proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead slew_limit {max_distance 1e9}} {
   set target [expr {($min_lead + $max_lead) / 2.0}]
   set chain_delay 18.0
   set roots {}
@@ -283,6 +301,7 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_dis
   }
   set settled {}
   set best {}
+  set barred {}
   for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
     lassign [register_arrivals $clock] mean fast_mean
@@ -292,7 +311,8 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_dis
     dict for {name root} $roots {
       foreach entry [tree_nets $root] {
         lassign $entry net pin x y
-        lappend candidates [list $net [get_property [get_pins $pin] arrival_max_rise] $x $y]
+        set arrival [expr {$pin eq "" ? 0.0 : [get_property [get_pins $pin] arrival_max_rise]}]
+        lappend candidates [list $net $arrival $x $y]
       }
     }
     set moved 0
@@ -308,6 +328,13 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_dis
       set miss [expr {$lead < $min_lead ? $min_lead - $lead : max(0.0, $lead - $max_lead)}]
       if {$fast_lead < $min_fast_lead} {
         set miss [expr {$miss + 1000.0 + $min_fast_lead - $fast_lead}]
+      }
+
+      # Bar a net on which a pin of the way to the SRAM comes within 5 ps of the slew limit
+      set slew [sram_clock_slew $inst]
+      if {$slew > $slew_limit - 5.0} {
+        set miss [expr {$miss + 2000.0}]
+        dict set barred $inst [$feed getName] 1
       }
       if {![dict exists $best $inst] || $miss < [lindex [dict get $best $inst] 0]} {
         dict set best $inst [list $miss $feed]
@@ -334,14 +361,22 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_dis
       set choice_cost inf
       foreach candidate $candidates {
         lassign $candidate net net_arrival x y
+        if {[dict exists $barred $inst [$net getName]]} continue
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
         if {$distance > $max_distance} continue
-        set chain [expr {max(0, int(ceil($distance / 50.0)) - 1)}]
+        set chain [feed_chain_length $distance 1]
         set error [expr {abs($net_arrival - $arrival + $chain_delay * ($chain - $chain_now) + $shift)}]
         set cost [expr {$error <= 12.0 ? $distance : 1e12 + $error}]
         if {$cost < $choice_cost} {
           set choice $net
           set choice_cost $cost
+        }
+      }
+      # Climb one level above the present net where no net near the gate gives the arrival
+      if {($choice eq "" || [$choice getName] eq [$feed getName]) && $shift > 0.0} {
+        set parent [tree_parent $feed]
+        if {[$parent getName] ne [$feed getName] && ![dict exists $barred $inst [$parent getName]]} {
+          set choice $parent
         }
       }
       if {$choice eq "" || [$choice getName] eq [$feed getName]} {
@@ -373,9 +408,8 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead {max_dis
 
 # Feed a gate from a given tree net
 proc set_sram_gate_net {inst gate net} {
-  set strong [[[[[[$inst findITerm clk] getNet] getFirstOutput] getInst] getMaster] getName]
-  build_feed_chain $gate CLK $net clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]] \
-    [[ord::get_db] findMaster [string map {BUFx12f BUFx6f} $strong]]
+  set strong [[[[[$inst findITerm clk] getNet] getFirstOutput] getInst] getMaster]
+  build_feed_chain $gate CLK $net clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]] $strong 1
 }
 
 # Gate behind an SRAM's clock buffer
@@ -433,19 +467,33 @@ proc sdc_clock_slew_limit {sdc_file} {
   return $limit
 }
 
+# Pins on the way from the tree to an SRAM's clock pin
+proc sram_clock_pins {inst} {
+  set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set gate [sram_gate_of $inst]
+  set names [list [$inst getName]/clk [$buffer getName]/A [$gate getName]/CLK]
+  set prefix clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  foreach feed_buffer [feed_chain $gate CLK $prefix] {
+    lappend names [$feed_buffer getName]/A
+  }
+  return $names
+}
+
+# Largest slew on the way to an SRAM's clock pin, in ps
+proc sram_clock_slew {inst} {
+  set worst 0.0
+  foreach name [sram_clock_pins $inst] {
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+  }
+  return $worst
+}
+
 # Check the slew at every pin between the tree and each SRAM at the slow corner
 proc check_sram_clock_slew {masters limit} {
   set worst 0.0
   set worst_pin ""
   foreach inst [sram_insts $masters] {
-    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-    set gate [sram_gate_of $inst]
-    set names [list [$inst getName]/clk [$buffer getName]/A [$gate getName]/CLK]
-    set prefix clkbuf_sram_feed_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]
-    foreach feed_buffer [feed_chain $gate CLK $prefix] {
-      lappend names [$feed_buffer getName]/A
-    }
-    foreach name $names {
+    foreach name [sram_clock_pins $inst] {
       set slew [get_property [get_pins $name] slew_max]
       if {$slew > $worst} {
         set worst $slew

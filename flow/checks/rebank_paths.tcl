@@ -42,8 +42,17 @@ foreach {buffer sources sinks} {
   set endpoint [get_full_name [get_property $path endpoint]]
   report_checks -from $from -to $to -path_delay max -digits 1 -format full_clock_expanded \
     > $::env(REBANK_REPORTS)/rebank_$buffer.rpt
-  puts [format "rebank %s: read in one cycle from %d SRAMs, worst path to %s, slack %.1f ps" \
-    $buffer [expr {[llength $from]}] $endpoint $slack]
+  set holds {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] && [string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+      lappend holds [get_full_name $cell]
+    }
+  }
+  puts [format "rebank %s: read in one cycle from %d SRAMs, worst path to %s, slack %.1f ps, %d hold buffers%s" \
+    $buffer [expr {[llength $from]}] $endpoint $slack [llength $holds] \
+    [expr {[llength $holds] ? " ([join $holds {, }])" : ""}]]
   if {$slack < 0} {
     set failed 1
   }

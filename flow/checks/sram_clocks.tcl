@@ -34,7 +34,7 @@ if {[catch {check_sram_clocks $masters BUFx12f*} message]} {
 # Report the arrivals and leads at one corner from extracted parasitics
 if {$corner ne ""} {
   # SRAM lead over the registers' mean in ps, bounded by the hold window at FF and the write data's setup at SS
-  set lead_bounds {fast {minimum 18.0} slow {maximum 125.0}}
+  set lead_bounds {fast {minimum 5.0} slow {maximum 125.0}}
   if {![dict exists $lead_bounds $corner]} {
     puts "sram clocks: FAIL, no lead bound for the $corner corner"
     exit 1

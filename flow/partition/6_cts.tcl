@@ -19,9 +19,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable {*}$cts_args
 
 # Hang each gate with its SRAM's buffer on the tree above the SRAM's nearest registers
-# Below 18 ps of lead at FF every input of an SRAM needs hold buffers for its 50 ps window. Gate and
-# buffer start three levels above the leaf, and the gate then moves to the nearest tree net that has
-# the SRAM lead by 20 to 60 ps at SS and by 18 ps or more at FF.
+# Below 8 ps of lead at FF every input of an SRAM needs more than one hold buffer for its 50 ps window.
+# Gate and buffer start three levels above the leaf, and the gate then moves to the nearest tree net
+# that has the SRAM lead by 20 to 60 ps at SS and by 8 ps or more at FF.
 set attached [attach_sram_gates $sram_gates BUFx12f_ASAP7_75t_L 3]
 detailed_placement
 
@@ -30,7 +30,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-balance_sram_gates $attached clk 20.0 60.0 18.0
+balance_sram_gates $attached clk 20.0 60.0 8.0 [sdc_clock_slew_limit $::env(SDC_FUNC)]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/6_cts.skew.rpt
 

@@ -188,11 +188,13 @@ proc cap_slvt_share {cap} {
 }
 
 # Repair setup, then bring the SLVT share back under its cap and repair again without threshold swaps
+# The repair aims 15 ps past zero, because flat timing and the top's view read the partition's worst
+# path up to 20 ps worse than the router's own extraction did (the Schur bound's product at 833 ps).
 proc repair_setup {} {
   global slvt_cap
-  repair_timing -setup
+  repair_timing -setup -setup_margin 15
   cap_slvt_share $slvt_cap
-  repair_timing -setup -skip_vt_swap
+  repair_timing -setup -setup_margin 15 -skip_vt_swap
   cap_slvt_share $slvt_cap
 }
 

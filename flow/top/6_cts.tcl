@@ -19,9 +19,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUF
   BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
 # Hang each gate with its SRAM's buffer on the tree above the SRAM's nearest registers
-# Below 18 ps of lead at FF every input of an SRAM needs hold buffers for its 50 ps window. The gate
-# then moves to the nearest tree net that has its SRAM lead by 15 to 60 ps at SS and by 18 ps or more
-# at FF.
+# Below 8 ps of lead at FF every input of an SRAM needs more than one hold buffer for its 50 ps window.
+# The gate then moves to the nearest tree net that has its SRAM lead by 15 to 60 ps at SS and by 8 ps
+# or more at FF.
 set attached [attach_sram_gates $sram_gates BUFx12f_ASAP7_75t_$primary_tag 3]
 
 # Hang each partition's clk pin on the tree through a buffer of its own
@@ -37,9 +37,9 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 set_propagated_clock [all_clocks]
-# Hang the staging gates only on nets within 60 um, since a longer chain of feed buffers crosses the
+# Hang the staging gates only on nets within 100 um, since a longer chain of feed buffers crosses the
 # partitions and is legalized far from its line.
-balance_sram_gates $attached clk 15.0 60.0 18.0 60.0
+balance_sram_gates $attached clk 15.0 60.0 8.0 [sdc_clock_slew_limit $::env(SDC_FUNC)] 100.0
 balance_partition_levels $attached_partitions slow 6
 balance_partition_pins slow BUFx12_ASAP7_75t_$primary_tag
 detailed_placement

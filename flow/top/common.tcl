@@ -265,7 +265,7 @@ proc set_partition_level {inst master leaf levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set feed [tree_parent $feed]
   }
-  build_feed_chain $inst clk $feed clkbuf_partition_feed_[string map {. _} [$inst getName]] $master
+  build_feed_chain $inst clk $feed clkbuf_partition_feed_[string map {. _} [$inst getName]] $master 1
 }
 
 # Move each partition up or down the tree until its registers lie no later than the top's mean
