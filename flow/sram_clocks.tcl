@@ -303,6 +303,8 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead slew_lim
   set best {}
   set barred {}
   for {set round 1} {$round <= 8} {incr round} {
+    # Legalize first, since a feed buffer placed over a macro moves and its wires change
+    detailed_placement
     estimate_parasitics -placement
     lassign [register_arrivals $clock] mean fast_mean
     puts [format "sram clocks: round %d, registers of %s at %.1f ps (slow) and %.1f ps (fast) on average" \
@@ -398,6 +400,7 @@ proc balance_sram_gates {attached clock min_lead max_lead min_fast_lead slew_lim
     incr restored
   }
   if {$restored} {
+    detailed_placement
     estimate_parasitics -placement
   }
   dict for {inst figures} $best {

@@ -57,7 +57,12 @@ report_clock_skew -digits 1 > $reports/6_cts.skew.rpt
 report_clock_skew -include_internal_latency -digits 1 >> $reports/6_cts.skew.rpt
 
 # Check that the partitions' registers are clocked with the top's
-# The partition's port budgets allow 30 ps between the two trees.
+# The partition's port budgets allow 30 ps between the two trees. Legalizing after the repair can
+# move a feed buffer, so a partition that has come out early takes another buffer first.
+if {[balance_partition_pins slow BUFx12_ASAP7_75t_$primary_tag]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 set imbalance [report_partition_balance slow]
 if {$imbalance > 30.0} {
   error [format "cts: partition registers clocked %.1f ps off the top's mean, over 30 ps" $imbalance]

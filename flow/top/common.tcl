@@ -278,6 +278,8 @@ proc balance_partition_levels {attached corner levels} {
   set settled {}
   set tried {}
   for {set round 1} {$round <= 8} {incr round} {
+    # Legalize first, since a feed buffer placed over a partition moves and its wires change
+    detailed_placement
     estimate_parasitics -placement
     set offsets [partition_offsets $corner]
     set moved 0
@@ -327,7 +329,8 @@ proc balance_partition_pins {corner buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set added 0
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
+    detailed_placement
     estimate_parasitics -placement
     set offsets [partition_offsets $corner]
     set moved 0
