@@ -502,9 +502,13 @@ Nothing was run for the review. The plan carries every fix below.
        on the gated clocks, and estimate banks 1 and 3 are led more at FF,
        since the lead cancels on the read-modify-write itself. Only then is
        the adder placed between the bank's pins.
-     - ``make rebank-paths`` printing the hold buffers on the worst path
-       before and after, and the sign-off's slack check at 833 ps (run
-       @RUN@).
+     - ``make rebank-paths``, which now names the hold buffers on the worst
+       path: two and +9.4 ps in r054, none and +6.0 ps in r055 with the
+       repair's uncertainty re-derived, none and +145.0 ps in r059 with the
+       adder built for speed. Banks 1 and 3 were not led further at FF,
+       because at SS the lead comes off the same pins' write data from the
+       correlator's registers (run record of release 1.3). The sign-off's
+       slack check at 833 ps in run r060.
    * - 39
      - Raising the partition's minimum input delay removes only about one of
        the six hold buffers on ``sample_data``. The chains come mainly from
@@ -517,7 +521,12 @@ Nothing was run for the review. The plan carries every fix below.
        minimum delays are derived for each port group from the flat paths in
        both modes, and flat hold at FF is the proof.
      - The flat timing script's hold at FF in both modes, and the count of
-       hold buffers on the partition's inputs before and after (run @RUN@).
+       hold buffers on the partition's inputs before and after: 206 on
+       ``sample_*`` and 204 on ``load_*`` in r053, 30 and 70 in r057, with
+       the inputs' setup class from -6.1 ps (r054) to +78.7 ps (r059). The
+       minimum delays came out at 25 to 45 ps, not 5 to 20 ps, because the
+       top's launching registers were clocked after the partition's at FF
+       in r053. Run r060.
    * - 40
      - The new clock-path transition bound of 90 ps at SS fails on the
        staging gates, whose clock pins read 138.9 ps at SS in r053, and the
@@ -527,8 +536,13 @@ Nothing was run for the review. The plan carries every fix below.
      - Each staging gate's clock pin is driven from a buffer beside it or
        hung on a nearer tree net, the top's tree stage checks the slew at SS,
        and the staging leads are set again after.
-     - The sign-off's electrical check at the top, and the flat timing
-       script's clock-pin slew at every corner and mode (run @RUN@).
+     - The flat timing script's slew at every clock-tree pin at SS, FF and
+       TT in both modes against the SDC's bound, and the tree stage's own
+       check at SS. The sign-off's electrical check judged Liberty's 320 ps
+       only and passed five partition gate pins at up to 115.8 ps in r054, so
+       it does not cover this bound. The partition's gates failed it as well
+       as the staging gates, and both levels' stages were changed. Run
+       r060.
    * - 41
      - More configuration moves with the period than the goal. Both design
        files still gave 0.909 ns for the bench's clock and the workload
@@ -540,4 +554,4 @@ Nothing was run for the review. The plan carries every fix below.
      - minor
      - The SDCs, both design files and the partition's port entries move
        together.
-     - The sign-off's power and sdc checks at both levels (run @RUN@).
+     - The sign-off's power and sdc checks at both levels (run r060).

@@ -205,7 +205,7 @@ Clocks and resets
 ==========  ======  ======  =============================================
 port        func    shift   notes
 ==========  ======  ======  =============================================
-clk         909 ps  10 ns   core and partitions
+clk         833 ps  10 ns   core and partitions
 ring_clk    8 ns    10 ns   ring node, asynchronous to clk
 rst_n       .       .       core reset, active low, asynchronous,
                             synchronized inside

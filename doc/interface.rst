@@ -13,7 +13,7 @@ Top ports
 =====================  ===  =====  ========  =============================================
 port                   dir  width  clock     description
 =====================  ===  =====  ========  =============================================
-clk                    in   1      .         core clock, 909 ps
+clk                    in   1      .         core clock, 833 ps
 rst_n                  in   1      async     core reset, active low
 ring_clk               in   1      .         ring clock, 8 ns, asynchronous to clk
 ring_rst_n             in   1      async     ring reset, active low
@@ -533,8 +533,8 @@ reads 1 on the ring side                                    CONTROL[9] reads 0 a
 
 The core accepts the abort before its acknowledge reaches the ring side, so
 you can also count the bound on STATUS.busy from the read in which CONTROL[9]
-first reads 0 again. At 909 ps and 8 ns, 2,053 clk cycles and 12 ring_clk
-cycles are 1,962 ns, or 246 ring_clk cycles. Wait for
+first reads 0 again. At 833 ps and 8 ns, 2,053 clk cycles and 12 ring_clk
+cycles are 1,806 ns, or 226 ring_clk cycles. Wait for
 STATUS.busy to read 0 before you write the next start, because the core
 refuses a start during the wait.
 

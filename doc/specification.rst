@@ -13,7 +13,7 @@ it commits the join.
 
 The design is one top level, ``join_initializer``, with four instances of one
 hardened partition, ``join_partition`` (``u_partition0`` to
-``u_partition3``), in the ASAP7 kit at 1.1 GHz. Partition p holds the store
+``u_partition3``), in the ASAP7 kit at 1.2 GHz. Partition p holds the store
 tones n with n mod 4 = p, and its local tone m is store tone 4m + p. The
 ports and registers are listed in `Interface <interface.rst>`_, and the word
 lengths are derived in `Quantization <quantization.rst>`_.
@@ -308,7 +308,7 @@ At two lanes synthesis gives the partition 15,913 registers and the top
 15,498. Most of them hold vectors that the lanes can read in any cycle, or
 half rows in flight between the store links and the partitions. A macro that
 gives one word a cycle can serve neither, so they stand in flops. The rest
-are pipeline stages for the 909 ps clock. The counts below are from the
+are pipeline stages for the core clock. The counts below are from the
 synthesized netlists, and the run record Size by unit gives them with the
 cells of each unit.
 
@@ -321,7 +321,7 @@ and scaling                           tone is scaled while pass 1 of the next fo
                                       which any lane reads in any pass-2 cycle. The
                                       stages of the multipliers for c u, the Newton step,
                                       the scaling and row j's exponent bound, which the
-                                      909 ps clock needs.
+                                      core clock needs.
 Schur unit, lane           2,829      the 16 accumulators of w = c P (2 x 16 x 27 bits),
 reduction                             which sum down the columns over the whole of pass
                                       1, and y (16 x 36 bits) for pass 2
@@ -456,8 +456,8 @@ Clocks and modes
 ========  ==========================  ===========  =======  ================
 clock     source                      func         shift    domain
 ========  ==========================  ===========  =======  ================
-clk       top port, to every          909 ps       10 ns    core, partitions
-          partition's clk pin         (1.1 GHz)
+clk       top port, to every          833 ps       10 ns    core, partitions
+          partition's clk pin         (1.2 GHz)
 ring_clk  top port, top level only    8 ns         10 ns    ring node
 ========  ==========================  ===========  =======  ================
 
@@ -473,10 +473,21 @@ Release 1.3's SDCs bound the slew on clock paths at 90 ps in every mode of
 both levels (``set_max_transition -clock_path``). The bound is the sign-off's
 60 ps at TT taken to the slow corner. A BUFx4 edge is 1.52 times slower at SS
 than at TT (74.1 against 48.7 ps at 23 fF), so 60 ps at TT is about 90 ps at
-SS. The sign-off's electrical check holds every clock pin to the bound, and
-``make flat-timing`` reads the slew at every pin of the clock trees (buffers,
-gates, muxes and clock pins) across both levels at each corner and mode, and
-fails where one is over. The trees are built to meet the bound at SS.
+SS. ``make flat-timing`` reads the slew at every pin of the clock trees
+(buffers, gates, muxes and clock pins) across both levels at SS, FF and TT in
+each mode against the SDC's own value, and fails where one is over. The tree
+stage of each level fails where a pin between the tree and a macro is over it
+at SS. Note that the sign-off's electrical check judges slew against
+Liberty's 320 ps alone: on the layout of run r054 it passed with five gate
+clock pins at up to 115.8 ps at SS, so the flat timing script is the check of
+this bound.
+
+The functional mode holds ``scan_en`` at 0 by case analysis, and its SDCs
+also disable the scan flops' CLK to SI check. The SDFH cells' Liberty keeps an
+SI check without a condition beside those that need SE, so case analysis alone
+left the paths from ``scan_in`` timed in that mode, and in release 1.2 they
+were the partition's worst. The layout stages time them again, so that hold
+repair still covers the shift paths.
 
 Clock gates use the ICGx1_ASAP7_75t_R cell behind the ``join_clock_gate``
 wrapper, with ``scan_en`` on the test enable. The wrapper takes its domain's
@@ -809,9 +820,21 @@ the tree splits into three branches:
   registers and a few ingest and drain buffer registers placed there.
 
 Each partition's clk pin feeds the partition's own tree, about 235 ps deep at
-SS. The tree builder takes that depth from the partition's timing view, so
-the four pins are clocked about 240 ps ahead of the top's registers and the
-partitions' registers land with the top's. The ``ring_clk`` port stands at x
+SS, so the four pins must be clocked that much ahead of the top's registers
+for the partitions' registers to land with the top's. The top's tree stage
+takes the four pins off the clock before the tree builder runs and builds the
+tree for the top's registers alone. It then hangs each pin on the tree net a
+number of levels above the top's registers nearest to it, through BUFx12
+buffers of its own spaced at most 70 um apart and starting beside that net's
+driver, and moves it one level at a time until the partition's registers (its
+pin plus its view's tree delay) lie no later than the top's mean and less
+than one level early. A buffer beside the pin, about 15 ps at SS, is then
+added at a time until the partition is within 10 ps of the mean. The stage
+fails if a partition ends more than 30 ps from the mean, the skew that the
+port budgets allow between the two trees. In release 1.2 the builder
+balanced the pins by their views' tree delay itself, and from one placement
+to the next it reached them 80 ps later and built the top's tree as much
+deeper. The ``ring_clk`` port stands at x
 72.1 um, and its root and 23 more buffers in and near the south margin drive
 its 150 registers.
 
@@ -860,13 +883,46 @@ pin, and the gate stands beside the buffer. The tree stage of each level
 (``6_cts``) takes the gates off the clock before the tree is built, because the
 tree builder would balance a gate as a register and clock its macro about one
 gate and buffer later than its registers. After the tree is built, the stage
-hangs each gate on the tree a few levels above the register leaf nearest its
-macro and moves it up or down one level at a time until the macro's clock pin
-leads the mean arrival of the level's registers by 20 to 45 ps at SS and by
-8 ps or more at FF (15 to 45 ps at the top). A macro clocked after its
-registers takes from the 50 ps hold window of its inputs, and a macro clocked
-far ahead takes from the setup of its write data. The stage fails if any macro
-is not clocked through its own gate and buffer.
+hangs each gate on the tree three levels above the register leaf nearest its
+macro. In each round it then asks for the arrival that would put the macro's
+lead over the mean arrival of the level's registers in the middle of its
+window, 20 to 60 ps at SS (15 to 60 ps at the top) with 8 ps or more at FF,
+and moves the gate to the nearest tree net that gives that arrival within
+12 ps (at the top, among the nets within 100 um), or one level up the tree
+where no near net is early enough. A net more than 50 um away
+feeds the gate through BUFx12f buffers spaced at most 70 um apart, the first
+beside the net's driver, and the search counts about 18 ps at SS for each. A
+net on which a pin of the way to the macro comes within 5 ps of the SDC's
+clock-path slew is barred. A gate that does not settle in eight rounds keeps
+the best net that it was tried on. A macro clocked after its registers takes
+from the 50 ps hold window of its inputs, and a macro clocked far ahead takes
+from the setup of its write data. The stage fails if any macro is not clocked
+through its own gate and buffer, or if a pin between the tree and a macro is
+over the clock-path slew at SS. In release 1.2 the gates hung on the nets
+above their nearest registers directly, and a tree net that fed several
+distant gates read up to 116 ps of slew at SS.
+
+Each macro's clock pin must lead the mean clock arrival of its level's
+registers by at least 5 ps at FF and by at most 125 ps at SS on the final
+layout, and ``make sram-clocks-partition`` and ``make sram-clocks-top`` fail
+outside that window. Both macro shapes ask for 50 ps of setup and of hold on
+every input and give read data 218 ps after the clock, 239.8 ps with the 10%
+derate of a typical-only view. The lower bound comes from the hold window. A
+register clocked at the mean changes a macro input no earlier than its
+clock-to-output plus the one cell in front of every macro input, 48.3 ps at
+FF for the slowest flavour (an RVT SDFHx1 and an INVx1) with the 5% early
+derate. The window closes 50 + 10 ps after the macro's edge, and the derates
+on the register's branch add about 6 ps. A hold buffer (BUFx2) adds 12.2 to
+13.6 ps at FF, so with one of them an input closes its window once the lead
+reaches 60 + 6 - 48.3 - 13.6, about 4 ps, and a lead of 5 ps keeps every
+input to at most one buffer. The tree stage aims at 8 ps or more. The upper bound comes from the estimate banks' write data, the
+register-to-macro paths with the most logic. Their operand leaves its
+register 105.4 ps after the mean at SS and the setup check takes the macro's
+clock about 9 ps early, so while the lead stays within 239.8 - 105.4 - 9,
+about 125 ps, the operand reaches the adder no later than the macro's own
+read data, and an adder that closes the read-modify-write also closes the
+register path. The other buffers' write data and addresses leave more
+room.
 
 The table gives the arrivals in ps on the final layouts of run r053, read
 with extracted parasitics by ``make sram-clocks-partition`` and ``make
@@ -917,15 +973,42 @@ uncertainty.
 =========  ==================================  ========  =========  =========
 level      ports                               clock     outside    inside
 =========  ==================================  ========  =========  =========
-top        ``ef_*``                            clk       360 ps     524 ps
-top        ``cs_*``                            clk       450 ps     434 ps
+top        ``ef_*``                            clk       360 ps     448 ps
+top        ``cs_*``                            clk       450 ps     358 ps
 top        ``ring_in_*``, ``ring_out_*``       ring_clk  3.2 ns     4.775 ns
-partition  all but clk and the scan ports        clk       545 ps     339 ps
+partition  all but clk and the scan ports      clk       500 ps     308 ps
 =========  ==================================  ========  =========  =========
 
-The partition ports are registered at both ends, so the top keeps 60% of
-the period (545 ps) for its own flop, the wire across the channel and its
-clock tree, and the partition keeps the rest between pin and register.
+The partition ports are registered at both ends, so the period is shared
+between the top's flop with its wire and the partition's port buffer with
+its wire to the port register. At SS the top's side costs about 55 ps of
+clock to output, 80 ps of buffered wire across a partition width and a
+channel (about 200 um), 30 ps of skew between the two trees and 25 ps of
+uncertainty, 190 ps in all, and the detours round the keep-out come on top.
+The top keeps 60% of the period (500 ps) and the partition the rest, 308 ps
+after the uncertainty. On the layouts of run r059 the partition's inputs kept
+78.7 ps of setup and its outputs 81.0 ps against the 500 ps outside, and flat
+timing kept 151.9 ps of setup at SS on the paths into the partitions and
+176.8 ps on those out of them, with 51.0 ps and 39.6 ps of hold at FF. Each
+side has room, so the share of release 1.2 stands, now 500 ps.
+
+The minimum input delays are set for each port group from flat timing at FF
+on release 1.2's layout: the earliest arrival of the group at the partition's
+pins, counted from the partition registers' early mean arrival and without
+the lateness of the top's launching registers, rounded down to 5 ps. Outputs
+keep a minimum delay of 0, which the top's own hold repair covers. Flat hold
+at FF in both modes is the proof that the delays hold.
+
+=====================  ===============  ============
+inputs                 earliest at FF   ``-min``
+=====================  ===============  ============
+``sample_*``           48 ps            45 ps
+``load_*``             28 ps            25 ps
+``drain_ready``        33 ps            30 ps
+``ctl_*``              33 ps            30 ps
+``rst_n``              27 ps            25 ps
+``scan_in*``           36 ps            35 ps
+=====================  ===============  ============
 
 Verification
 ------------
@@ -1232,7 +1315,7 @@ t+2053    busy reads 0 in the core
 
 Busy therefore falls at most 2,053 clk cycles after the cycle of acceptance,
 and STATUS.busy reads 0 at most one status copy later, which is 12 ring_clk
-cycles. At 909 ps and 8 ns that is 1,866 ns and 96 ns, 1,962 ns in all. With
+cycles. At 833 ps and 8 ns that is 1,710 ns and 96 ns, 1,806 ns in all. With
 no symbol in flight, as after an abort in the last SETTLE cycle, busy falls 2
 cycles after acceptance.
 
@@ -1348,3 +1431,69 @@ edge in estimation. It measured 45.4 mW for the partition, but the partition's
 clock tree behind it made the top's tree builder place the partitions'
 registers up to 38.6 ps off the top's mean, over the 30 ps that the port
 budgets allow, so it is not in release 1.2.
+
+Release 1.3: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.3 closes both levels at 833 ps (1.2 GHz) at SS, 0.63 V and 100 C,
+with the function, every cycle count, the ports, outlines, pins and
+floorplans of release 1.2. The RTL is release 1.2's, and no register stage
+was added or moved, so the testbench's per-tone counts and the Schur chain are
+unchanged. A layout that meets 833 ps also meets 909 ps, and release 1.2
+stays the 1.1 GHz layout at its own commit (6346260).
+
+At 833 ps every path has 76 ps less than at 909 ps. On release 1.2's design
+laid out again at 833 ps (run r054) the partition missed by 5.2 ps on its
+inputs, which carried five to seven hold buffers each, and the estimate
+read-modify-write, the Schur bound's product and the lane multiplier's final
+adder kept 9.4, 12.1 and 36.7 ps. The top met 833 ps with 37.2 ps. The
+changes are these:
+
+- The functional SDCs disable the scan flops' CLK to SI check (section Clocks
+  and modes).
+- The partition's hold repair asks 25 ps of hold uncertainty at SRAM inputs
+  and 22 ps at input registers, where it asked 70 ps and 40 ps. The router's
+  estimates read hold at FF up to 21.0 ps and 17.6 ps better than the
+  sign-off's extraction at those endpoints on release 1.2's layout, and the
+  repair adds its 10 ps margin. The partition's input groups get minimum
+  delays from flat timing (section Port budgets), and the partition's
+  setup repair aims 15 ps past zero, since flat timing and the top's view of
+  the partition read its worst path up to 20 ps worse than the router did.
+- Synthesis bounds the paths into the estimate banks' write data to 430 ps,
+  the derated read of 240 ps and 190 ps for the select, adder and mux, so
+  that it builds the read-modify-write's adder for speed. Timed against the
+  whole cycle it had built a ripple of twelve full adders.
+- The post-route repair hands its timer the extracted wires without the
+  couplings list, as the ECO and finish stages do.
+- The tree stages of both levels hang the SRAM gates on the nearest tree net
+  that clocks their macros within their window, and the top's stage hangs the
+  partitions' clk pins itself (sections Clocking and SRAM clocks). Every
+  clock-tree pin is held to the SDCs' 90 ps at SS.
+
+In the clean run r060 (commit 27adda9) both levels gave SIGNOFF PASS at
+833 ps, but ``make flat-timing`` read 135.8 ps of slew at SS at the input of
+one buffer of the top's ring_clk tree (``clkbuf_2_2_0_ring_clk``), which the
+tree builder had placed 141 um from its driver, so release 1.3 is not signed
+off yet. The power rests on the SRAMs' typical-only views and the fixed power
+of the limits, so it is an estimate.
+
+=======================================  ============  ===============  =========
+figure                                   target        measured         run
+=======================================  ============  ===============  =========
+partition WNS at SS, func                >= 0 ps       +32.0 ps         r060
+top WNS at SS, func                      >= 0 ps       +23.7 ps         r060
+hold at FF, partition and top            >= 0 ps       +11.5, +10.4 ps  r060
+flat setup at SS, func                   >= 0 ps       +14.6 ps         r060
+flat hold at FF, func and shift          >= 0 ps       +15.4, +11.8 ps  r060
+clock-tree pin slew at SS, flat          <= 90 ps      135.8 ps         r060
+clock slew at TT, partition and top      <= 60 ps      46.5, 43.5 ps    r060
+partition power at TT, workload          <= 66 mW      60.1 mW          r060
+top power at TT, workload                <= 290 mW     262.9 mW         r060
+partition SRAM leads at FF, SS           >= 5, <= 125  14.3, 63.0 ps    r060
+estimate read-modify-write at SS         >= 0 ps       +145.0 ps        r060
+partition static IR drop                 <= 0.5%       0.28%            r060
+top static IR drop                       <= 2.5%       1.16%            r060
+SLVT share, partition and top            <= 25%        18.9%, 1.7%      r060
+Schur chain, longest in any run          <= 28         23               r060
+macros as placed                         52            52               r060
+=======================================  ============  ===============  =========

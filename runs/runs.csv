@@ -51,3 +51,15 @@ r051,2026-12-25,join_partition,signoff,9.5,,11.7,0,0,,da00f4e,20261225_macro_gat
 r052,2026-12-25,join_initializer,cts,,,,,,,45cf5e4,20261225_macro_gating.rst
 r053,2026-12-25,join_partition,signoff,31.1,0.0,11.3,0,0,19033,6346260,20261225_macro_gating.rst
 r053,2026-12-25,join_initializer,signoff,93.5,0.0,3.9,0,0,,6346260,20261225_macro_gating.rst
+r054,2026-12-25,join_partition,signoff,-5.2,-20.4,12.0,0,0,,24ee709,20261225_speed_grade.rst
+r054,2026-12-25,join_initializer,signoff,37.2,0.0,7.8,0,0,,24ee709,20261225_speed_grade.rst
+r055,2026-12-25,join_partition,signoff,7.9,0.0,11.4,0,0,,b2f07bc,20261225_speed_grade.rst
+r055,2026-12-25,join_initializer,signoff,29.8,0.0,10.6,0,0,,b2f07bc,20261225_speed_grade.rst
+r056,2026-12-25,join_partition,cts,,,,,,,99574e7,20261225_speed_grade.rst
+r057,2026-12-25,join_partition,signoff,24.9,0.0,11.4,0,0,,99574e7,20261225_speed_grade.rst
+r057,2026-12-25,join_initializer,signoff,19.5,0.0,6.0,0,0,,99574e7,20261225_speed_grade.rst
+r058,2026-12-25,join_initializer,cts,,,,,,,9591a15,20261225_speed_grade.rst
+r059,2026-12-25,join_partition,signoff,32.0,0.0,11.5,0,0,,27adda9,20261225_speed_grade.rst
+r059,2026-12-25,join_initializer,signoff,9.3,0.0,9.0,0,0,,27adda9,20261225_speed_grade.rst
+r060,2026-12-25,join_partition,signoff,32.0,0.0,11.5,0,0,13236,27adda9,20261225_speed_grade.rst
+r060,2026-12-25,join_initializer,signoff,23.7,0.0,10.4,0,0,9222,27adda9,20261225_speed_grade.rst

@@ -1,22 +1,22 @@
 name,figure,value
 join_initializer,bench_lanes,2
-join_initializer,bench_power_from_ns,46101
-join_initializer,bench_power_to_ns,68207
+join_initializer,bench_power_from_ns,42301
+join_initializer,bench_power_to_ns,62559
 join_initializer,bench_tone_cycles,384
-join_initializer,cell_area_um2,8723.68
+join_initializer,cell_area_um2,9221.59
 join_initializer,core_area_um2,175816
 join_initializer,die_area_um2,175816
 join_initializer,excepted_endpoints,380
-join_initializer,exceptions,18
-join_initializer,hold_slack_ns,0.003861
+join_initializer,exceptions,19
+join_initializer,hold_slack_ns,0.010411
 join_initializer,lane_cycles_per_tone,768
-join_initializer,max_delays_ns,0.909
-join_initializer,period_ns,0.909
-join_initializer,power_mw,247.037
-join_initializer,setup_slack_ns,0.093539
-join_initializer,synth_cells,29202
-join_initializer,timed_endpoints,65116
-join_initializer,wire_length_um,606194
+join_initializer,max_delays_ns,0.833
+join_initializer,period_ns,0.833
+join_initializer,power_mw,262.852
+join_initializer,setup_slack_ns,0.023666
+join_initializer,synth_cells,29182
+join_initializer,timed_endpoints,49546
+join_initializer,wire_length_um,620536
 join_initializer-abort,bench_lanes,2
 join_initializer-abort,bench_power_from_ns,46101
 join_initializer-abort,bench_power_to_ns,68207
@@ -36,19 +36,19 @@ join_initializer-abort,synth_cells,29206
 join_initializer-abort,timed_endpoints,65102
 join_initializer-abort,wire_length_um,603754
 join_partition,bench_lanes,2
-join_partition,bench_power_from_ns,46101
-join_partition,bench_power_to_ns,68207
+join_partition,bench_power_from_ns,42301
+join_partition,bench_power_to_ns,62559
 join_partition,bench_tone_cycles,384
-join_partition,cell_area_um2,13334.5
+join_partition,cell_area_um2,13236.2
 join_partition,core_area_um2,30461.9
 join_partition,die_area_um2,31236.1
 join_partition,excepted_endpoints,0
-join_partition,exceptions,2
-join_partition,hold_slack_ns,0.01132
+join_partition,exceptions,3
+join_partition,hold_slack_ns,0.011493
 join_partition,lane_cycles_per_tone,768
-join_partition,period_ns,0.909
-join_partition,power_mw,56.2396
-join_partition,setup_slack_ns,0.031112
-join_partition,synth_cells,68343
-join_partition,timed_endpoints,69016
-join_partition,wire_length_um,581542
+join_partition,period_ns,0.833
+join_partition,power_mw,60.0601
+join_partition,setup_slack_ns,0.031951
+join_partition,synth_cells,68658
+join_partition,timed_endpoints,53103
+join_partition,wire_length_um,587545
