@@ -218,13 +218,16 @@ flat timing. Release 1.3 is therefore not signed off.
 The pin over the bound is the input of a ring_clk tree buffer that the tree
 builder placed in the horizontal channel 141 um from its driver in the south
 margin. The router took that branch from a Steiner point near another branch
-146 um north on M7, about 230 um of wire in all, and the tree stage's
-placement estimate had read the net under the bound, so neither the stage's
-own check (which covers the SRAM and partition feeds) nor a split of nets
-over 80 ps at placement, tried on the same netlist after r060, saw it. It is
-listed in ``tb/pending``. A buffer on the builder's own long clock wires, with
-their length rather than the placement estimate as the rule, is the next
-change to try.
+146 um north on M7, about 230 um of wire in all. The tree stage's own check
+covers only the SRAM and partition feeds. Two trials on the same netlist after
+r060, not committed, split every clock net whose loads read over 80 ps, once
+on the placement estimate in the tree stage and once on the global routes in
+the routing stage, and both found no such net, so neither estimate sees this
+wire. It is listed in ``tb/pending``. Thirteen of the top's clock nets have a
+load over 100 um from their driver, most of them single-load trunks of clk,
+so a rule on length alone would also change the skew of clk's tree. A check
+of the clock pins' slew on the routed wires in the routing stage, with a
+buffer where one is over, is the next change to try.
 
 ===================================  ==========================  ==========================
 figure                               release 1.2, r053 (909 ps)  release 1.3, r060 (833 ps)
@@ -249,9 +252,13 @@ Power rests on the SRAMs' typical-only views and the limits' fixed macro
 power, so it is an estimate. The partition's power rose from 56.2 to
 60.1 mW, close to the plan's 59 mW for the shorter period.
 
+``make handoff`` built the 28 hand-off files on r060's build, at commit
+7c65a27 after r060's figures were committed (a checkout clean but for the
+build link), with the SDCs and Liberty at 833 ps, and ``make handoff-check``
+passed 12 of 12.
+
 Not run: the full sign-off of r059's layouts (only slack, electrical and
-clocks), the hand-off build of release 1.3, and a clean run with the clock
-slew miss mended. The SRAM lead window was read on r059's layouts at both
+clocks), and a clean run with the clock slew miss mended. The SRAM lead window was read on r059's layouts at both
 levels (passed) and on r060's partition. The lane multiplier was not
 restructured, because it did not fail (+36.7 ps in r054, +36.7 ps in r059).
 
