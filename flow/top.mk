@@ -85,7 +85,7 @@ $(eval $(call top_stage,4_scan_swap,$(TOP_RESULTS)/3_pdn.odb))
 $(eval $(call top_stage,5_place,$(TOP_RESULTS)/4_scan_swap.odb))
 $(eval $(call top_stage,6_cts,$(TOP_RESULTS)/5_place.odb $(TOP_ROOT)/flow/sram_clocks.tcl))
 $(eval $(call top_stage,7_route,$(TOP_RESULTS)/6_cts.odb))
-$(eval $(call top_stage,8_eco,$(TOP_RESULTS)/7_route.odb $(TOP_ROOT)/flow/eco.tcl))
+$(eval $(call top_stage,8_eco,$(TOP_RESULTS)/7_route.odb $(TOP_ROOT)/flow/eco.tcl $(TOP_ROOT)/flow/sram_clocks.tcl))
 $(eval $(call top_stage,9_finish,$(TOP_RESULTS)/8_eco.odb $(TOP_FLOW)/merge_gds.py $(PARTITION_VIEWS)/join_partition.gds))
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
