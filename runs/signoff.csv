@@ -3,20 +3,20 @@ join_initializer,bench_lanes,2
 join_initializer,bench_power_from_ns,42301
 join_initializer,bench_power_to_ns,62559
 join_initializer,bench_tone_cycles,384
-join_initializer,cell_area_um2,9221.59
+join_initializer,cell_area_um2,9219.93
 join_initializer,core_area_um2,175816
 join_initializer,die_area_um2,175816
 join_initializer,excepted_endpoints,380
 join_initializer,exceptions,19
-join_initializer,hold_slack_ns,0.010411
+join_initializer,hold_slack_ns,0.012593
 join_initializer,lane_cycles_per_tone,768
 join_initializer,max_delays_ns,0.833
 join_initializer,period_ns,0.833
 join_initializer,power_mw,262.852
-join_initializer,setup_slack_ns,0.023666
+join_initializer,setup_slack_ns,0.021757
 join_initializer,synth_cells,29182
 join_initializer,timed_endpoints,49546
-join_initializer,wire_length_um,620536
+join_initializer,wire_length_um,620507
 join_initializer-abort,bench_lanes,2
 join_initializer-abort,bench_power_from_ns,46101
 join_initializer-abort,bench_power_to_ns,68207
