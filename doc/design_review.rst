@@ -508,7 +508,7 @@ Nothing was run for the review. The plan carries every fix below.
        adder built for speed. Banks 1 and 3 were not led further at FF,
        because at SS the lead comes off the same pins' write data from the
        correlator's registers (run record of release 1.3). The sign-off's
-       slack check at 833 ps in run r060.
+       slack check at 833 ps in runs r060 and r062.
    * - 39
      - Raising the partition's minimum input delay removes only about one of
        the six hold buffers on ``sample_data``. The chains come mainly from
@@ -526,7 +526,7 @@ Nothing was run for the review. The plan carries every fix below.
        the inputs' setup class from -6.1 ps (r054) to +78.7 ps (r059). The
        minimum delays came out at 25 to 45 ps, not 5 to 20 ps, because the
        top's launching registers were clocked after the partition's at FF
-       in r053. Run r060.
+       in r053. Runs r060 and r062.
    * - 40
      - The new clock-path transition bound of 90 ps at SS fails on the
        staging gates, whose clock pins read 138.9 ps at SS in r053, and the
@@ -541,8 +541,11 @@ Nothing was run for the review. The plan carries every fix below.
        check at SS. The sign-off's electrical check judged Liberty's 320 ps
        only and passed five partition gate pins at up to 115.8 ps in r054, so
        it does not cover this bound. The partition's gates failed it as well
-       as the staging gates, and both levels' stages were changed. Run
-       r060.
+       as the staging gates, and both levels' stages were changed. In run
+       r060 flat timing read one ring_clk tree buffer of the top at 135.8 ps,
+       on a wire that the router had lengthened after both estimates, and
+       the top's ECO stage now buffers such a wire on the extracted wires.
+       Run r062: 72.0 ps at worst.
    * - 41
      - More configuration moves with the period than the goal. Both design
        files still gave 0.909 ns for the bench's clock and the workload
@@ -554,4 +557,5 @@ Nothing was run for the review. The plan carries every fix below.
      - minor
      - The SDCs, both design files and the partition's port entries move
        together.
-     - The sign-off's power and sdc checks at both levels (run r060).
+     - The sign-off's power and sdc checks at both levels (runs r060 and
+       r062).

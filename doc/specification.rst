@@ -1147,6 +1147,17 @@ whose pins changed and routes those nets again in detail. It moves no macro,
 pin or outline, fails where the SLVT share passes 25%, and lists every
 changed cell with the slack before and after.
 
+The top's ECO stage also holds every clock-tree pin to 80 ps at SS on the
+extracted wires, 10 ps under the SDCs' clock-path bound. A pin over it
+leaves its net for a chain of BUFx12f buffers on the straight line from the
+net's driver, at most 75 um apart, ahead of the other repairs, and the stage
+lists every pin still over it after routing. The tree stage and the global
+routes estimate a clock wire before the router has chosen it: in run r060
+the router took a ring_clk net about 230 um to a tree buffer 141 um from its
+driver, and that buffer's input read 135.8 ps at SS, while both estimates
+read every clock pin under 80 ps. The stage's extraction read the same
+135.8 ps as flat timing.
+
 Sign-off
 ~~~~~~~~
 
@@ -1468,32 +1479,38 @@ changes are these:
 - The tree stages of both levels hang the SRAM gates on the nearest tree net
   that clocks their macros within their window, and the top's stage hangs the
   partitions' clk pins itself (sections Clocking and SRAM clocks). Every
-  clock-tree pin is held to the SDCs' 90 ps at SS.
+  clock-tree pin is held to the SDCs' 90 ps at SS, and the top's ECO stage
+  buffers a clock wire whose far pin reads over 80 ps at SS once extracted
+  (section Post-route ECO).
 
 In the clean run r060 (commit 27adda9) both levels gave SIGNOFF PASS at
 833 ps, but ``make flat-timing`` read 135.8 ps of slew at SS at the input of
 one buffer of the top's ring_clk tree (``clkbuf_2_2_0_ring_clk``), which the
-tree builder had placed 141 um from its driver, so release 1.3 is not signed
-off yet. The power rests on the SRAMs' typical-only views and the fixed power
-of the limits, so it is an estimate.
+tree builder had placed 141 um from its driver. With the ECO stage's clock
+slew repair, the clean run r062 (commit c6f6151) gave SIGNOFF PASS at both
+levels and every project script passed, and release 1.3 is signed off on it.
+The partition's layout is that of r060, byte for byte. The power rests on the
+SRAMs' typical-only views and the fixed power of the limits, so it is an
+estimate.
 
 =======================================  ============  ===============  =========
 figure                                   target        measured         run
 =======================================  ============  ===============  =========
-partition WNS at SS, func                >= 0 ps       +32.0 ps         r060
-top WNS at SS, func                      >= 0 ps       +23.7 ps         r060
-hold at FF, partition and top            >= 0 ps       +11.5, +10.4 ps  r060
-flat setup at SS, func                   >= 0 ps       +14.6 ps         r060
-flat hold at FF, func and shift          >= 0 ps       +15.4, +11.8 ps  r060
-clock-tree pin slew at SS, flat          <= 90 ps      135.8 ps         r060
-clock slew at TT, partition and top      <= 60 ps      46.5, 43.5 ps    r060
-partition power at TT, workload          <= 66 mW      60.1 mW          r060
-top power at TT, workload                <= 290 mW     262.9 mW         r060
-partition SRAM leads at FF, SS           >= 5, <= 125  14.3, 63.0 ps    r060
-estimate read-modify-write at SS         >= 0 ps       +145.0 ps        r060
-partition static IR drop                 <= 0.5%       0.28%            r060
-top static IR drop                       <= 2.5%       1.16%            r060
-SLVT share, partition and top            <= 25%        18.9%, 1.7%      r060
-Schur chain, longest in any run          <= 28         23               r060
-macros as placed                         52            52               r060
+partition WNS at SS, func                >= 0 ps       +32.0 ps         r062
+top WNS at SS, func                      >= 0 ps       +21.8 ps         r062
+hold at FF, partition and top            >= 0 ps       +11.5, +12.6 ps  r062
+flat setup at SS, func                   >= 0 ps       +14.6 ps         r062
+flat hold at FF, func and shift          >= 0 ps       +15.4, +11.8 ps  r062
+clock-tree pin slew at SS, flat          <= 90 ps      72.0 ps          r062
+clock slew at TT, partition and top      <= 60 ps      46.5, 43.5 ps    r062
+partition power at TT, workload          <= 66 mW      60.1 mW          r062
+top power at TT, workload                <= 290 mW     262.9 mW         r062
+partition SRAM leads at FF, SS           >= 5, <= 125  14.3, 63.0 ps    r062
+top SRAM leads at FF, SS                 >= 5, <= 125  7.4, 26.8 ps     r062
+estimate read-modify-write at SS         >= 0 ps       +145.0 ps        r062
+partition static IR drop                 <= 0.5%       0.28%            r062
+top static IR drop                       <= 2.5%       1.16%            r062
+SLVT share, partition and top            <= 25%        18.9%, 1.7%      r062
+Schur chain, longest in any run          <= 28         23               r062
+macros as placed                         52            52               r062
 =======================================  ============  ===============  =========

@@ -229,24 +229,74 @@ so a rule on length alone would also change the skew of clk's tree. A check
 of the clock pins' slew on the routed wires in the routing stage, with a
 buffer where one is over, is the next change to try.
 
-===================================  ==========================  ==========================
-figure                               release 1.2, r053 (909 ps)  release 1.3, r060 (833 ps)
-===================================  ==========================  ==========================
-partition setup at SS, hold at FF    +31.1, +11.3 ps             +32.0, +11.5 ps
-top setup at SS, hold at FF          +93.5, +3.9 ps              +23.7, +10.4 ps
-flat setup at SS, func               +36.5 ps                    +14.6 ps
-flat hold at FF, func and shift      +3.2 ps                     +15.4, +11.8 ps
-clock slew at TT, partition and top  33.9, 34.0 ps               46.5, 43.5 ps
-clock-tree pin slew at SS, flat      138.9 ps                    135.8 ps, one pin over 90
-partition SRAM leads at SS           17.0 to 56.2 ps             19.0 to 63.0 ps
-partition SRAM leads at FF           12.4 to 34.2 ps             14.3 to 41.8 ps
-read-modify-write, inverse read      +41.0, +229.6 ps            +145.0, +200.4 ps
-power at TT, partition and top       56.2, 247.0 mW              60.1, 262.9 mW
-placed cells, partition              80,321                      78,482
-SLVT, partition and top              18.4%, 1.9%                 18.9%, 1.7%
-IR drop, partition and top           0.30%, 1.09%                0.28%, 1.16%
-wire length, partition and top       581,542, 606,194 um         587,545, 620,536 um
-===================================  ==========================  ==========================
+Clock slew on the routed wires
+------------------------------
+
+The top's ECO stage now reads every clock-tree pin on the extracted wires at
+SS against 80 ps, 10 ps under the SDCs' bound, and moves a pin that is over
+onto a chain of BUFx12f buffers on the straight line from its net's driver,
+at most 75 um apart, ahead of its other repairs. Run r061 ran that stage on
+r060's routed top (a copy of r060's build, at 27adda9 with the change in the
+working tree), then the finish stage, ``make flat-timing`` and
+``make sram-clocks-top``, and a sign-off run of the top with ``--only
+slack,electrical,clocks,parasitics,power,ir``. The stage's own extraction read
+the same 135.8 ps as flat timing::
+
+  eco: before, setup 26.6 ps, hold 6.6 ps, 2 slew, 0 capacitance and 0 fanout violations
+  eco: clock slew 135.8 ps at clkbuf_2_2_0_ring_clk/A, 140.4 um from clkbuf_1_0_0_ring_clk, 1 buffers
+  eco: clock slew 85.8 ps at clkbuf_2_1_0_ring_clk/A, 60.3 um from its driver, left as it is
+  eco: after, setup 26.5 ps, hold 13.1 ps, 0 slew, 0 capacitance and 0 fanout violations
+
+The second pin, on the same net, fell under 80 ps once the long branch had
+left the net. Flat timing then read 72.0 ps at worst at SS (a clk leaf
+buffer), with setup +14.6 ps and hold +15.4 ps (func) and +11.8 ps (shift)
+as in r060, and the top's SRAMs within their window. The six sign-off checks
+passed, with the top's setup at +21.8 ps and hold at +12.6 ps.
+
+Clean run r062
+--------------
+
+Run r062 was ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` on a fresh
+clone of commit c6f6151, with ``build/`` linked to an empty folder and an
+empty HOME. It rebuilt both levels from the RTL in 1 h 31 min in all. The
+partition's finished DEF and the top's routed DEF are those of r060 byte for
+byte, and the top's finished DEF is that of r061. ``make signoff`` ended with
+exit status 0::
+
+  SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  clock tree func slow: worst clock slew 72.0 ps at clkbuf_leaf_8_clk/A against the constraints' 90 ps, 0 of 104458 pins over
+  flat timing func: PASS
+  flat timing shift: PASS
+  SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every project script passed: floorplan and SLVT, routed results, scan shift,
+the four-state reset checks, the rebanked read paths, flat timing with the
+clock trees, the SRAM clocks of both levels (with the gate check's self-test
+failing on its broken layout, as it must), the SRAM enables and the targets.
+Release 1.3 is signed off on c6f6151.
+
+=====================================  ======================  ======================  ======================
+figure                                 release 1.2, r053       release 1.3, r060       release 1.3, r062
+                                       (909 ps)                (833 ps)                (833 ps)
+=====================================  ======================  ======================  ======================
+partition setup at SS, hold at FF      +31.1, +11.3 ps         +32.0, +11.5 ps         +32.0, +11.5 ps
+top setup at SS, hold at FF            +93.5, +3.9 ps          +23.7, +10.4 ps         +21.8, +12.6 ps
+flat setup at SS, func                 +36.5 ps                +14.6 ps                +14.6 ps
+flat hold at FF, func and shift        +3.2 ps                 +15.4, +11.8 ps         +15.4, +11.8 ps
+clock slew at TT, partition and top    33.9, 34.0 ps           46.5, 43.5 ps           46.5, 43.5 ps
+clock-tree pin slew at SS, flat        138.9 ps                135.8 ps, one pin over  72.0 ps
+partition SRAM leads at SS             17.0 to 56.2 ps         19.0 to 63.0 ps         19.0 to 63.0 ps
+partition SRAM leads at FF             12.4 to 34.2 ps         14.3 to 41.8 ps         14.3 to 41.8 ps
+top SRAM leads at SS, FF               not tabulated           not read                1.4 to 26.8, 7.4 to
+                                                                                       23.2 ps
+read-modify-write, inverse read        +41.0, +229.6 ps        +145.0, +200.4 ps       +145.0, +200.4 ps
+power at TT, partition and top         56.2, 247.0 mW          60.1, 262.9 mW          60.1, 262.9 mW
+placed cells, partition                80,321                  78,482                  78,482
+SLVT, partition and top                18.4%, 1.9%             18.9%, 1.7%             18.9%, 1.7%
+IR drop, partition and top             0.30%, 1.09%            0.28%, 1.16%            0.28%, 1.16%
+wire length, partition and top         581,542, 606,194 um     587,545, 620,536 um     587,545, 620,507 um
+testbench runs, partition              136 s                   128 s                   104 s
+=====================================  ======================  ======================  ======================
 
 Power rests on the SRAMs' typical-only views and the limits' fixed macro
 power, so it is an estimate. The partition's power rose from 56.2 to
@@ -255,10 +305,12 @@ power, so it is an estimate. The partition's power rose from 56.2 to
 ``make handoff`` built the 28 hand-off files on r060's build, at commit
 7c65a27 after r060's figures were committed (a checkout clean but for the
 build link), with the SDCs and Liberty at 833 ps, and ``make handoff-check``
-passed 12 of 12.
+passed 12 of 12. On r062's build it did the same at commit 138b64d, which
+holds r062's ``--record`` output: 28 files, and 12 of 12 read-back checks
+passed.
 
-Not run: the full sign-off of r059's layouts (only slack, electrical and
-clocks), and a clean run with the clock slew miss mended. The SRAM lead window was read on r059's layouts at both
-levels (passed) and on r060's partition. The lane multiplier was not
-restructured, because it did not fail (+36.7 ps in r054, +36.7 ps in r059).
+Not run: the full sign-off of r059's and r061's layouts (only some checks),
+and scan shift and the reset checks on r061's layout, which r062 ran on the
+same layout. The lane multiplier was not restructured, because it did not
+fail (+36.7 ps in r054, +36.7 ps in r059).
 

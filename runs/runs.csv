@@ -63,3 +63,6 @@ r059,2026-12-25,join_partition,signoff,32.0,0.0,11.5,0,0,,27adda9,20261225_speed
 r059,2026-12-25,join_initializer,signoff,9.3,0.0,9.0,0,0,,27adda9,20261225_speed_grade.rst
 r060,2026-12-25,join_partition,signoff,32.0,0.0,11.5,0,0,13236,27adda9,20261225_speed_grade.rst
 r060,2026-12-25,join_initializer,signoff,23.7,0.0,10.4,0,0,9222,27adda9,20261225_speed_grade.rst
+r061,2026-12-25,join_initializer,signoff,21.8,0.0,12.6,0,0,,27adda9+,20261225_speed_grade.rst
+r062,2026-12-25,join_partition,signoff,32.0,0.0,11.5,0,0,13236,c6f6151,20261225_speed_grade.rst
+r062,2026-12-25,join_initializer,signoff,21.8,0.0,12.6,0,0,9220,c6f6151,20261225_speed_grade.rst

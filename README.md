@@ -11,40 +11,40 @@ The joining initializer estimates the crosstalk of a line that joins a 16-line G
 | 1.0 | 6023501 | r036 | first release, both levels at 909 ps (1.1 GHz) | `git checkout 6023501`, then `make signoff` |
 | 1.1 | 0849caf | r048 | join abort, as a functional ECO on release 1.0's finished top | `git checkout 0849caf`, then `make signoff`, which rebuilds release 1.0 and runs the ECO on its top |
 | 1.2 | 6346260 | r053 | clock of every SRAM gated by its own accesses, power at TT down to 56.2 mW a partition and 247.0 mW at the top | `git checkout 6346260`, then `make signoff` |
-| 1.3 | 27adda9 | r060, not signed off | core clock of both levels at 833 ps (1.2 GHz) instead of 909 ps | `make signoff` on this branch |
+| 1.3 | c6f6151 | r062 | core clock of both levels at 833 ps (1.2 GHz) instead of 909 ps | `make signoff` on this branch |
 
 You rebuild a release in a clean checkout of its commit, with `build/` linked to an empty folder. The abort of release 1.1 has been part of `rtl/` and `tb/` since release 1.2, and its patches, ECO configuration and ECO stage exist only at 0849caf. The sign-off runs, targets and results of releases 1.0 to 1.2 are in [doc/release_history.rst](doc/release_history.rst).
 
 ## Release 1.3
 
-Release 1.3 moves both levels from 909 ps to 833 ps and keeps the function, cycle counts, ports, outlines, pins and floorplans of release 1.2. Both levels are rebuilt from the RTL. Each level's own sign-off configuration holds `period_ns` to at most 0.833 as a goal, while the locked limits keep 909 ps as the ceiling. Release 1.3 is not signed off yet: in its clean run r060 (commit 27adda9) both levels gave SIGNOFF PASS at 833 ps, but `make flat-timing` read one clock-tree pin of the top's ring_clk tree at 135.8 ps at SS against the 90 ps bound, so `make signoff` failed (`tb/pending`, `runs/20261225_speed_grade.rst`).
+Release 1.3 moves both levels from 909 ps to 833 ps and keeps the function, cycle counts, ports, outlines, pins and floorplans of release 1.2. Both levels are rebuilt from the RTL. Each level's own sign-off configuration holds `period_ns` to at most 0.833 as a goal, while the locked limits keep 909 ps as the ceiling. Release 1.3 is signed off in the clean run r062 at commit c6f6151: both levels gave SIGNOFF PASS at 833 ps and every project script passed (`runs/20261225_speed_grade.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), partition | 833 ps, setup and hold in both modes at SS and FF, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +32.0 ps, hold +11.5 ps, SIGNOFF PASS | r060 |
-| core clock, top | 833 ps, as for the partition | setup +23.7 ps, hold +10.4 ps, SIGNOFF PASS | r060 |
-| core clock, flat over both levels | 833 ps, setup at SS and hold at FF in both modes (`make flat-timing`) | setup +14.6 ps, hold +15.4 ps (func) and +11.8 ps (shift) | r060 |
-| power at TT on the workload, partition | at most 66 mW | 60.1 mW (estimate) | r060 |
-| power at TT on the workload, top | at most 290 mW | 262.9 mW (estimate) | r060 |
-| clock-tree pin slew at SS | at most 90 ps at every pin, both levels and flat | **missed**: 135.8 ps at one ring_clk buffer input of the top, every other pin at 84 ps or less | r060 |
-| clock slew at TT | at most 60 ps (sign-off) | partition 46.5 ps, top 43.5 ps | r060 |
-| SRAM clock pins | lead the registers' mean by 5 ps or more at FF and 125 ps or less at SS | partition 14.3 to 41.8 ps at FF, 19.0 to 63.0 ps at SS (r060); top read in r059 only, within the window | r060, r059 |
-| SLVT cells | at most 25% at each level | partition 18.9%, top 1.7% | r060 |
-| port budgets | `ef_` 360 ps, `cs_` 450 ps, `ring_` 3.2 ns | met in the top's sign-off | r060 |
-| scan shift and ring clocks | 100 MHz in shift mode, ring 125 MHz | met; scan shift simulated through all chains | r060 |
-| partition outline and utilization | at most 31,240 um2, 63% | 31,236 um2, 62.6% | r060 |
-| top outline | at most 175,820 um2, 3:2 | 175,816 um2, 513.54 x 342.36 um | r060 |
-| top channels between partitions | at most 12 um | 11.97 and 11.98 um | r060 |
-| routing layers | partition M1-M6, top M1-M7, supply M8-M9 | as required | r060 |
-| static IR drop | 0.5% in a partition, 2.5% at the top, 3% in all | 0.28% and 1.16% | r060 |
-| Schur chain | at most 28 cycles | 23 | r060 |
-| tone period and per-tone counts | 768 lane cycles a tone (at most 775), per-tone counts equal to the model's | 768, 252 intervals equal | r060 |
-| buffer latencies | inverse read to the lane operand registers in the macro's read cycle, estimate read-modify-write in two cycles | +200.4 ps and +145.0 ps at SS (`make rebank-paths`) | r060 |
-| macros as placed | 52 | 52 | r060 |
-| scan chains | every chain whole, on one clock | 9 of 9 at the top, 8 of 8 in the partition | r060 |
-| mutants | 85% and 70% (sign-off bars) | passed at both levels | r060 |
+| core clock at SS (0.63 V, 100 C), partition | 833 ps, setup and hold in both modes at SS and FF, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +32.0 ps, hold +11.5 ps, SIGNOFF PASS | r062 |
+| core clock, top | 833 ps, as for the partition | setup +21.8 ps, hold +12.6 ps, SIGNOFF PASS | r062 |
+| core clock, flat over both levels | 833 ps, setup at SS and hold at FF in both modes (`make flat-timing`) | setup +14.6 ps, hold +15.4 ps (func) and +11.8 ps (shift) | r062 |
+| power at TT on the workload, partition | at most 66 mW | 60.1 mW (estimate) | r062 |
+| power at TT on the workload, top | at most 290 mW | 262.9 mW (estimate) | r062 |
+| clock-tree pin slew at SS | at most 90 ps at every pin, both levels and flat | 72.0 ps at worst (flat, in both modes) | r062 |
+| clock slew at TT | at most 60 ps (sign-off) | partition 46.5 ps, top 43.5 ps | r062 |
+| SRAM clock pins | lead the registers' mean by 5 ps or more at FF and 125 ps or less at SS | partition 14.3 to 41.8 ps at FF, 19.0 to 63.0 ps at SS; top 7.4 to 23.2 ps at FF, 1.4 to 26.8 ps at SS | r062 |
+| SLVT cells | at most 25% at each level | partition 18.9%, top 1.7% | r062 |
+| port budgets | `ef_` 360 ps, `cs_` 450 ps, `ring_` 3.2 ns | met in the top's sign-off | r062 |
+| scan shift and ring clocks | 100 MHz in shift mode, ring 125 MHz | met; scan shift simulated through all chains | r062 |
+| partition outline and utilization | at most 31,240 um2, 63% | 31,236 um2, 62.6% | r062 |
+| top outline | at most 175,820 um2, 3:2 | 175,816 um2, 513.54 x 342.36 um | r062 |
+| top channels between partitions | at most 12 um | 11.97 and 11.98 um | r062 |
+| routing layers | partition M1-M6, top M1-M7, supply M8-M9 | as required | r062 |
+| static IR drop | 0.5% in a partition, 2.5% at the top, 3% in all | 0.28% and 1.16% | r062 |
+| Schur chain | at most 28 cycles | 23 | r062 |
+| tone period and per-tone counts | 768 lane cycles a tone (at most 775), per-tone counts equal to the model's | 768, 252 intervals equal | r062 |
+| buffer latencies | inverse read to the lane operand registers in the macro's read cycle, estimate read-modify-write in two cycles | +200.4 ps and +145.0 ps at SS (`make rebank-paths`) | r062 |
+| macros as placed | 52 | 52 | r062 |
+| scan chains | every chain whole, on one clock | 9 of 9 at the top, 8 of 8 in the partition | r062 |
+| mutants | 85% and 70% (sign-off bars) | passed at both levels | r062 |
 
-The SDCs of both levels bound the slew on clock paths at 90 ps in every mode (`set_max_transition -clock_path`), a value derived in `doc/specification.rst`, section Clocks and modes. The sign-off's electrical check judges slew against Liberty's 320 ps alone and passed five gate clock pins at up to 115.8 ps in run r054, so `make flat-timing`, which reads every clock-tree pin of both levels at SS, FF and TT against the SDC's value, is the check of this bound, and `make signoff` fails with it. Power figures rest on the SRAMs' typical-only views and the fixed per-macro power of the limits, so they are estimates. If 833 ps is missed after three well-founded attempts, each fixing a different cause, the best period that signs off is released with the miss listed.
+The SDCs of both levels bound the slew on clock paths at 90 ps in every mode (`set_max_transition -clock_path`), a value derived in `doc/specification.rst`, section Clocks and modes. The sign-off's electrical check judges slew against Liberty's 320 ps alone and passed five gate clock pins at up to 115.8 ps in run r054, so `make flat-timing`, which reads every clock-tree pin of both levels at SS, FF and TT against the SDC's value, is the check of this bound, and `make signoff` fails with it. The top's post-route ECO stage buffers any clock wire whose far pin reads over 80 ps at SS on the extracted wires, since neither the tree stage's placement estimate nor the global routes saw the ring_clk wire that read 135.8 ps in run r060. Power figures rest on the SRAMs' typical-only views and the fixed per-macro power of the limits, so they are estimates.
 
 ## Building and testing
 
@@ -91,7 +91,7 @@ The RTL is frozen at commit 7b39011. From then on an RTL change names, in its co
 
 Every miss stands in `tb/pending` with its figure. Rows keyed `LEVEL:CHECK` are misses of the sign-off command, and rows without a colon are misses of the project's own scripts or targets. It holds one row now:
 
-- `bench_time`: in run r053 the twelve testbench runs took 136 s under the partition's sign-off command and 154 s under the top's, against the 40 s that the command advises.
+- `bench_time`: in run r062 the twelve testbench runs took 104 s under each level's sign-off command, against the 40 s that the command advises.
 
 Mutant survivors stay within the sign-off bars, and each is proved or argued in `doc/release_history.rst`, section Mutant survivors. `make prove-survivors` fails while any is not proved, and 1 of 6 is proved (`runs/20261224_survivor_proofs.rst`).
 
