@@ -426,6 +426,7 @@ proc next_element {net depth} {
 
 # Scan chains: each runs from scan_in[n] to scan_out[n], with every flop on one clock
 set chain_count [expr {$level eq "top" ? 9 : 8}]
+set chained {}
 set chains_ok 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -451,6 +452,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     } elseif {$kind eq "flop"} {
       incr flops
+      dict set chained [$object getName] 1
       set clock [clock_port [$object findITerm CLK]]
       dict incr clocks [expr {$clock eq "" ? "none" : $clock}]
       set net [[$object findITerm QN] getNet]
@@ -470,6 +472,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $flops
 }
 item scan_chains [expr {$chains_ok == $chain_count}] "$chains_ok of $chain_count chains whole and on one clock"
+
+# Scan flops outside the chains: none but the spares, which a metal fix stitches when it takes one
+set unchained {}
+set spare_flops 0
+set spare_chained {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    if {[dict exists $chained $name]} {
+      lappend spare_chained $name
+    }
+  } elseif {![dict exists $chained $name]} {
+    lappend unchained $name
+  }
+}
+item scan_coverage [expr {![llength $unchained] && ![llength $spare_chained]}] \
+  "[llength $unchained] scan flops outside the chains[expr {[llength $unchained] ? " ([join [lrange $unchained 0 4] {, }])" : ""}],\
+ $spare_flops spare flops outside them as they must be, [llength $spare_chained] spare flops in a chain"
 
 # Routing layers, as set in the flow and as drawn
 set top_level 0
@@ -510,6 +532,170 @@ if {$level eq "top"} {
   }
   item partition_layers [expr {$abstract_level <= 6}] "join_partition abstract uses up to M$abstract_level (limit M6)"
 }
+
+# Spare clusters, against the record that the floorplan stage wrote
+# A cluster holds these cells in the level's primary flavour, never SLVT.
+set spare_content {
+  tielo TIELOx1 tiehi TIEHIx1 inv_0 INVx2 inv_1 INVx2 buf BUFx4f nand_0 NAND2x1 nand_1 NAND2x1
+  nor_0 NOR2x1 nor_1 NOR2x1 and AND2x2 or OR2x2 xor XOR2x1 aoi AOI22x1 oai OAI22x1 flop SDFHx1
+}
+set spare_reach 30.0
+if {![info exists ::env(SPARE_RECORD)] || ![file readable $::env(SPARE_RECORD)]} {
+  unreadable "spare record [expr {[info exists ::env(SPARE_RECORD)] ? $::env(SPARE_RECORD) : {(SPARE_RECORD unset)}}]"
+}
+set record {}
+set handle [open $::env(SPARE_RECORD)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string match #* $line]} continue
+  if {[llength $line] != 9} {
+    unreadable "spare record line '$line'"
+  }
+  lassign $line cluster region cx cy name master x y orient
+  dict set record $cluster $name [list $master $x $y $orient]
+}
+close $handle
+if {![dict size $record]} {
+  unreadable "no cluster in $::env(SPARE_RECORD)"
+}
+
+# Every cluster whole, of the planned cells, in one flavour and not SLVT
+set broken {}
+set flavours {}
+set centres {}
+dict for {cluster cells} $record {
+  set whole [expr {[dict size $cells] == [dict size $spare_content]}]
+  set box {}
+  dict for {cell base} $spare_content {
+    set inst [$block findInst spare_${cluster}_$cell]
+    if {$inst eq "NULL" || ![regexp "^${base}_ASAP7_75t_(L|R|SL)\$" [[$inst getMaster] getName] -> tag]} {
+      set whole 0
+      continue
+    }
+    dict incr flavours $tag
+    set bbox [$inst getBBox]
+    set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {![llength $box]} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+  }
+  if {!$whole} {
+    lappend broken $cluster
+  } else {
+    lappend centres [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0 / $dbu}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 / $dbu}]]
+  }
+}
+set extra 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster] && ![dict exists $record $cluster [$inst getName]]} {
+    incr extra
+  }
+}
+item spare_clusters [expr {![llength $broken] && [dict size $flavours] == 1 && ![dict exists $flavours SL] && !$extra}] \
+  "[dict size $record] clusters recorded, [llength $broken] not whole[expr {[llength $broken] ? " ([join [lrange $broken 0 9] {, }])" : ""}],\
+ flavours {$flavours}, $extra spare cells not in the record"
+
+# Each spare where the floorplan stage put it
+set moved {}
+dict for {cluster cells} $record {
+  dict for {name placed} $cells {
+    lassign $placed master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] now_x now_y
+    if {[dbu $x] != $now_x || [dbu $y] != $now_y || $orient ne [$inst getOrient] || $master ne [[$inst getMaster] getName]} {
+      lappend moved $name
+    }
+  }
+}
+item spare_places [expr {![llength $moved]}] \
+  "[llength $moved] spare cells moved, resized or turned since the floorplan[expr {[llength $moved] ? " ([join [lrange $moved 0 4] {, }])" : ""}]"
+
+# Every spare input on its cluster's low tie, no load on any spare output, each flop clocked from a port
+set loose {}
+set flop_clocks {}
+dict for {cluster cells} $record {
+  set low_net [$block findNet spare_${cluster}_low]
+  dict for {name placed} $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [$mterm getName]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} continue
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {[string match *_tielo $name]} {
+          if {$net ne $low_net} {
+            lappend loose "$name/$pin"
+          }
+        } elseif {$loads > 0} {
+          lappend loose "$name/$pin"
+        }
+      } elseif {[string match *_flop $name] && $pin eq "CLK"} {
+        set port [expr {$net eq "NULL" ? "" : [clock_port $iterm]}]
+        dict incr flop_clocks [expr {$port eq "" ? "none" : $port}]
+      } elseif {$net eq "NULL" || $net ne $low_net} {
+        lappend loose "$name/$pin"
+      }
+    }
+  }
+  if {$low_net ne "NULL"} {
+    foreach iterm [$low_net getITerms] {
+      if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+        lappend loose "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on spare_${cluster}_low"
+      }
+    }
+  }
+}
+set clocked [expr {![dict exists $flop_clocks none] && [dict size $flop_clocks] > 0}]
+item spare_ties [expr {![llength $loose] && $clocked}] \
+  "[llength $loose] spare pins off their tie or loaded[expr {[llength $loose] ? " ([join [lrange $loose 0 4] {, }])" : ""}],\
+ flops clocked by {$flop_clocks}"
+
+# Every row site within reach of a whole cluster's centre
+# A centre covers a diamond, which meets a row in one interval, so a row is covered where the union
+# of those intervals spans it.
+set far_rows 0
+set worst_gap 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x0 [expr {[$box xMin] / $dbu}]
+  set x1 [expr {[$box xMax] / $dbu}]
+  set spans {}
+  foreach centre $centres {
+    lassign $centre cx cy
+    set half [expr {$spare_reach - abs($cy - $y)}]
+    if {$half >= 0} {
+      lappend spans [list [expr {$cx - $half}] [expr {$cx + $half}]]
+    }
+  }
+  set reached $x0
+  set gap 0.0
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span s0 s1
+    if {$s0 > $reached} {
+      set gap [expr {max($gap, min($s0, $x1) - $reached)}]
+    }
+    set reached [expr {max($reached, $s1)}]
+    if {$reached >= $x1} break
+  }
+  if {$reached < $x1} {
+    set gap [expr {max($gap, $x1 - $reached)}]
+  }
+  if {$gap > 0.0} {
+    incr far_rows
+    set worst_gap [expr {max($worst_gap, $gap)}]
+  }
+}
+item spare_reach [expr {$far_rows == 0 && [llength $centres] > 0}] \
+  [format "%d of %d rows with sites over %.0f um from every cluster centre (longest stretch %.2f um), %d clusters" \
+  $far_rows [llength [$block getRows]] $spare_reach $worst_gap [llength $centres]]
 
 # Share of SLVT cells
 set cells 0

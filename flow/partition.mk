@@ -29,7 +29,7 @@ PLANNED_CELL_AREA ?=
 PART_NETLIST ?= $(PART_SYNTH)/$(PART_DESIGN).v
 
 PART_RTL = $(sort $(wildcard $(PART_ROOT)/rtl/common/*.sv) $(wildcard $(PART_ROOT)/rtl/partition/*.sv))
-PART_COMMON = $(PART_FLOW)/common.tcl $(PART_ROOT)/flow/remove_unloaded.tcl $(PART_OUTLINE) $(KIT_DIR)/macros.txt $(PART_SDC_FUNC) $(PART_SDC_SHIFT) \
+PART_COMMON = $(PART_FLOW)/common.tcl $(PART_ROOT)/flow/remove_unloaded.tcl $(PART_ROOT)/flow/spares.tcl $(PART_OUTLINE) $(KIT_DIR)/macros.txt $(PART_SDC_FUNC) $(PART_SDC_SHIFT) \
   $(SET_RC_TCL) $(POST_DETAIL_ROUTE_TCL)
 
 PART_ENV = DESIGN=$(PART_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \

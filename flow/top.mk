@@ -29,7 +29,7 @@ TOP_PNR_VT ?= $(SYNTH_VT)
 
 TOP_NETLIST ?= $(TOP_SYNTH)/$(TOP_DESIGN).v
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
-TOP_COMMON = $(TOP_FLOW)/common.tcl $(TOP_ROOT)/flow/remove_unloaded.tcl $(TOP_FLOW)/outline.tcl $(KIT_DIR)/macros.txt $(PARTITION_FILES) \
+TOP_COMMON = $(TOP_FLOW)/common.tcl $(TOP_ROOT)/flow/remove_unloaded.tcl $(TOP_ROOT)/flow/spares.tcl $(TOP_FLOW)/outline.tcl $(KIT_DIR)/macros.txt $(PARTITION_FILES) \
   $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 
 TOP_ENV = DESIGN=$(TOP_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
@@ -37,7 +37,7 @@ TOP_ENV = DESIGN=$(TOP_DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) \
   FLOW_DIR=$(TOP_FLOW) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) SYNTH_NETLIST=$(TOP_NETLIST) \
   PNR_VT="$(TOP_PNR_VT)" CTS_ARGS="$(CTS_ARGS)" EXTRACT_TIMING_ARGS="$(EXTRACT_TIMING_ARGS)"
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-finish check-floorplan top-check \
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-finish check-floorplan top-check spare-check-selftest \
   partition-check top-sources top-picture top-clean FORCE
 FORCE:
 
@@ -111,14 +111,31 @@ PARTITION_CHECK_DEF ?= $(lastword $(sort $(wildcard $(PART_RESULTS)/[5-9]_*.def)
 check-floorplan: top-check partition-check
 top-check:
 	@mkdir -p $(TOP_LOGS)
-	@$(TOP_ENV) CHECK_LEVEL=top CHECK_DEF=$(or $(TOP_CHECK_DEF),$(TOP_RESULTS)/5_place.def) \
+	@$(TOP_ENV) CHECK_LEVEL=top CHECK_DEF=$(or $(TOP_CHECK_DEF),$(TOP_RESULTS)/5_place.def) SPARE_RECORD=$(TOP_RESULTS)/2_floorplan.spares \
 	  openroad -no_splash -exit $(TOP_ROOT)/flow/check_floorplan.tcl > $(TOP_LOGS)/check_top.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|check:|     )" $(TOP_LOGS)/check_top.log; exit $$status
 partition-check:
 	@mkdir -p $(TOP_LOGS)
-	@$(TOP_ENV) CHECK_LEVEL=partition CHECK_DEF=$(or $(PARTITION_CHECK_DEF),$(PART_RESULTS)/5_place.def) \
+	@$(TOP_ENV) CHECK_LEVEL=partition CHECK_DEF=$(or $(PARTITION_CHECK_DEF),$(PART_RESULTS)/5_place.def) SPARE_RECORD=$(PART_RESULTS)/2_floorplan.spares \
 	  openroad -no_splash -exit $(TOP_ROOT)/flow/check_floorplan.tcl > $(TOP_LOGS)/check_partition.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|check:|     )" $(TOP_LOGS)/check_partition.log; exit $$status
+
+# Self-test of the spare checks: the partition's layout without its south-west cluster must fail both the cluster count and the reach
+SPARE_DROP_CLUSTER ?= 00
+spare-check-selftest:
+	@mkdir -p $(TOP_LOGS)
+	@$(TOP_ENV) CHECK_LEVEL=partition CHECK_DEF=$(or $(PARTITION_CHECK_DEF),$(PART_RESULTS)/5_place.def) \
+	  DROP_CLUSTER=$(SPARE_DROP_CLUSTER) DROP_DEF=$(TOP_LOGS)/partition_without_spare_$(SPARE_DROP_CLUSTER).def \
+	  openroad -no_splash -exit $(TOP_ROOT)/flow/checks/drop_spare_cluster.tcl > $(TOP_LOGS)/drop_spare.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/drop_spare.log; exit 1; }
+	@grep "^drop:" $(TOP_LOGS)/drop_spare.log
+	@$(TOP_ENV) CHECK_LEVEL=partition CHECK_DEF=$(TOP_LOGS)/partition_without_spare_$(SPARE_DROP_CLUSTER).def \
+	  SPARE_RECORD=$(PART_RESULTS)/2_floorplan.spares \
+	  openroad -no_splash -exit $(TOP_ROOT)/flow/check_floorplan.tcl > $(TOP_LOGS)/check_spare_selftest.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) +spare_" $(TOP_LOGS)/check_spare_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL spare_clusters" $(TOP_LOGS)/check_spare_selftest.log && grep -q "^FAIL spare_reach" $(TOP_LOGS)/check_spare_selftest.log; then \
+	    echo "spare check self-test: PASS, the layout without cluster $(SPARE_DROP_CLUSTER) fails"; \
+	  else echo "spare check self-test: FAIL, status $$status on the layout without cluster $(SPARE_DROP_CLUSTER)"; exit 1; fi
 
 # Bump feed points of the supply mesh, as signoff power.sources in a file that the configuration includes
 TOP_SOURCES_FILE ?= $(TOP_ROOT)/signoff/join_initializer.power.toml

@@ -183,6 +183,12 @@ if {$worst_gap > $tap_reach} {
   error "floorplan: a site lies $worst_gap um from its nearest tap"
 }
 
+# Place the spare clusters on a grid over the core
+source [file dirname $::env(FLOW_DIR)]/spares.tcl
+set spare_points [spare_grid_points core $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set spare_clusters [place_spare_clusters $spare_points]
+write_spare_record $results/2_floorplan.spares $spare_clusters
+
 # Place the pins
 place_partition_pins
 

@@ -69,9 +69,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates, $rewired test enables joined to scan_en"
 
-# Drop tie cells left without loads
+# Drop tie cells left without loads, the spares' own aside
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -10,13 +10,17 @@ set block [ord::get_db_block]
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.62 -skip_io
 
+# Clock the spare flops from their nearest registers' clock port
+source [file dirname $::env(FLOW_DIR)]/spares.tcl
+clock_spare_flops
+
 # Stitch eight chains by location
 # Each chain takes a strip of the flops in x order, runs north in the strip's west half and back
 # south in its east half, so that it starts and ends near the south edge with the scan pins.
 set chains 8
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
   }
@@ -64,7 +68,7 @@ puts "scan: $count flops in chains of [join $chain_lengths {, }]"
 
 # Drop the tie cells that drove scan_out
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]

@@ -95,6 +95,21 @@ set halo 2.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
+# Place the spare clusters along the margins, strips and channels
+# Each region takes a line of clusters down its middle, as far apart as its width allows.
+source [file dirname $::env(FLOW_DIR)]/spares.tcl
+set partition_top [expr {$north_y + $partition_height}]
+set east_strip_x [expr {[lindex [dict get $partition_sites u_partition1] 0] + $partition_width}]
+set spare_points [concat \
+  [spare_strip_points south_margin 0 0 $die_width $south_y] \
+  [spare_strip_points north_margin 0 $partition_top $die_width $die_height] \
+  [spare_strip_points west_strip 0 $south_y $west_x $partition_top] \
+  [spare_strip_points east_strip $east_strip_x $south_y $die_width $partition_top] \
+  [spare_strip_points vertical_channel {*}$vertical_channel] \
+  [spare_strip_points horizontal_channel {*}$horizontal_channel]]
+set spare_clusters [place_spare_clusters $spare_points]
+write_spare_record $results/2_floorplan.spares $spare_clusters
+
 # Place the pins
 place_top_pins
 

@@ -12,13 +12,17 @@ set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.62 -skip_io
 
+# Clock the spare flops from their nearest registers' clock port
+source [file dirname $::env(FLOW_DIR)]/spares.tcl
+clock_spare_flops
+
 # Sort the scan flops by clock, in a serpentine over the die
 # Bands 20 um tall run east and west in turn, so that neighbours in a chain stand close together.
 set band [expr {round(20.0 * $dbu)}]
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
@@ -103,9 +107,9 @@ remove_unloaded $tie_net
 lappend chain_lengths [llength $order]
 puts "scan: [expr {$count + [llength $order]}] top flops in chains of [join $chain_lengths {, }]"
 
-# Drop tie cells left without loads
+# Drop tie cells left without loads, the spares' own aside
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]

@@ -1,0 +1,434 @@
+# Spare cell clusters
+
+# Cells of one cluster in row order, by name and master
+# The drives are the smallest that the dont_use list leaves, and the flop is a scan flop, so that a
+# metal fix that takes it can also stitch it into the chain of its clock.
+set spare_cells {
+  tielo TIELOx1 inv_0 INVx2 inv_1 INVx2 buf BUFx4f nand_0 NAND2x1 nand_1 NAND2x1 nor_0 NOR2x1
+  nor_1 NOR2x1 flop SDFHx1 and AND2x2 or OR2x2 xor XOR2x1 aoi AOI22x1 oai OAI22x1 tiehi TIEHIx1
+}
+
+# Every row site must lie within this Manhattan distance of a cluster's centre, in um
+# The grids leave a micron of it for the move from a grid point to the nearest free sites.
+set spare_reach 30.0
+set spare_move_allowance 1.0
+
+# Leave two sites between cells, clear of the placer's padding, and keep clusters off the die edge
+set spare_gap_sites 2
+set spare_edge_clearance 3.0
+
+# Pick the threshold flavour that most logic cells of the netlist use, SLVT aside
+proc spare_flavour {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> tag]} {
+      dict incr counts $tag
+    }
+  }
+  set best ""
+  dict for {tag count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $tag
+    }
+  }
+  return $best
+}
+
+# Collect the free intervals of each row in dbu, with its orientation, taps and placed cells taken out
+# The rows go to spare_rows as {xmin xmax orient origin pitch} by their lower edge, and the x extents of
+# placed cells go to spare_used by row.
+proc spare_free_rows {} {
+  global spare_rows spare_used
+  set block [ord::get_db_block]
+  global spare_row_base
+  set spare_rows {}
+  set height 0
+  set spare_row_base ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$spare_row_base eq "" || [$box yMin] < $spare_row_base} {
+      set spare_row_base [$box yMin]
+    }
+    dict lappend spare_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [lindex [$row getOrigin] 0] [$row getSpacing]]
+    set height [$box dy]
+  }
+  set spare_used {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    spare_mark_used [$inst getBBox] $height
+  }
+}
+
+# Mark a placed box in every row that it crosses
+proc spare_mark_used {box height} {
+  global spare_rows spare_used spare_row_base
+  set first [expr {$spare_row_base + (([$box yMin] - $spare_row_base) / $height) * $height}]
+  for {set y $first} {$y < [$box yMax]} {incr y $height} {
+    if {[dict exists $spare_rows $y]} {
+      dict lappend spare_used $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Find the free spot for a cluster of the given width nearest a point, both in dbu
+# The spot keeps the given gap from every placed cell. Returns {x y orient} of the cluster's west end,
+# or an empty list.
+proc spare_find_spot {x y width edge gap} {
+  global spare_rows spare_used
+  set rows $spare_rows
+  set used $spare_used
+  set die [[ord::get_db_block] getDieArea]
+  set best {}
+  set best_cost 1e18
+  foreach row_y [lsort -integer [dict keys $rows]] {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy >= $best_cost} continue
+    if {$row_y < [$die yMin] + $edge || $row_y > [$die yMax] - $edge} continue
+    set blocked [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]
+    foreach segment [dict get $rows $row_y] {
+      lassign $segment x0 x1 orient origin pitch
+      set x0 [expr {max($x0, [$die xMin] + $edge)}]
+      set x1 [expr {min($x1, [$die xMax] - $edge)}]
+
+      # Split the segment round the cells already in it
+      set free [list [list $x0 $x1]]
+      foreach interval $blocked {
+        lassign $interval bx0 bx1
+        set bx0 [expr {$bx0 - $gap}]
+        set bx1 [expr {$bx1 + $gap}]
+        set next {}
+        foreach piece $free {
+          lassign $piece px0 px1
+          if {$bx1 <= $px0 || $bx0 >= $px1} {
+            lappend next $piece
+            continue
+          }
+          if {$bx0 > $px0} {
+            lappend next [list $px0 $bx0]
+          }
+          if {$bx1 < $px1} {
+            lappend next [list $bx1 $px1]
+          }
+        }
+        set free $next
+      }
+
+      # Take the site-aligned start nearest the wanted one in each piece long enough
+      foreach piece $free {
+        lassign $piece px0 px1
+        set first [expr {$origin + (($px0 - $origin + $pitch - 1) / $pitch) * $pitch}]
+        set last [expr {$origin + (($px1 - $width - $origin) / $pitch) * $pitch}]
+        if {$last < $first} continue
+        set wanted [expr {$x - $width / 2}]
+        set start [expr {$origin + round(double($wanted - $origin) / $pitch) * $pitch}]
+        set start [expr {min(max($start, $first), $last)}]
+        set cost [expr {abs($start + $width / 2 - $x) + $dy}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $start $row_y $orient]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Place one cluster at the free spot nearest a point in um, tie its inputs and fix it
+proc spare_place_cluster {name x y flavour} {
+  global spare_cells spare_gap_sites spare_edge_clearance
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Size the row of cells
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set gap [expr {$spare_gap_sites * $site_width}]
+  set masters {}
+  set width [expr {-$gap}]
+  foreach {cell base} $spare_cells {
+    set master [$db findMaster ${base}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      error "spares: no master ${base}_ASAP7_75t_$flavour"
+    }
+    lappend masters $cell $master
+    set width [expr {$width + [$master getWidth] + $gap}]
+  }
+
+  set spot [spare_find_spot [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width \
+    [expr {round($spare_edge_clearance * $dbu)}] $gap]
+  if {![llength $spot]} {
+    error "spares: no free row for cluster $name near $x $y um"
+  }
+  lassign $spot cell_x row_y orient
+
+  # Place the cells west to east
+  set low [odb::dbNet_create $block spare_${name}_low]
+  set high [odb::dbNet_create $block spare_${name}_high]
+  foreach {cell master} $masters {
+    set inst [odb::dbInst_create $block $master spare_${name}_$cell]
+    $inst setOrient $orient
+    $inst setLocation $cell_x $row_y
+    $inst setPlacementStatus FIRM
+    set cell_x [expr {$cell_x + [$master getWidth] + $gap}]
+    spare_mark_used [$inst getBBox] [[$inst getMaster] getHeight]
+  }
+
+  # Tie every logic input, and the flop's data, scan input and scan enable, low
+  # The flop's clock pin joins a clock net after global placement, and every output stays open.
+  foreach {cell master} $masters {
+    set inst [$block findInst spare_${name}_$cell]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set pin [$mterm getName]
+      if {$cell eq "tielo" && [$iterm isOutputSignal]} {
+        $iterm connect $low
+      } elseif {$cell eq "tiehi" && [$iterm isOutputSignal]} {
+        $iterm connect $high
+      } elseif {[$iterm isInputSignal] && !($cell eq "flop" && $pin eq "CLK")} {
+        $iterm connect $low
+      }
+    }
+    if {$cell ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+
+  set box [spare_cluster_box $name]
+  return [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+}
+
+# Bounding box of a cluster's cells in um
+proc spare_cluster_box {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box {}
+  foreach {cell base} $::spare_cells {
+    set inst [$block findInst spare_${name}_$cell]
+    if {$inst eq "NULL"} {
+      error "spares: cluster $name has no $cell"
+    }
+    set bbox [$inst getBBox]
+    set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {![llength $box]} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+  }
+  lmap value $box { expr {double($value) / $dbu} }
+}
+
+# Row sites farther than the reach from every centre, one point per uncovered interval
+# Each centre covers a diamond, which meets a row in one interval, so a row is covered where the
+# union of those intervals spans it.
+proc spare_uncovered {centres} {
+  global spare_reach
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set holes {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x0 [expr {[$box xMin] / $dbu}]
+    set x1 [expr {[$box xMax] / $dbu}]
+    set spans {}
+    foreach centre $centres {
+      lassign $centre cx cy
+      set half [expr {$spare_reach - abs($cy - $y)}]
+      if {$half >= 0} {
+        lappend spans [list [expr {$cx - $half}] [expr {$cx + $half}]]
+      }
+    }
+    set reached $x0
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span s0 s1
+      if {$s0 > $reached + 1e-6} break
+      set reached [expr {max($reached, $s1)}]
+    }
+    if {$reached < $x1 - 1e-6} {
+      lappend holes [list $reached $y]
+    }
+  }
+  return $holes
+}
+
+# Place clusters at the given points, then add clusters until every row site is within reach
+# Points are {region x y} in um. Returns the clusters as {name region x y} with their centres.
+proc place_spare_clusters {points} {
+  global spare_reach
+  set flavour [spare_flavour]
+  spare_free_rows
+  set clusters {}
+  set count 0
+  foreach point $points {
+    lassign $point region x y
+    set name [format %02d $count]
+    lassign [spare_place_cluster $name $x $y $flavour] cx cy
+    lappend clusters [list $name $region $cx $cy]
+    puts [format "spares: cluster %s (%s) at %.2f %.2f um, %.2f um from its grid point" $name $region $cx $cy \
+      [expr {abs($cx - $x) + abs($cy - $y)}]]
+    incr count
+  }
+
+  # Fill the holes that the moves round macros and halos left
+  for {set round 0} {$round < 100} {incr round} {
+    set holes [spare_uncovered [lmap cluster $clusters { lrange $cluster 2 3 }]]
+    if {![llength $holes]} break
+    lassign [lindex [lsort -real -index 1 [lsort -real -index 0 $holes]] 0] x y
+    set name [format %02d $count]
+    lassign [spare_place_cluster $name $x $y $flavour] cx cy
+    lappend clusters [list $name fill $cx $cy]
+    puts [format "spares: cluster %s (fill) at %.2f %.2f um, for the uncovered site at %.2f %.2f um" $name $cx $cy $x $y]
+    incr count
+  }
+  set holes [spare_uncovered [lmap cluster $clusters { lrange $cluster 2 3 }]]
+  if {[llength $holes]} {
+    error "spares: [llength $holes] rows keep sites farther than $spare_reach um from every cluster"
+  }
+  puts "spares: [llength $clusters] clusters of [expr {[llength $::spare_cells] / 2}] cells in the $flavour flavour,\
+    every row site within $spare_reach um of a centre"
+  return $clusters
+}
+
+# Write each spare cell with its cluster, master and place, for the checks and the integration notes
+proc write_spare_record {file clusters} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set handle [open $file w]
+  puts $handle "# cluster region centre_x centre_y instance master x y orient"
+  foreach cluster $clusters {
+    lassign $cluster name region cx cy
+    foreach {cell base} $::spare_cells {
+      set inst [$block findInst spare_${name}_$cell]
+      lassign [$inst getLocation] x y
+      puts $handle [format "%s %s %.3f %.3f %s %s %.3f %.3f %s" $name $region $cx $cy [$inst getName] \
+        [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+    }
+  }
+  close $handle
+  puts "spares: wrote $file"
+}
+
+# Clock each spare flop from the clock port of the register placed nearest it
+# The flop joins the port's net ahead of the tree stage, which balances it like any other sink, and
+# carries no dont_touch, since that stops the tree builder.
+proc clock_spare_flops {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend registers [list $x $y $inst]
+  }
+  if {![llength $registers]} {
+    error "spares: no register to clock the spare flops from"
+  }
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest {}
+    set best 1e18
+    foreach register $registers {
+      lassign $register rx ry other
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    set port [spare_clock_port [$nearest findITerm CLK]]
+    set bterm [$block findBTerm $port]
+    if {$port eq "" || $bterm eq "NULL"} {
+      error "spares: the clock of [$nearest getName], nearest [$inst getName], reaches no clock port"
+    }
+    [$inst findITerm CLK] connect [$bterm getNet]
+    dict incr joined $port
+  }
+  puts "spares: flops clocked by port, [join [lmap {port count} $joined { string cat $port " " $count }] {, }]"
+}
+
+# Trace a clock pin back to its input port, through buffers, inverters and clock gates
+proc spare_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Points along the centre line of a strip, as far apart as the reach allows across its width
+proc spare_strip_points {region x0 y0 x1 y1} {
+  global spare_reach spare_move_allowance
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set along [expr {max($width, $height)}]
+  set across [expr {min($width, $height)}]
+  set pitch [expr {2.0 * ($spare_reach - $spare_move_allowance - $across / 2.0)}]
+  set count [expr {int(ceil($along / $pitch - 1e-9))}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set offset [expr {($index + 0.5) * $along / $count}]
+    if {$width >= $height} {
+      lappend points [list $region [expr {$x0 + $offset}] [expr {($y0 + $y1) / 2.0}]]
+    } else {
+      lappend points [list $region [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $offset}]]
+    }
+  }
+  puts [format "spares: %s, %.1f x %.1f um, %d points %.1f um apart" $region $width $height $count [expr {$along / $count}]]
+  return $points
+}
+
+# Points of the smallest rectangular grid whose half pitches add up to the reach, over a box
+proc spare_grid_points {region x0 y0 x1 y1} {
+  global spare_reach spare_move_allowance
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set best {}
+  for {set columns 1} {$columns <= 64} {incr columns} {
+    for {set rows 1} {$rows <= 64} {incr rows} {
+      set worst [expr {$width / $columns / 2.0 + $height / $rows / 2.0}]
+      if {$worst > $spare_reach - $spare_move_allowance} continue
+      if {![llength $best] || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+        set best [list $columns $rows $worst]
+      }
+      break
+    }
+  }
+  lassign $best columns rows worst
+  puts [format "spares: %s, %d x %d grid over %.1f x %.1f um, pitches %.1f and %.1f um, %.1f um at worst" $region     $columns $rows $width $height [expr {$width / $columns}] [expr {$height / $rows}] $worst]
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list $region [expr {$x0 + ($column + 0.5) * $width / $columns}] [expr {$y0 + ($row + 0.5) * $height / $rows}]]
+    }
+  }
+  return $points
+}
