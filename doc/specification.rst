@@ -769,6 +769,74 @@ on its three inner sides, so that a later snap to the grid cannot leave a
 sliver uncovered, and its south-edge pins stay clear of it. The east-column
 copies carry the same blockage unused.
 
+Spare cells
+~~~~~~~~~~~
+
+Since release 1.4 both levels carry clusters of spare cells, so that a logic
+fix after the base layers are made can be a change of metal and vias alone.
+A cluster is 15 cells in the level's primary threshold flavour (RVT at both
+levels, never SLVT), in two rows of about 3.9 um, two sites apart, so that it
+fits the 8 um of rows between the halos of a channel:
+
+======================================  =====  =================================
+cell                                    count  instance suffix
+======================================  =====  =================================
+TIELOx1, TIEHIx1                        1, 1   ``tielo``, ``tiehi``
+INVx2                                   2      ``inv_0``, ``inv_1``
+BUFx4f                                  1      ``buf``
+NAND2x1, NOR2x1                         2, 2   ``nand_0``, ``nand_1``, ``nor_0``,
+                                                ``nor_1``
+AND2x2, OR2x2, XOR2x1                   1 each ``and``, ``or``, ``xor``
+AOI22x1, OAI22x1                        1 each ``aoi``, ``oai``
+SDFHx1                                  1      ``flop``
+======================================  =====  =================================
+
+The drives are the smallest that the layout stages' dont_use list allows. The
+cells are named ``spare_<cluster>_<suffix>``, and the tie nets
+``spare_<cluster>_low`` and ``spare_<cluster>_high``. Every logic input, and
+the flop's D, SI and SE, is on the cluster's low tie. The outputs are open,
+and the high tie drives nothing. The flop is a scan flop, so that a fix that
+takes it can stitch it into the chain of its clock. Until then it stays out
+of the chains, and the floorplan check holds every other scan flop in one.
+
+Every standard-cell row site lies within 30 um (Manhattan) of a cluster's
+center. At SS, 30 um of M2 or M3 wire with its load costs about 10 ps, which
+a fix at 833 ps can afford. A rectangular grid meets the rule where its two
+half pitches add to 30 um or less, and the grids leave 1 um of that for the
+move from a grid point to the nearest free sites:
+
+- The partition takes the smallest such grid over its core, 8 x 5 points
+  (pitches of 26.7 and 28.5 um, 27.6 um at worst).
+- At the top each margin, strip and channel takes a line of points down its
+  middle, as far apart as its width allows (2 x (29 - width / 2) um). The
+  20.5 um margins take 14 points each, the 34.7 um west strip 13, the
+  35.2 um east strip 14, the vertical channel 7 and the horizontal channel 10.
+
+A point that falls on a macro, a halo, the keep-out, a tap or the die's 3 um
+edge band moves to the nearest free row sites, and the floorplan stage then
+adds a cluster at the first row site that is still out of reach until none
+is. The partition has 40 clusters, nine of them moved by 7.6 to 9.3 um out
+of the macro columns, and the top has 72, the west strip's seven beside the
+staging macros moved 8 um into its logic column. Neither level needed an added
+cluster. The clusters are placed by the floorplan
+stage after the taps and are FIRM, so that the placer, tree builder,
+legalizer and repairs never move them. The logic cells and tie nets carry
+dont_touch. The flop does not, because dont_touch stops the tree builder.
+After global placement each flop's clock pin joins the clock port net of the
+register placed nearest it, so the tree builder balances it as a sink and the
+timer sees no unclocked register (ring_clk beside the ring logic, clk
+elsewhere). ``flow/spares.tcl`` holds these steps, and the floorplan stage
+writes each spare's place to ``results/2_floorplan.spares``.
+
+The spares add 600 cells and about 67 um2 to the partition and 1,080 cells
+and about 121 um2 to the top. The floorplan check (``make check-floorplan``)
+holds every cluster whole and of these cells, each spare at its floorplan
+place, every spare input on its low tie and no output loaded, each flop
+clocked from a port, and the 30 um rule on the layout's own rows and
+clusters. ``make spare-check-selftest`` removes the partition's cluster 00
+and sees the check fail. The clusters with their places are listed in the
+integration notes.
+
 Pins, layers and supplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1147,16 +1215,20 @@ whose pins changed and routes those nets again in detail. It moves no macro,
 pin or outline, fails where the SLVT share passes 25%, and lists every
 changed cell with the slack before and after.
 
-The top's ECO stage also holds every clock-tree pin to 80 ps at SS on the
-extracted wires, 10 ps under the SDCs' clock-path bound. A pin over it
-leaves its net for a chain of BUFx12f buffers on the straight line from the
-net's driver, at most 75 um apart, ahead of the other repairs, and the stage
-lists every pin still over it after routing. The tree stage and the global
-routes estimate a clock wire before the router has chosen it: in run r060
-the router took a ring_clk net about 230 um to a tree buffer 141 um from its
-driver, and that buffer's input read 135.8 ps at SS, while both estimates
-read every clock pin under 80 ps. The stage's extraction read the same
-135.8 ps as flat timing.
+The top's ECO stage also holds every clock-tree pin to the SDCs' clock-path
+bound of 90 ps at SS on the extracted wires, which flat timing reads the same
+way. A pin over it leaves its net for a chain of BUFx12f buffers on the
+straight line from the net's driver, at most 75 um apart, ahead of the other
+repairs, and the stage lists every pin still over it after routing. The tree
+stage and the global routes estimate a clock wire before the router has
+chosen it: in run r060 the router took a ring_clk net about 230 um to a tree
+buffer 141 um from its driver, and that buffer's input read 135.8 ps at SS,
+while both estimates read every clock pin under 80 ps. The stage's
+extraction read the same 135.8 ps as flat timing. Until run r063 the stage
+held the pins to 80 ps, 10 ps under the bound. In r063 that split two tree
+nets that read 80.1 and 86.2 ps, which moved partition 3's clock by two
+buffers, and the hold repair that followed added 4,132 buffers and left
+setup at -16.0 ps, so the stage now holds the pins to the bound itself.
 
 Sign-off
 ~~~~~~~~

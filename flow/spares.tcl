@@ -1,6 +1,6 @@
 # Spare cell clusters
 
-# Cells of one cluster in row order, by name and master
+# Cells of one cluster in order, by name and master
 # The drives are the smallest that the dont_use list leaves, and the flop is a scan flop, so that a
 # metal fix that takes it can also stitch it into the chain of its clock.
 set spare_cells {
@@ -70,54 +70,69 @@ proc spare_mark_used {box height} {
   }
 }
 
-# Find the free spot for a cluster of the given width nearest a point, both in dbu
-# The spot keeps the given gap from every placed cell. Returns {x y orient} of the cluster's west end,
-# or an empty list.
-proc spare_find_spot {x y width edge gap} {
+# Free pieces of the row at a height, each {x0 x1 orient origin pitch} in dbu
+# A piece keeps the given gap from every placed cell and the edge clearance from the die.
+proc spare_row_pieces {row_y edge gap} {
   global spare_rows spare_used
-  set rows $spare_rows
-  set used $spare_used
+  if {![dict exists $spare_rows $row_y]} {
+    return {}
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set blocked [expr {[dict exists $spare_used $row_y] ? [dict get $spare_used $row_y] : {}}]
+  set pieces {}
+  foreach segment [dict get $spare_rows $row_y] {
+    lassign $segment x0 x1 orient origin pitch
+    set free [list [list [expr {max($x0, [$die xMin] + $edge)}] [expr {min($x1, [$die xMax] - $edge)}]]]
+    foreach interval $blocked {
+      lassign $interval bx0 bx1
+      set bx0 [expr {$bx0 - $gap}]
+      set bx1 [expr {$bx1 + $gap}]
+      set next {}
+      foreach piece $free {
+        lassign $piece px0 px1
+        if {$bx1 <= $px0 || $bx0 >= $px1} {
+          lappend next $piece
+          continue
+        }
+        if {$bx0 > $px0} {
+          lappend next [list $px0 $bx0]
+        }
+        if {$bx1 < $px1} {
+          lappend next [list $bx1 $px1]
+        }
+      }
+      set free $next
+    }
+    foreach piece $free {
+      lappend pieces [list {*}$piece $orient $origin $pitch]
+    }
+  }
+  return $pieces
+}
+
+# Find the free spot for a two-row cluster of the given width nearest a point, both in dbu
+# Returns {x y orient orient_above} of the cluster's south-west corner, or an empty list.
+proc spare_find_spot {x y width height edge gap} {
+  global spare_rows
   set die [[ord::get_db_block] getDieArea]
   set best {}
   set best_cost 1e18
-  foreach row_y [lsort -integer [dict keys $rows]] {
-    set dy [expr {abs($row_y - $y)}]
+  foreach row_y [lsort -integer [dict keys $spare_rows]] {
+    set dy [expr {abs($row_y + $height - $y)}]
     if {$dy >= $best_cost} continue
-    if {$row_y < [$die yMin] + $edge || $row_y > [$die yMax] - $edge} continue
-    set blocked [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]
-    foreach segment [dict get $rows $row_y] {
-      lassign $segment x0 x1 orient origin pitch
-      set x0 [expr {max($x0, [$die xMin] + $edge)}]
-      set x1 [expr {min($x1, [$die xMax] - $edge)}]
+    if {$row_y < [$die yMin] + $edge || $row_y + 2 * $height > [$die yMax] - $edge} continue
+    set above [spare_row_pieces [expr {$row_y + $height}] $edge $gap]
+    if {![llength $above]} continue
+    foreach piece [spare_row_pieces $row_y $edge $gap] {
+      lassign $piece px0 px1 orient origin pitch
+      foreach other $above {
+        lassign $other qx0 qx1 orient_above
 
-      # Split the segment round the cells already in it
-      set free [list [list $x0 $x1]]
-      foreach interval $blocked {
-        lassign $interval bx0 bx1
-        set bx0 [expr {$bx0 - $gap}]
-        set bx1 [expr {$bx1 + $gap}]
-        set next {}
-        foreach piece $free {
-          lassign $piece px0 px1
-          if {$bx1 <= $px0 || $bx0 >= $px1} {
-            lappend next $piece
-            continue
-          }
-          if {$bx0 > $px0} {
-            lappend next [list $px0 $bx0]
-          }
-          if {$bx1 < $px1} {
-            lappend next [list $bx1 $px1]
-          }
-        }
-        set free $next
-      }
-
-      # Take the site-aligned start nearest the wanted one in each piece long enough
-      foreach piece $free {
-        lassign $piece px0 px1
-        set first [expr {$origin + (($px0 - $origin + $pitch - 1) / $pitch) * $pitch}]
-        set last [expr {$origin + (($px1 - $width - $origin) / $pitch) * $pitch}]
+        # Take the site-aligned start nearest the wanted one where both rows are free
+        set low [expr {max($px0, $qx0)}]
+        set high [expr {min($px1, $qx1)}]
+        set first [expr {$origin + (($low - $origin + $pitch - 1) / $pitch) * $pitch}]
+        set last [expr {$origin + (($high - $width - $origin) / $pitch) * $pitch}]
         if {$last < $first} continue
         set wanted [expr {$x - $width / 2}]
         set start [expr {$origin + round(double($wanted - $origin) / $pitch) * $pitch}]
@@ -125,7 +140,7 @@ proc spare_find_spot {x y width edge gap} {
         set cost [expr {abs($start + $width / 2 - $x) + $dy}]
         if {$cost < $best_cost} {
           set best_cost $cost
-          set best [list $start $row_y $orient]
+          set best [list $start $row_y $orient $orient_above]
         }
       }
     }
@@ -134,43 +149,59 @@ proc spare_find_spot {x y width edge gap} {
 }
 
 # Place one cluster at the free spot nearest a point in um, tie its inputs and fix it
+# The cells stand in two rows, so that a cluster fits the 8 um of rows in a channel.
 proc spare_place_cluster {name x y flavour} {
   global spare_cells spare_gap_sites spare_edge_clearance
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Size the row of cells
+  # Share the cells between the rows
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set gap [expr {$spare_gap_sites * $site_width}]
   set masters {}
-  set width [expr {-$gap}]
+  set total 0
   foreach {cell base} $spare_cells {
     set master [$db findMaster ${base}_ASAP7_75t_$flavour]
     if {$master eq "NULL"} {
       error "spares: no master ${base}_ASAP7_75t_$flavour"
     }
     lappend masters $cell $master
-    set width [expr {$width + [$master getWidth] + $gap}]
+    set total [expr {$total + [$master getWidth] + $gap}]
+    set height [$master getHeight]
   }
+  set rows [list {} {}]
+  set widths [list [expr {-$gap}] [expr {-$gap}]]
+  set row 0
+  foreach {cell master} $masters {
+    if {$row == 0 && [lindex $widths 0] + [$master getWidth] + $gap > $total / 2} {
+      set row 1
+    }
+    lset rows $row [concat [lindex $rows $row] [list $cell $master]]
+    lset widths $row [expr {[lindex $widths $row] + [$master getWidth] + $gap}]
+  }
+  set width [tcl::mathfunc::max {*}$widths]
 
-  set spot [spare_find_spot [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width \
+  set spot [spare_find_spot [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width $height \
     [expr {round($spare_edge_clearance * $dbu)}] $gap]
   if {![llength $spot]} {
-    error "spares: no free row for cluster $name near $x $y um"
+    error "spares: no free rows for cluster $name near $x $y um"
   }
-  lassign $spot cell_x row_y orient
+  lassign $spot west row_y orient orient_above
 
-  # Place the cells west to east
+  # Place each row's cells west to east
   set low [odb::dbNet_create $block spare_${name}_low]
   set high [odb::dbNet_create $block spare_${name}_high]
-  foreach {cell master} $masters {
-    set inst [odb::dbInst_create $block $master spare_${name}_$cell]
-    $inst setOrient $orient
-    $inst setLocation $cell_x $row_y
-    $inst setPlacementStatus FIRM
-    set cell_x [expr {$cell_x + [$master getWidth] + $gap}]
-    spare_mark_used [$inst getBBox] [[$inst getMaster] getHeight]
+  foreach cells $rows cell_y [list $row_y [expr {$row_y + $height}]] cell_orient [list $orient $orient_above] {
+    set cell_x $west
+    foreach {cell master} $cells {
+      set inst [odb::dbInst_create $block $master spare_${name}_$cell]
+      $inst setOrient $cell_orient
+      $inst setLocation $cell_x $cell_y
+      $inst setPlacementStatus FIRM
+      set cell_x [expr {$cell_x + [$master getWidth] + $gap}]
+      spare_mark_used [$inst getBBox] $height
+    }
   }
 
   # Tie every logic input, and the flop's data, scan input and scan enable, low
@@ -281,6 +312,9 @@ proc place_spare_clusters {points} {
     lassign [lindex [lsort -real -index 1 [lsort -real -index 0 $holes]] 0] x y
     set name [format %02d $count]
     lassign [spare_place_cluster $name $x $y $flavour] cx cy
+    if {abs($cx - $x) + abs($cy - $y) > $spare_reach} {
+      error [format "spares: no free rows within %.0f um of the uncovered site at %.2f %.2f um" $spare_reach $x $y]
+    }
     lappend clusters [list $name fill $cx $cy]
     puts [format "spares: cluster %s (fill) at %.2f %.2f um, for the uncovered site at %.2f %.2f um" $name $cx $cy $x $y]
     incr count

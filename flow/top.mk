@@ -108,7 +108,7 @@ $(TOP_BUILD)/final.def: $(TOP_RESULTS)/9_finish.odb
 # A level with no placed layout fails, as the check does on any file it cannot read.
 TOP_CHECK_DEF ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[5-9]_*.def)))
 PARTITION_CHECK_DEF ?= $(lastword $(sort $(wildcard $(PART_RESULTS)/[5-9]_*.def)))
-check-floorplan: top-check partition-check
+check-floorplan: top-check partition-check spare-check-selftest
 top-check:
 	@mkdir -p $(TOP_LOGS)
 	@$(TOP_ENV) CHECK_LEVEL=top CHECK_DEF=$(or $(TOP_CHECK_DEF),$(TOP_RESULTS)/5_place.def) SPARE_RECORD=$(TOP_RESULTS)/2_floorplan.spares \
@@ -136,6 +136,13 @@ spare-check-selftest:
 	  if [ $$status -eq 1 ] && grep -q "^FAIL spare_clusters" $(TOP_LOGS)/check_spare_selftest.log && grep -q "^FAIL spare_reach" $(TOP_LOGS)/check_spare_selftest.log; then \
 	    echo "spare check self-test: PASS, the layout without cluster $(SPARE_DROP_CLUSTER) fails"; \
 	  else echo "spare check self-test: FAIL, status $$status on the layout without cluster $(SPARE_DROP_CLUSTER)"; exit 1; fi
+
+# List of the spare clusters for the integration notes, from both levels' floorplan records and placed layouts
+SPARE_LIST := $(TOP_ROOT)/doc/spare_clusters.rst
+.PHONY: spare-list
+spare-list: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
+	python3 $(TOP_ROOT)/scripts/spare_list.py --partition $(PART_RESULTS)/2_floorplan.spares $(PART_RESULTS)/5_place.def \
+	  --top $(TOP_RESULTS)/2_floorplan.spares $(TOP_RESULTS)/5_place.def --out $(SPARE_LIST)
 
 # Bump feed points of the supply mesh, as signoff power.sources in a file that the configuration includes
 TOP_SOURCES_FILE ?= $(TOP_ROOT)/signoff/join_initializer.power.toml

@@ -80,10 +80,11 @@ proc repair_clock_slew {bound master} {
   return $repaired
 }
 
-# Hold the ECO to a clock slew bound 10 ps under the constraints' own, which flat timing checks
-# The stage's extraction read r060's pin at 135.8 ps, as flat timing did, and the margin also takes a
-# pin that lies just under the bound on a net that the router may lengthen.
-set clock_slew_bound [expr {[sdc_clock_slew_limit $::env(SDC_FUNC)] - 10.0}]
+# Hold the ECO to the constraints' clock slew bound, which flat timing checks on the same extraction
+# The stage's extraction read r060's pin at 135.8 ps, as flat timing did. A bound 10 ps under it made
+# the stage split two tree nets that read 80.1 and 86.2 ps in r063, which moved partition 3's clock,
+# cost 4,132 hold buffers and left setup at -16.0 ps.
+set clock_slew_bound [sdc_clock_slew_limit $::env(SDC_FUNC)]
 set_max_transition -clock_path $clock_slew_bound [all_clocks]
 
 # Repair the clock wires, then slew, capacitance and fanout, then setup at the slow corner and hold

@@ -259,13 +259,18 @@ proc attach_partition_pins {detached buffer_master levels} {
   return $attached
 }
 
-# Feed a partition from the given number of buffer levels above a register leaf
-proc set_partition_level {inst master leaf levels} {
+# Tree net the given number of buffer levels above a register leaf, or the root where the tree ends
+proc partition_feed {leaf levels} {
   set feed $leaf
   for {set level 0} {$level < $levels} {incr level} {
     set feed [tree_parent $feed]
   }
-  build_feed_chain $inst clk $feed clkbuf_partition_feed_[string map {. _} [$inst getName]] $master 1
+  return $feed
+}
+
+# Feed a partition from the given number of buffer levels above a register leaf
+proc set_partition_level {inst master leaf levels} {
+  build_feed_chain $inst clk [partition_feed $leaf $levels] clkbuf_partition_feed_[string map {. _} [$inst getName]] $master 1
 }
 
 # Move each partition up or down the tree until its registers lie no later than the top's mean
@@ -295,6 +300,11 @@ proc balance_partition_levels {attached corner levels} {
         set next [expr {$level + 1}]
       } elseif {$offset < -35.0 && $level > 1} {
         set next [expr {$level - 1}]
+      }
+      if {$next > $level && [partition_feed $leaf $next] eq [partition_feed $leaf $level]} {
+        # Stay at the root, above which the partition cannot be clocked earlier
+        puts [format "balance: %s fed from the root, %+.1f ps from the top's mean" [$inst getName] $offset]
+        set next $level
       }
       if {$next == $level || [dict exists $tried $inst $next]} {
         # Keep the latest level that is not late
