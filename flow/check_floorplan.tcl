@@ -127,11 +127,11 @@ if {$level eq "top"} {
     if {[llength $xs] == 2 && [llength $ys] == 2} {
       set vertical [expr {([lindex $xs 1] - [lindex $xs 0] - $width) / $dbu}]
       set horizontal [expr {([lindex $ys 1] - [lindex $ys 0] - $height) / $dbu}]
-      set centre [expr {([lindex $ys 0] + $height + [lindex $ys 1]) / 2.0 / $dbu}]
+      set center [expr {([lindex $ys 0] + $height + [lindex $ys 1]) / 2.0 / $dbu}]
       item channel_widths [expr {$vertical > 0 && $vertical <= 12.0 && $horizontal > 0 && $horizontal <= 12.0}] \
         [format "vertical %.3f um, horizontal %.3f um (at most 12)" $vertical $horizontal]
-      item channel_centre [expr {abs($centre - $die_height / 2) <= 0.024}] \
-        [format "horizontal channel centre %.3f um, half height %.3f um" $centre [expr {$die_height / 2}]]
+      item channel_center [expr {abs($center - $die_height / 2) <= 0.024}] \
+        [format "horizontal channel center %.3f um, half height %.3f um" $center [expr {$die_height / 2}]]
     } else {
       item channel_widths 0 "the copies do not stand in a 2x2 grid"
     }
@@ -141,9 +141,9 @@ if {$level eq "top"} {
 # Keep-out box at this level
 if {$level eq "top"} {
   lassign $keepout kx0 ky0 kx1 ky1
-  set centre_ok [expr {abs(($kx0 + $kx1) / 2 - $die_width / 3) < 0.001 && abs(($ky0 + $ky1) / 2 - $die_height / 2) < 0.001 \
+  set center_ok [expr {abs(($kx0 + $kx1) / 2 - $die_width / 3) < 0.001 && abs(($ky0 + $ky1) / 2 - $die_height / 2) < 0.001 \
     && abs($kx1 - $kx0 - $keepout_size) < 0.001 && abs($ky1 - $ky0 - $keepout_size) < 0.001}]
-  item keepout_place $centre_ok [format "%.3f %.3f %.3f %.3f um, centre at a third of the width and half the height" $kx0 $ky0 $kx1 $ky1]
+  item keepout_place $center_ok [format "%.3f %.3f %.3f %.3f um, center at a third of the width and half the height" $kx0 $ky0 $kx1 $ky1]
 } else {
   set kx0 $keepout_local_x0
   set kx1 $keepout_local_x1
@@ -561,7 +561,7 @@ if {![dict size $record]} {
 # Every cluster whole, of the planned cells, in one flavour and not SLVT
 set broken {}
 set flavours {}
-set centres {}
+set centers {}
 dict for {cluster cells} $record {
   set whole [expr {[dict size $cells] == [dict size $spare_content]}]
   set box {}
@@ -584,7 +584,7 @@ dict for {cluster cells} $record {
   if {!$whole} {
     lappend broken $cluster
   } else {
-    lappend centres [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0 / $dbu}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 / $dbu}]]
+    lappend centers [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0 / $dbu}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0 / $dbu}]]
   }
 }
 set extra 0
@@ -657,8 +657,8 @@ item spare_ties [expr {![llength $loose] && $clocked}] \
   "[llength $loose] spare pins off their tie or loaded[expr {[llength $loose] ? " ([join [lrange $loose 0 4] {, }])" : ""}],\
  flops clocked by {$flop_clocks}"
 
-# Every row site within reach of a whole cluster's centre
-# A centre covers a diamond, which meets a row in one interval, so a row is covered where the union
+# Every row site within reach of a whole cluster's center
+# A center covers a diamond, which meets a row in one interval, so a row is covered where the union
 # of those intervals spans it.
 set far_rows 0
 set worst_gap 0.0
@@ -668,8 +668,8 @@ foreach row [$block getRows] {
   set x0 [expr {[$box xMin] / $dbu}]
   set x1 [expr {[$box xMax] / $dbu}]
   set spans {}
-  foreach centre $centres {
-    lassign $centre cx cy
+  foreach center $centers {
+    lassign $center cx cy
     set half [expr {$spare_reach - abs($cy - $y)}]
     if {$half >= 0} {
       lappend spans [list [expr {$cx - $half}] [expr {$cx + $half}]]
@@ -693,9 +693,9 @@ foreach row [$block getRows] {
     set worst_gap [expr {max($worst_gap, $gap)}]
   }
 }
-item spare_reach [expr {$far_rows == 0 && [llength $centres] > 0}] \
-  [format "%d of %d rows with sites over %.0f um from every cluster centre (longest stretch %.2f um), %d clusters" \
-  $far_rows [llength [$block getRows]] $spare_reach $worst_gap [llength $centres]]
+item spare_reach [expr {$far_rows == 0 && [llength $centers] > 0}] \
+  [format "%d of %d rows with sites over %.0f um from every cluster center (longest stretch %.2f um), %d clusters" \
+  $far_rows [llength [$block getRows]] $spare_reach $worst_gap [llength $centers]]
 
 # Share of SLVT cells
 set cells 0

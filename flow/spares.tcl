@@ -8,7 +8,7 @@ set spare_cells {
   nor_1 NOR2x1 flop SDFHx1 and AND2x2 or OR2x2 xor XOR2x1 aoi AOI22x1 oai OAI22x1 tiehi TIEHIx1
 }
 
-# Every row site must lie within this Manhattan distance of a cluster's centre, in um
+# Every row site must lie within this Manhattan distance of a cluster's center, in um
 # The grids leave a micron of it for the move from a grid point to the nearest free sites.
 set spare_reach 30.0
 set spare_move_allowance 1.0
@@ -253,10 +253,10 @@ proc spare_cluster_box {name} {
   lmap value $box { expr {double($value) / $dbu} }
 }
 
-# Row sites farther than the reach from every centre, one point per uncovered interval
-# Each centre covers a diamond, which meets a row in one interval, so a row is covered where the
+# Row sites farther than the reach from every center, one point per uncovered interval
+# Each center covers a diamond, which meets a row in one interval, so a row is covered where the
 # union of those intervals spans it.
-proc spare_uncovered {centres} {
+proc spare_uncovered {centers} {
   global spare_reach
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -267,8 +267,8 @@ proc spare_uncovered {centres} {
     set x0 [expr {[$box xMin] / $dbu}]
     set x1 [expr {[$box xMax] / $dbu}]
     set spans {}
-    foreach centre $centres {
-      lassign $centre cx cy
+    foreach center $centers {
+      lassign $center cx cy
       set half [expr {$spare_reach - abs($cy - $y)}]
       if {$half >= 0} {
         lappend spans [list [expr {$cx - $half}] [expr {$cx + $half}]]
@@ -288,7 +288,7 @@ proc spare_uncovered {centres} {
 }
 
 # Place clusters at the given points, then add clusters until every row site is within reach
-# Points are {region x y} in um. Returns the clusters as {name region x y} with their centres.
+# Points are {region x y} in um. Returns the clusters as {name region x y} with their centers.
 proc place_spare_clusters {points} {
   global spare_reach
   set flavour [spare_flavour]
@@ -324,7 +324,7 @@ proc place_spare_clusters {points} {
     error "spares: [llength $holes] rows keep sites farther than $spare_reach um from every cluster"
   }
   puts "spares: [llength $clusters] clusters of [expr {[llength $::spare_cells] / 2}] cells in the $flavour flavour,\
-    every row site within $spare_reach um of a centre"
+    every row site within $spare_reach um of a center"
   return $clusters
 }
 
@@ -333,7 +333,7 @@ proc write_spare_record {file clusters} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set handle [open $file w]
-  puts $handle "# cluster region centre_x centre_y instance master x y orient"
+  puts $handle "# cluster region center_x center_y instance master x y orient"
   foreach cluster $clusters {
     lassign $cluster name region cx cy
     foreach {cell base} $::spare_cells {
@@ -347,48 +347,102 @@ proc write_spare_record {file clusters} {
   puts "spares: wrote $file"
 }
 
-# Clock each spare flop from the clock port of the register placed nearest it
-# The flop joins the port's net ahead of the tree stage, which balances it like any other sink, and
-# carries no dont_touch, since that stops the tree builder.
-proc clock_spare_flops {} {
+# Hang each spare flop on the tree leaf of the register placed nearest it, once the trees are built
+# Only registers whose leaf reaches its port through buffers alone count, so that a spare never sits
+# behind a clock gate. Joined to the port before the tree stage, 34 of the top's 72 spare flops got
+# branches of their own into the channels and margins in r063, whose wires across the partitions read
+# up to 97.6 ps at SS, and hung straight on their leaves the farthest read 130.4 ps in r064. A flop
+# farther than 25 um from its leaf's driver therefore takes BUFx12f buffers: one 8 um from the driver,
+# and past 60 um a second 8 um before the flop and others between, at most 150 um apart. A buffer
+# placed on a partition is legalized off it, so the ends of a chain stand where rows are, and the
+# strong buffer drives the wire across a partition (BUFx4 buffers between them read 87.9 ps in r066).
+# The flop carries no dont_touch, and the timer sees it clocked.
+proc attach_spare_flops {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ungated {}
   set registers {}
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} continue
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend registers [list $x $y $inst]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $ungated $name]} {
+      dict set ungated $name [expr {[spare_clock_port [$inst findITerm CLK] 1] ne "" && [$net getFirstOutput] ne "NULL"}]
+    }
+    if {[dict get $ungated $name]} {
+      lassign [$inst getLocation] x y
+      lappend registers [list $x $y $net]
+    }
   }
   if {![llength $registers]} {
-    error "spares: no register to clock the spare flops from"
+    error "spares: no register on a buffered, ungated clock leaf to hang the spare flops on"
   }
   set joined {}
+  set chained 0
+  set buffers 0
   foreach inst [$block getInsts] {
     if {![string match spare_*_flop [$inst getName]]} continue
     lassign [$inst getLocation] x y
-    set nearest {}
+    set leaf NULL
     set best 1e18
     foreach register $registers {
-      lassign $register rx ry other
+      lassign $register rx ry net
       set distance [expr {abs($rx - $x) + abs($ry - $y)}]
       if {$distance < $best} {
         set best $distance
-        set nearest $other
+        set leaf $net
       }
     }
-    set port [spare_clock_port [$nearest findITerm CLK]]
-    set bterm [$block findBTerm $port]
-    if {$port eq "" || $bterm eq "NULL"} {
-      error "spares: the clock of [$nearest getName], nearest [$inst getName], reaches no clock port"
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
     }
-    [$inst findITerm CLK] connect [$bterm getNet]
-    dict incr joined $port
+
+    # Chain a far flop from its leaf's driver
+    set driver [$leaf getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set reach [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    set net $leaf
+    if {$reach > 25.0} {
+      set count [expr {$reach > 60.0 ? max(2, int(ceil($reach / 150.0))) : 1}]
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[spare_flavour_of [$driver getInst]]]
+      set cluster [lindex [split [$inst getName] _] 1]
+      for {set index 1} {$index <= $count} {incr index} {
+        set ends [expr {min(8.0 / $reach, 0.25)}]
+        set share [expr {$count == 1 ? $ends : $ends + (1.0 - 2.0 * $ends) * ($index - 1) / ($count - 1)}]
+        set buffer [odb::dbInst_create $block $master clkbuf_spare_${cluster}_$index]
+        set output [odb::dbNet_create $block clknet_spare_${cluster}_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round($driver_x + $share * ($pin_x - $driver_x))}] \
+          [expr {round($driver_y + $share * ($pin_y - $driver_y))}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+      }
+      incr chained
+      incr buffers $count
+    }
+    $pin connect $net
+    dict incr joined [spare_clock_port $pin]
   }
-  puts "spares: flops clocked by port, [join [lmap {port count} $joined { string cat $port " " $count }] {, }]"
+  puts [format "spares: flops hung on their nearest registers' leaves, by port %s, %d through chains of %d buffers" \
+    [join [lmap {port count} $joined { string cat $port " " $count }] {, }] $chained $buffers]
 }
 
-# Trace a clock pin back to its input port, through buffers, inverters and clock gates
-proc spare_clock_port {iterm} {
+# Threshold flavour tag of a cell
+proc spare_flavour_of {inst} {
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> tag]} {
+    error "spares: no flavour in [[$inst getMaster] getName]"
+  }
+  return $tag
+}
+
+# Trace a clock pin back to its input port, through buffers, inverters and, unless barred, clock gates
+proc spare_clock_port {iterm {buffers_only 0}} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -407,6 +461,9 @@ proc spare_clock_port {iterm} {
     }
     set inst [$driver getInst]
     set input [$inst findITerm CLK]
+    if {$input ne "NULL" && $buffers_only} {
+      return ""
+    }
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
     }
@@ -418,7 +475,7 @@ proc spare_clock_port {iterm} {
   return ""
 }
 
-# Points along the centre line of a strip, as far apart as the reach allows across its width
+# Points along the center line of a strip, as far apart as the reach allows across its width
 proc spare_strip_points {region x0 y0 x1 y1} {
   global spare_reach spare_move_allowance
   set width [expr {$x1 - $x0}]

@@ -177,7 +177,7 @@ proc feed_chain {inst pin_name prefix} {
 # Join a clock pin to a tree net directly or through buffers of one master spaced at most 70 um apart
 # A gate hung on the tree net above its SRAM's nearest registers had a wire of up to 113 um and 116 ps
 # of slew at SS, so the balance below looks for a nearer net, and a far one gets buffers. With
-# from_driver set, the first buffer stands beside the tree net's driver, so that a net high in the tree
+# from_driver set, the first buffer stands near the tree net's driver, so that a net high in the tree
 # takes no long stub (a 50 um stub on the root's net read 95 ps at SS).
 proc build_feed_chain {inst pin_name feed prefix master {from_driver 0}} {
   set block [ord::get_db_block]
@@ -211,6 +211,12 @@ proc build_feed_chain {inst pin_name feed prefix master {from_driver 0}} {
   set net $feed
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {$from_driver ? double($index - 1) / $count : double($index) / ($count + 1)}]
+
+    # Stand a first buffer 8 um along its line, so that chains from one driver do not stack their
+    # buffers on one rail (three BUFx12f beside a tree buffer at a row end read 0.57% of drop in r063)
+    if {$from_driver && $index == 1 && $distance > 0.0} {
+      set share [expr {min(8.0 / $distance, 0.5 / $count)}]
+    }
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
     set output [odb::dbNet_create $block clknet_[string range $prefix 7 end]_$index]
     $output setSigType CLOCK

@@ -137,12 +137,12 @@ spare-check-selftest:
 	    echo "spare check self-test: PASS, the layout without cluster $(SPARE_DROP_CLUSTER) fails"; \
 	  else echo "spare check self-test: FAIL, status $$status on the layout without cluster $(SPARE_DROP_CLUSTER)"; exit 1; fi
 
-# List of the spare clusters for the integration notes, from both levels' floorplan records and placed layouts
+# List of the spare clusters for the integration notes, from both levels' floorplan records and final layouts
 SPARE_LIST := $(TOP_ROOT)/doc/spare_clusters.rst
 .PHONY: spare-list
-spare-list: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
-	python3 $(TOP_ROOT)/scripts/spare_list.py --partition $(PART_RESULTS)/2_floorplan.spares $(PART_RESULTS)/5_place.def \
-	  --top $(TOP_RESULTS)/2_floorplan.spares $(TOP_RESULTS)/5_place.def --out $(SPARE_LIST)
+spare-list: $(PART_RESULTS)/9_finish.def $(TOP_RESULTS)/9_finish.def
+	python3 $(TOP_ROOT)/scripts/spare_list.py --partition $(PART_RESULTS)/2_floorplan.spares $(PART_RESULTS)/9_finish.def \
+	  --top $(TOP_RESULTS)/2_floorplan.spares $(TOP_RESULTS)/9_finish.def --out $(SPARE_LIST)
 
 # Bump feed points of the supply mesh, as signoff power.sources in a file that the configuration includes
 TOP_SOURCES_FILE ?= $(TOP_ROOT)/signoff/join_initializer.power.toml

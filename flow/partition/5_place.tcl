@@ -10,10 +10,6 @@ set block [ord::get_db_block]
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.62 -skip_io
 
-# Clock the spare flops from their nearest registers' clock port
-source [file dirname $::env(FLOW_DIR)]/spares.tcl
-clock_spare_flops
-
 # Stitch eight chains by location
 # Each chain takes a strip of the flops in x order, runs north in the strip's west half and back
 # south in its east half, so that it starts and ends near the south edge with the scan pins.

@@ -18,6 +18,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable {*}$cts_args
 
+# Hang the spare flops on the leaves of their nearest registers
+source [file dirname $::env(FLOW_DIR)]/spares.tcl
+attach_spare_flops
+
 # Hang each gate with its SRAM's buffer on the tree above the SRAM's nearest registers
 # Below 8 ps of lead at FF every input of an SRAM needs more than one hold buffer for its 50 ps window.
 # Gate and buffer start three levels above the leaf, and the gate then moves to the nearest tree net

@@ -12,10 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.62 -skip_io
 
-# Clock the spare flops from their nearest registers' clock port
-source [file dirname $::env(FLOW_DIR)]/spares.tcl
-clock_spare_flops
-
 # Sort the scan flops by clock, in a serpentine over the die
 # Bands 20 um tall run east and west in turn, so that neighbours in a chain stand close together.
 set band [expr {round(20.0 * $dbu)}]

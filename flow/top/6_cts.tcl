@@ -18,6 +18,23 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUFx4_ASAP7_75t_$primary_tag \
   BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
+# Hang the spare flops on the leaves of their nearest registers
+source [file dirname $::env(FLOW_DIR)]/spares.tcl
+attach_spare_flops
+
+# Split the tree's wires whose far pins read over 70 ps at SS on the placement estimate
+# A tree cell whose place fell on a partition is legalized into a channel or margin, up to 175 um from
+# its driver, and such wires read 80 to 111 ps at SS once routed in r063 to r067, where the estimate had
+# read them up to 35 ps lower (74.3 ps against 109.1 ps routed, a wire that the router took round a
+# partition on M6 and M7). Split here, ahead of the SRAM gates and the partitions' feeds, their
+# arrivals are balanced and repaired with the rest of the tree.
+estimate_parasitics -placement
+for {set round 1} {$round <= 2} {incr round} {
+  if {![repair_clock_slew 70.0 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_tag] tree${round}_]} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Hang each gate with its SRAM's buffer on the tree above the SRAM's nearest registers
 # Below 8 ps of lead at FF every input of an SRAM needs more than one hold buffer for its 50 ps window.
 # The gate then moves to the nearest tree net that has its SRAM lead by 15 to 60 ps at SS and by 8 ps
