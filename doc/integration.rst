@@ -190,6 +190,23 @@ top pins                                      edge   layer
 
 The top routes signals on M1 to M7. M8 and M9 carry its supply mesh.
 
+Spare cells
+-----------
+
+From release 1.4 both levels hold clusters of spare cells for a metal fix: 40
+in the partition (in each of the four copies) and 72 at the top, so that
+every row site lies within 30 um of a cluster's center. A cluster holds one
+TIELOx1 and one TIEHIx1, two INVx2, one BUFx4f, two NAND2x1, two NOR2x1, one
+AND2x2, one OR2x2, one XOR2x1, one AOI22x1, one OAI22x1 and one SDFHx1, all
+RVT, named ``spare_<cluster>_<cell>``. Every input is tied low by the
+cluster's own TIELOx1 (net ``spare_<cluster>_low``), and every output is
+open. The flop is clocked by the tree of its nearest registers and stays out
+of the scan chains until a fix takes it. `Spare clusters
+<spare_clusters.rst>`_ lists each cluster with its center and its flop's
+clock, and the specification (section Spare cells) gives the rules. A fix
+takes a cell off its tie net, wires it with new metal and vias, and leaves
+every cell, fill and tap in its place.
+
 Supplies
 --------
 

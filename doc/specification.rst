@@ -698,6 +698,18 @@ kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset from the partition's
 origin). The partition routes on M1 to M6 and leaves M7 free for the top. Its
 supply pins are its M6 straps (VDD and VSS).
 
+The partition's grid is M1 and M2 rails along the rows, M5 strap pairs at
+2.7 um and M6 strap pairs at 5.4 um, with M5 straps over the SRAMs joining
+their M4 supply pins to M6. A regular M5 pair that falls in a column's 1 um
+halo meets no row, so a row that starts or ends beside a column could reach
+its first via 2.7 um in. Since release 1.4 each such row end has a pair of
+its own, 0.05 um inside the rows or just clear of the regular pair in the
+halo, unless a regular pair over the rows stands within 0.8 um. In run r063
+two BUFx12f clock buffers stacked at one such row end read 0.57% of drop on
+VSS, over the partition's 0.5%. With the extra pairs (seven, from
+``flow/partition/grid.tcl``) the sign-off read 0.23% and 0.31% on the layout
+before r069.
+
 Top
 ~~~
 
@@ -817,25 +829,41 @@ edge band moves to the nearest free row sites, and the floorplan stage then
 adds a cluster at the first row site that is still out of reach until none
 is. The partition has 40 clusters, nine of them moved by 7.6 to 9.3 um out
 of the macro columns, and the top has 72, the west strip's seven beside the
-staging macros moved 8 um into its logic column. Neither level needed an added
-cluster. The clusters are placed by the floorplan
-stage after the taps and are FIRM, so that the placer, tree builder,
-legalizer and repairs never move them. The logic cells and tie nets carry
-dont_touch. The flop does not, because dont_touch stops the tree builder.
-After global placement each flop's clock pin joins the clock port net of the
-register placed nearest it, so the tree builder balances it as a sink and the
-timer sees no unclocked register (ring_clk beside the ring logic, clk
-elsewhere). ``flow/spares.tcl`` holds these steps, and the floorplan stage
-writes each spare's place to ``results/2_floorplan.spares``.
+staging macros moved 8 um into its logic column. Neither level needed an
+added cluster. The floorplan stage places the clusters after the taps and sets
+them FIRM, so that the placer, tree builder, legalizer and repairs never move
+them. The logic cells and tie nets carry dont_touch. The flop does not,
+because dont_touch stops the tree builder. ``flow/spares.tcl`` holds these
+steps, and the floorplan stage writes each spare's place to
+``results/2_floorplan.spares``.
+
+Once the tree is built, each spare flop's clock pin joins the leaf net of the
+register placed nearest it whose leaf reaches its clock port through buffers
+alone, so no spare stands behind a clock gate and the timer sees no unclocked
+register. A flop more than 25 um from that leaf's driver is fed through BUFx12f
+buffers, one 8 um from the driver and, past 60 um, a second 8 um before the
+flop, with others between at most 150 um apart. A buffer whose place falls
+on a partition is legalized off it, so the chain's ends stand where there are
+rows and the strong buffer drives the wire across the partition. In the
+partition one flop needs a chain. At the top, where the margins and channels
+hold few registers, 41 flops are chained through 60 buffers (r069), and four
+flops in the south margin are clocked by ring_clk. The plan joined the flops
+to their ports before the tree stage, so that the builder would balance them.
+In run r063 that gave the top's tree 34 leaves with only spares on them, and
+its branches across the partitions read up to 97.6 ps at SS. Hung straight
+on their nearest leaves in r064, the farthest flops read 130.4 ps. The spare
+flops are not balanced with the registers, so a fix that takes one must time
+it where it stands. ``doc/spare_clusters.rst`` lists each flop's leaf net and
+chain.
 
 The spares add 600 cells and about 67 um2 to the partition and 1,080 cells
-and about 121 um2 to the top. The floorplan check (``make check-floorplan``)
-holds every cluster whole and of these cells, each spare at its floorplan
-place, every spare input on its low tie and no output loaded, each flop
-clocked from a port, and the 30 um rule on the layout's own rows and
-clusters. ``make spare-check-selftest`` removes the partition's cluster 00
-and sees the check fail. The clusters with their places are listed in the
-integration notes.
+and about 121 um2 to the top, beside the top's 60 chain buffers. The floorplan
+check (``make check-floorplan``) holds every cluster whole and of these
+cells, each spare at its floorplan place, every spare input on its low tie
+and no output loaded, each flop clocked from a port, and the 30 um rule on
+the layout's own rows and clusters. ``make spare-check-selftest`` removes the
+partition's cluster 00 and sees the check fail. The clusters with their
+places are listed in the integration notes.
 
 Pins, layers and supplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -896,10 +924,22 @@ number of levels above the top's registers nearest to it, through BUFx12
 buffers of its own spaced at most 70 um apart and starting beside that net's
 driver, and moves it one level at a time until the partition's registers (its
 pin plus its view's tree delay) lie no later than the top's mean and less
-than one level early. A buffer beside the pin, about 15 ps at SS, is then
+than one level early. A partition that is still late when fed from the
+tree's root stays there. A buffer beside the pin, about 15 ps at SS, is then
 added at a time until the partition is within 10 ps of the mean. The stage
 fails if a partition ends more than 30 ps from the mean, the skew that the
-port budgets allow between the two trees. In release 1.2 the builder
+port budgets allow between the two trees.
+
+Before it hangs the SRAM gates and the partitions' pins, the top's tree
+stage splits every tree wire whose far pin reads over 70 ps of slew at SS on
+the placement estimate, with BUFx12f buffers at most 75 um apart on the line
+from the driver. A tree cell whose place fell on a partition is legalized into
+a channel or margin up to 175 um from its driver, and the router takes such a
+wire round the partition on M6 and M7. In runs r063 to r067 these wires read
+80 to 111 ps at SS once routed, while the estimate read them up to 35 ps
+lower, so the split is set 20 ps under the SDCs' 90 ps. Split after the
+balancing, in the ECO stage, the same wires moved a partition's clock and cost
+thousands of hold buffers. In release 1.2 the builder
 balanced the pins by their views' tree delay itself, and from one placement
 to the next it reached them 80 ps later and built the top's tree as much
 deeper. The ``ring_clk`` port stands at x
@@ -959,7 +999,9 @@ and moves the gate to the nearest tree net that gives that arrival within
 12 ps (at the top, among the nets within 100 um), or one level up the tree
 where no near net is early enough. A net more than 50 um away
 feeds the gate through BUFx12f buffers spaced at most 70 um apart, the first
-beside the net's driver, and the search counts about 18 ps at SS for each. A
+8 um along the line from the net's driver, so that chains from one driver do
+not stack their buffers on one rail, and the search counts about 18 ps at SS
+for each. A
 net on which a pin of the way to the macro comes within 5 ps of the SDC's
 clock-path slew is barred. A gate that does not settle in eight rounds keeps
 the best net that it was tried on. A macro clocked after its registers takes
@@ -1228,7 +1270,9 @@ extraction read the same 135.8 ps as flat timing. Until run r063 the stage
 held the pins to 80 ps, 10 ps under the bound. In r063 that split two tree
 nets that read 80.1 and 86.2 ps, which moved partition 3's clock by two
 buffers, and the hold repair that followed added 4,132 buffers and left
-setup at -16.0 ps, so the stage now holds the pins to the bound itself.
+setup at -16.0 ps, so the stage now holds the pins to the bound itself. The top's ECO stage also repairs hold that routing left under 5 ps, since
+the routing stage repairs with 10 ps in hand on its global routes and the
+routed scan paths of the link buffers read 1.0 ps in run r066.
 
 Sign-off
 ~~~~~~~~

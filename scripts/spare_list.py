@@ -24,8 +24,10 @@ def read_record(path):
 
 
 def read_flop_clocks(path):
-    # Each spare flop hangs on a tree leaf, whose name ends with its clock port's
-    clocks = {}
+    # Each spare flop hangs on a tree leaf, directly or through a chain of its own that a slew split
+    # may have lengthened, and a tree net's name ends with its clock port's
+    drives = {}
+    flop_nets = {}
     net = None
     in_nets = False
     with open(path) as handle:
@@ -40,11 +42,24 @@ def read_flop_clocks(path):
             start = re.match(r"\s*-\s+(\S+)", line)
             if start:
                 net = start.group(1)
-            for inst in re.findall(r"\(\s*(spare_\w+_flop)\s+CLK\s*\)", line):
-                port = "ring_clk" if net.endswith("_ring_clk") else "clk" if net.endswith("_clk") else None
-                if port is None:
-                    sys.exit(f"spare list: {inst} hangs on {net}, which names no clock port, in {path}")
-                clocks[inst] = f"{port} ({net})"
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                if inst.startswith(("clkbuf_spare_", "clkbuf_slew_")) and pin == "A":
+                    drives[inst] = net
+                if inst.startswith("spare_") and inst.endswith("_flop") and pin == "CLK":
+                    flop_nets[inst] = net
+    clocks = {}
+    for inst, net in flop_nets.items():
+        chain = 0
+        while net.startswith(("clknet_spare_", "clknet_slew_")):
+            buffer = "clkbuf_" + net[len("clknet_"):]
+            if buffer not in drives:
+                sys.exit(f"spare list: no input net of {buffer} in {path}")
+            net = drives[buffer]
+            chain += 1
+        port = "ring_clk" if net.endswith("_ring_clk") else "clk" if net.endswith("_clk") else None
+        if port is None:
+            sys.exit(f"spare list: {inst} hangs on {net}, which names no clock port, in {path}")
+        clocks[inst] = f"{port} ({net}" + (f", {chain} buffer{'s' if chain > 1 else ''})" if chain else ")")
     return clocks
 
 
@@ -53,7 +68,7 @@ def write_level(out, title, record, final_def):
     clocks = read_flop_clocks(final_def)
     out.write(f"{title}\n{'-' * len(title)}\n\n")
     out.write(f"{len(clusters)} clusters, from ``build/{record.split('/build/')[-1]}``.\n\n")
-    header = ("cluster", "region", "center x (um)", "center y (um)", "flop clock (leaf net)")
+    header = ("cluster", "region", "center x (um)", "center y (um)", "flop clock (leaf net, chain)")
     rows = []
     for name in sorted(clusters, key=int):
         cluster = clusters[name]
