@@ -235,6 +235,20 @@ def flag_case():
     return case
 
 
+def flag_zero_case():
+    overrides = {}
+
+    # Silence the joining line on store tone 0 alone, so that d = 0 and c = 0 in the first tone of partition 0
+    for pilot in range(16):
+        overrides.setdefault(pilot, {})[(0, 0, 0)] = -128
+        overrides.setdefault(pilot, {})[(0, 0, 1)] = 0
+    case = plain_case("flag_tone_zero", 9, 0, 0, "stale",
+                      "Schur complement of zero on store tone 0 alone, no commit",
+                      first_pilot=12, gap_probability=0.02, overrides=overrides)
+    case.expected_flagged = [0]
+    return case
+
+
 def walk_case():
     seed = 8
     join_line = 5
@@ -294,6 +308,7 @@ def build_cases():
         faults_case(),
         minimum_case(),
         flag_case(),
+        flag_zero_case(),
         walk_case(),
         refused_case(),
     ]
