@@ -12,6 +12,7 @@ include tools/equiv.mk
 include model/cases.mk
 include flow/handoff.mk
 include flow/cones.mk
+include flow/flag_tone.mk
 include tests/long.mk
 
 SIGNOFF ?= signoff
