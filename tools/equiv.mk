@@ -63,3 +63,10 @@ equiv-top: $(EQUIV_TOP_NETLIST)
 
 # Proofs of the surviving mutants
 include $(TOOLS_DIR)/survivors.mk
+
+# Release 1.4.1: the ECO's netlist against the patched RTL, with the patched synthesis's hints
+# The metal-only ECO keeps the released chains, so the copy is wired as the RTL at partition 0 as for the top.
+EQUIV_FLAG_TONE_NETLIST ?= $(FLAG_TONE_BUILD)/final.v
+.PHONY: equiv-flag-tone
+equiv-flag-tone:
+	$(call equiv_run,flag_tone,$(TOP_DESIGN),$(sort $(FLAG_TONE_PATCHED_RTL) $(filter-out $(TOP_ROOT)/rtl/top/%,$(TOP_RTL)) $(PART_RTL)),$(EQUIV_FLAG_TONE_NETLIST),$(FLAG_TONE_SYNTH)/hints,clk ring_clk,off,join_partition,u_partition0/scan_in=scan_in[7:0])
