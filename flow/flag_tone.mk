@@ -5,7 +5,6 @@ FLAG_TONE_BUILD ?= $(FLAG_TONE_ROOT)/build/join_initializer_flag_tone
 FLAG_TONE_SRC = $(FLAG_TONE_BUILD)/src
 FLAG_TONE_SYNTH = $(FLAG_TONE_BUILD)/synth
 FLAG_TONE_RESULTS = $(FLAG_TONE_BUILD)/results
-FLAG_TONE_LOGS = $(FLAG_TONE_BUILD)/logs
 FLAG_TONE_RTL_PATCH := $(FLAG_TONE_ROOT)/eco/flag_tone/rtl.patch
 FLAG_TONE_TB_PATCH := $(FLAG_TONE_ROOT)/eco/flag_tone/tb.patch
 FLAG_TONE_PATCHED_RTL = $(addprefix $(FLAG_TONE_SRC)/rtl/top/,$(notdir $(wildcard $(FLAG_TONE_ROOT)/rtl/top/*.sv)))
@@ -67,9 +66,8 @@ flag-tone-core-flag: $(CHECK_BUILD)/cells.v
 	  echo $(FLAG_TONE_CORE_FLAG)/src/tb/join_initializer_tb.sv; \
 	} > $(FLAG_TONE_CORE_FLAG)/files.f
 	@echo "flag tone: flag-rise test on the core's flagged bit, expected to fail"
-	@cd $(FLAG_TONE_ROOT) && status=0; \
-	$(call simulate,$(FLAG_TONE_CORE_FLAG)/files.f,join_initializer_tb,1) +test=flag_rise +period_ns=0.833 \
-	  > $(FLAG_TONE_CORE_FLAG)/flag_rise.log 2>&1 || status=$$?; \
+	@cd $(FLAG_TONE_ROOT) && { $(call simulate,$(FLAG_TONE_CORE_FLAG)/files.f,join_initializer_tb,1) +test=flag_rise \
+	  +period_ns=0.833 > $(FLAG_TONE_CORE_FLAG)/flag_rise.log 2>&1 || true; }; \
 	grep -m 3 "^ERROR" $(FLAG_TONE_CORE_FLAG)/flag_rise.log; \
 	if grep -q "^ERROR.*FLAG_TONE\[15\]" $(FLAG_TONE_CORE_FLAG)/flag_rise.log && grep -q "^BENCH FAIL" $(FLAG_TONE_CORE_FLAG)/flag_rise.log \
 	  && grep -q "flag rise: reading FLAG_TONE" $(FLAG_TONE_CORE_FLAG)/flag_rise.log; then \
