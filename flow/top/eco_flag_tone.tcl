@@ -32,6 +32,24 @@ proc net_pins {} {
 set cells_before [cell_places]
 set pins_before [net_pins]
 
+# Note what a DEF does not carry: LOCKED cells and dont_touch marks
+set locked_cells {}
+set untouchable_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    lappend locked_cells [$inst getName]
+  }
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable_cells [$inst getName]
+  }
+}
+set untouchable_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend untouchable_nets [$net getName]
+  }
+}
+
 # Index the registers by their RTL names
 set registers {}
 foreach inst [$block getInsts] {
@@ -513,6 +531,25 @@ puts "eco: [dict size $cells_before] cells in the start, [dict size $cells_after
 if {[llength $changes]} {
   error "eco: a metal-only change may add, remove, move or resize no cell"
 }
+
+# Check the antenna rules
+set antenna_violations [check_antennas -report_file $reports/eco_flag_tone.antenna.rpt]
+if {$antenna_violations} {
+  error "eco: $antenna_violations antenna violations, see $reports/eco_flag_tone.antenna.rpt"
+}
+
+# Restore the LOCKED cells and dont_touch marks of the start database
+foreach name $locked_cells {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+foreach name $untouchable_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+foreach name $untouchable_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
+puts "eco: [llength $locked_cells] cells LOCKED again, [llength $untouchable_cells] cells and\
+  [llength $untouchable_nets] nets dont_touch again"
 
 # Write the database and netlist
 # Both are written ahead of extraction, which drops the router's patches.
