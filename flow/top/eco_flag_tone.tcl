@@ -564,6 +564,18 @@ if {$compare_status} {
   error "eco: the rerouted nets are over the goal, or a net was removed"
 }
 
+# Check that no clock net moved, so that the clock arrivals stay as signed off
+set handle [open $reports/eco_flag_tone.rerouted.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^rerouted (\S+)$} $line -> name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    error "eco: the rerouted net $name is a clock net or is not in the database"
+  }
+}
+close $handle
+puts "eco: no clock net rerouted"
+
 # Extract, then time the changed path at both corners
 set extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $extraction_rules
