@@ -614,11 +614,16 @@ close $handle
 set handle [open $net_list]
 set changed_nets [split [string trim [read $handle]] "\n"]
 close $handle
+set worst_slew {0.0 none}
 foreach name $changed_nets {
   foreach iterm [[$block findNet $name] getITerms] {
     set pin [string map {\\ {}} [$iterm getName]]
     if {[dict exists $violating $pin]} {
       error "eco: $pin on the changed net $name breaks a slew, capacitance or fanout limit, see $electrical_file"
+    }
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew $pin]
     }
   }
 }
@@ -646,5 +651,6 @@ dict for {corner checks} $slacks {
   puts [format "eco:   changed path at %s: setup slack %s ps, hold slack %s ps" \
     [dict get {slow SS fast FF} $corner] [dict get $checks setup] [dict get $checks hold]]
 }
+puts [format "eco:   worst slew on the changed nets: %.1f ps at %s" {*}$worst_slew]
 puts "eco:   cells added, removed, moved or resized: 0"
 puts "eco:   run time [expr {[clock seconds] - $stage_start}] s"
