@@ -23,14 +23,25 @@ def nets(path):
             match = re.match(r"\s*- (\S+)(.*)", line)
             if match:
                 current = match.group(1)
-                found[current] = [match.group(2), []]
+                found[current] = [match.group(2).strip()]
             elif current is None:
                 raise SystemExit(f"compare: unparsed line in {path}: {line.rstrip()}")
             else:
-                found[current][1].append(line.strip())
+                found[current].append(line.strip())
     if not inside:
         raise SystemExit(f"compare: no NETS section in {path}")
+    for name, lines in found.items():
+        text = " ".join(lines)
+        start = text.find("+ ROUTED")
+        connections = text if start < 0 else text[:start]
+        wiring = "" if start < 0 else text[start:].rstrip(" ;")
+        found[name] = [connections, wiring]
     return found
+
+
+def wiring_items(wiring):
+    """Wire and via items of a net's wiring"""
+    return {item.strip() for item in re.split(r"\+ ROUTED|\bNEW\b", wiring) if item.strip()}
 
 
 def main():
@@ -57,8 +68,11 @@ def main():
     print(f"compare: {len(rerouted) + len(added)} nets rerouted (goal at most {arguments.goal}): "
           f"{len(rerouted)} with new wiring and {len(added)} new, {len(connected)} with changed connections, "
           f"{len(removed)} removed")
-    for name in rerouted + added:
-        print(f"compare: rerouted {name}")
+    for name in rerouted:
+        kept = wiring_items(start[name][1]) <= wiring_items(result[name][1])
+        print(f"compare: rerouted {name}, {'its start wiring kept and extended' if kept else 'routed again'}")
+    for name in added:
+        print(f"compare: rerouted {name}, new")
     if removed:
         print(f"compare: removed nets {' '.join(removed)}")
         return 1
