@@ -406,6 +406,15 @@ proc complement_of {entry name} {
   drive_new_net $inst $name
 }
 
+# Lift dont_touch from the cells and nets that the fix rewires
+# The marks of the start database are restored on the ECO's database, so the spares keep theirs.
+foreach object [concat $inverter_cells [list $or_cell $oai_cell $data_register $old_bit $low] \
+  [lmap entry [list $read $address $flag] {lindex $entry 0}]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+  }
+}
+
 # Rewire the spares
 set old_complement [complement_of [list $old_bit 0] eco_flag_tone_old_n]
 set read_complement [complement_of $read eco_flag_tone_read_n]
