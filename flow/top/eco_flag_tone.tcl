@@ -50,6 +50,37 @@ foreach net [$block getNets] {
   }
 }
 
+# Time the start database's extracted wires as the finish stage does
+# The read-data register's D pin is timed again on the ECO's layout, against these figures.
+proc endpoint_slacks {register name} {
+  global reports
+  set endpoint [get_pins -of_objects [get_cells $register] -filter "name == D"]
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set file $reports/$name.$corner.$check.rpt
+      report_checks -to $endpoint -path_delay $delay -scenes $corner -fields {slew capacitance} -digits 1 > $file
+      set handle [open $file]
+      set found [regexp -line {^\s*(-?[0-9.]+)\s+slack} [read $handle] -> slack]
+      close $handle
+      if {!$found} {
+        error "eco: no $check slack at the $corner corner in $file"
+      }
+      dict set slacks $corner $check $slack
+    }
+  }
+  return $slacks
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+set_propagated_clock [all_clocks]
+set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
+set worst_before [list [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # Index the registers by their RTL names
 set registers {}
 foreach inst [$block getInsts] {
@@ -206,6 +237,7 @@ set select_registers [lmap name {u_ring_node.word_valid u_ring_node.expect_data 
   u_ring_node.frame_read u_ring_reset_sync.second_stage} {register_named $name*}]
 set flag_register [register_named {u_status_handshake.snapshot\[3\]*}]
 puts "eco: read-data register [$data_register getName], D on [$old_bit getName]"
+set slacks_before [endpoint_slacks [$data_register getName] eco_flag_tone_start]
 puts "eco: flagged bit register [$flag_register getName]"
 
 # Simulate the read mux of every bit
@@ -589,24 +621,10 @@ puts "eco: no clock net rerouted"
 set extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/eco_flag_tone.spef
-set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
 extract_parasitics -ext_model_file $extraction_rules {*}$extract_args
 report_stage_timing eco_flag_tone
-set endpoint [get_pins -of_objects [get_cells $data_name] -filter "name == D"]
-set slacks {}
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    set file $reports/eco_flag_tone.$corner.$check.rpt
-    report_checks -to $endpoint -path_delay $delay -scenes $corner -fields {slew capacitance} -digits 1 > $file
-    set handle [open $file]
-    set found [regexp -line {^\s*(-?[0-9.]+)\s+slack} [read $handle] -> slack]
-    close $handle
-    if {!$found} {
-      error "eco: no $check slack at the $corner corner in $file"
-    }
-    dict set slacks $corner $check $slack
-  }
-}
+set slacks [endpoint_slacks $data_name eco_flag_tone]
+set worst_after [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Check slew, capacitance and fanout on the changed nets
 # A miss here is mended with a spare buffer or another route, never a new cell.
@@ -657,9 +675,12 @@ puts "eco: summary"
 puts "eco:   spares of cluster $cluster: [join $spares_used {, }]"
 puts "eco:   nets rerouted: $rerouted against the goal of at most 50 (list in $reports/eco_flag_tone.rerouted.rpt)"
 dict for {corner checks} $slacks {
-  puts [format "eco:   changed path at %s: setup slack %s ps, hold slack %s ps" \
-    [dict get {slow SS fast FF} $corner] [dict get $checks setup] [dict get $checks hold]]
+  puts [format "eco:   changed path at %s: setup slack %s ps (start %s), hold slack %s ps (start %s)" \
+    [dict get {slow SS fast FF} $corner] [dict get $checks setup] [dict get $slacks_before $corner setup] \
+    [dict get $checks hold] [dict get $slacks_before $corner hold]]
 }
+puts [format "eco:   whole top: worst setup slack %.1f ps (start %.1f), worst hold slack %.1f ps (start %.1f)" \
+  [lindex $worst_after 0] [lindex $worst_before 0] [lindex $worst_after 1] [lindex $worst_before 1]]
 puts [format "eco:   worst slew on the changed nets: %.1f ps at %s" {*}$worst_slew]
 puts "eco:   cells added, removed, moved or resized: 0"
 puts "eco:   run time [expr {[clock seconds] - $stage_start}] s"
