@@ -10,9 +10,9 @@ include flow/partition.mk
 include flow/top.mk
 include tools/equiv.mk
 include model/cases.mk
+include flow/flag_tone.mk
 include flow/handoff.mk
 include flow/cones.mk
-include flow/flag_tone.mk
 include tests/long.mk
 
 SIGNOFF ?= signoff
@@ -22,8 +22,8 @@ SIGNOFF_JOBS ?= 4
 
 all: layout
 
-# Both levels to GDS and the partition's views
-layout: part-finish part-views top-finish
+# Both levels to GDS, the partition's views, and release 1.4.1's metal-only ECO of the top
+layout: part-finish part-views top-finish flag-tone-eco
 
 # Unit benches of the project's own, one simulator run each
 UNIT_BENCHES := sram_model partition_mem top_ring schur_g_lead
@@ -57,13 +57,13 @@ early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout: the partition first, then the top beside the project's own
-# scripts, which read no sign-off output but the partition's
+# Whole sign-off of both levels from this checkout: the partition first, then the top and release 1.4.1's ECO
+# beside the project's own scripts, which read no sign-off output but the partition's
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 # The sign-off runs stay on lines without a sub-make, so that make -n only prints them.
 SIGNOFF_ARGS ?=
 SIGNOFF_FAILED := build/signoff/failed
-OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets
+OWN_CHECKS := check-floorplan check-routed checks-partition checks-top targets flag-tone-own-checks
 .PHONY: signoff-top-run signoff-own-checks
 signoff: layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
@@ -71,8 +71,10 @@ signoff: layout
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top-run signoff-own-checks
 	@test ! -e $(SIGNOFF_FAILED)
 
-signoff-top-run: layout
+signoff-top-run: layout flag-tone-synth
 	$(SIGNOFF) run signoff/join_initializer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/join_initializer || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/join_initializer_flag_tone.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/join_initializer_flag_tone || touch $(SIGNOFF_FAILED)
 
 signoff-own-checks: layout
 	@for check in $(OWN_CHECKS); do \

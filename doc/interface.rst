@@ -309,8 +309,9 @@ address  name             access  reset   fields
 0x07     ACCEPTED         R       0x0000  symbols accepted in this join
 =======  ===============  ======  ======  =====================================================
 
-Release 1.1 adds the join abort (see Join abort) and changes the registers
-in the fields below and nowhere else. Each field resets to 0.
+Release 1.1 adds the join abort (see Join abort), and release 1.4.1 adds the
+flag to FLAG_TONE. They change the registers in the fields below and nowhere
+else. Each field resets to 0.
 
 =======  ========  ====  ======  ===================================================  =======
 address  name      bits  access  field                                                release
@@ -323,6 +324,8 @@ address  name      bits  access  field                                          
                                  an abort
 0x02     STATUS    [6]   R       aborted, the core accepted an abort                  1.1
 0x02     STATUS    [7]   R       abort refused, the core refused an abort             1.1
+0x03     FLAG_TONE [15]  R       flagged, the same bit as STATUS[3] of the copy that  1.4.1
+                                 gives [7:0]
 =======  ========  ====  ======  ===================================================  =======
 
 Unused bits read 0. The counters saturate at 0xFFFF and are cleared by an
@@ -340,6 +343,13 @@ ring_clk cycles (one round trip of the handshake takes about 6 ring_clk and
 6 clk cycles).
 Once CONTROL.start reads 0 again, STATUS shows the result of that start
 within 12 ring_clk cycles.
+
+From release 1.4.1, FLAG_TONE[15] reads the flagged bit of the same copy as
+FLAG_TONE[7:0], so one read of FLAG_TONE gives the flag and its tone
+together. Before it, a flag on store tone 0 and no flag both read 0x0000, and
+a reader that took STATUS and FLAG_TONE in two frames could see two copies
+during a join. A flagged join whose lowest flagged store tone is tt reads
+0x80tt, and any other join reads 0x0000.
 
 A start is accepted by the core only when it is idle and the code is 0 to 4.
 The accepted start clears done, committed, flagged, start refused, FLAG_TONE,

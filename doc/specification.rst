@@ -1630,3 +1630,98 @@ SLVT share, partition and top            <= 25%        18.9%, 1.7%      r062
 Schur chain, longest in any run          <= 28         23               r062
 macros as placed                         52            52               r062
 =======================================  ============  ===============  =========
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 places clusters of spare cells at both levels (section Spare
+cells), so that a logic fix after the base layers are made can be a change
+of metal and vias alone. The RTL, function, cycle counts, ports, outlines,
+pins, floorplans and targets are those of release 1.3, and release 1.3 stays
+buildable from c6f6151. Besides the clusters, the release changes the layout
+stages where the spares showed a weakness:
+
+- The spare flops join their nearest registers' tree leaves once the tree is
+  built, through chains of their own where they stand far from a leaf (section
+  Spare cells).
+- The partition's grid has a strap pair at each row end beside an SRAM
+  column (section Pins, layers and supplies).
+- The top's tree stage splits long tree wires before it balances the SRAM
+  gates and the partitions' feeds, a partition that is late even from the
+  tree's root stays there, and the ECO stage holds the clock pins to the
+  SDCs' 90 ps and repairs hold under 5 ps (sections Clocking and Post-route
+  ECO).
+- The gate balance of the SRAM clocks stands a feed chain's first buffer 8 um
+  from its driver.
+
+In release 1.3 the top's staging bank 0 led its registers by 1.4 ps at SS in
+r062, under the tree stage's own aim of 15 ps. In release 1.4 the four
+staging banks lead by 24.6 to 35.9 ps at SS and 14.4 to 28.3 ps at FF on
+r069's layout, so the aim is met and is kept as it stands.
+
+Release 1.4.1: FLAG_TONE[15]
+----------------------------
+
+FLAG_TONE[15] reads the flagged bit of the same status copy as
+FLAG_TONE[7:0] (Interface, section Registers). In release 1.4 a flag on store
+tone 0 and no flag both read 0x0000, and a reader that took STATUS and
+FLAG_TONE in two ring frames could see two copies during a join, since a new
+copy reaches the ring side within 12 ring_clk cycles. The change is in the
+ring registers' read of address 0x03 alone, in the ring_clk domain. It adds
+no register and changes no cycle count, and the core and the partitions are
+untouched.
+
+The change is made as a metal-only ECO of release 1.4's finished top. Release
+1.4's RTL, testbench and scripts stay as they are, so that make rebuilds its
+database. ``eco/flag_tone/rtl.patch`` and ``eco/flag_tone/tb.patch`` hold the
+change of the ring registers and of the testbench, and make applies them to a
+copy in ``build/join_initializer_flag_tone/src``. The synthesis of the patched
+top is the reference netlist of the ECO's sign-off.
+
+The ECO stage, ``flow/top/eco_flag_tone.tcl``, opens release 1.4's finished
+top and changes no cell:
+
+1. It finds the read-data register of bit 15 in the ring node, the ring side's
+   copy of the flagged bit, the read select and the decode of address 0x03 by
+   query, simulating the read mux from the cells' functions rather than
+   naming generated nets.
+2. It takes an INVx2, the OR2x2 and the OAI22x1 of the spare cluster that
+   needs the least wire to the pins that it joins off their tie net, and wires
+   new bit 15 = NOT(NOT old AND (NOT(select AND 0x03) OR NOT flag)), which is
+   the old bit ORed with the flag on a read of 0x03. It checks that function
+   on every pattern of the cells' inputs.
+3. It routes only the touched nets. A scratch session read from the DEF
+   (``flow/top/eco_route_held.tcl``) holds every other net as special wiring
+   with its own shapes, because the router moves neighbours and clock trunks
+   on a plain incremental route whatever their wire type. Only a net that lost
+   a pin is unrouted; a net that only gained one keeps its wiring and takes a
+   branch, since routed again from nothing the decode net ran out to about
+   100 um and 416 ps of slew. ``scripts/splice_routes.py`` splices the routed
+   nets into the ECO's DEF.
+4. It checks that no cell was added, removed, moved or resized, that no clock
+   net was rerouted, the router's violations and the antenna rules, counts the
+   rerouted nets against the start DEF (``scripts/count_rerouted.py``),
+   extracts, times the changed path and the whole top at SS and FF, writes the
+   netlist and the spares that it took, and merges the GDS.
+
+The ECO has its own sign-off configuration,
+``signoff/join_initializer_flag_tone.toml``, with the top's locked limits, the
+same partition views, the patched synthesis as reference and a ``[frozen]``
+table whose start is release 1.4's finished top. It keeps base layers, clock
+tree, ports, pins, pin order and outline, and leaves the top's routing and
+via layers free. Its own goals allow no cell added, removed, moved or resized
+and at most 50 nets rerouted. ``make flag-tone-own-checks`` runs the
+floorplan and spare checks with the spares that the fix took, the scan shift
+simulation, the four-state reset checks on the ECO's netlist and on the
+patched RTL, the netlist's equivalence with the patched RTL, flat timing with
+the clock trees, the SRAM clocks, and the flag-rise test on a patch that takes
+the core's flagged bit, which must fail. The top's hand-off views are written
+from the ECO's database.
+
+On run r069's release 1.4 top, the stage (run r071) took ``spare_01_inv_0``,
+``spare_01_or`` and ``spare_01_oai`` at about (53 to 56, 10) um in the south
+margin, rerouted 8 nets, changed no cell, and left the changed path at
++7297.6 ps of setup and +111.1 ps of hold at SS and +44.3 ps of hold at FF,
+with the whole top unchanged at +38.1 ps and +8.0 ps. The frozen check of the
+ECO's configuration passed 6 of 6 items, and its other checks have not been
+run as a whole sign-off.

@@ -613,14 +613,46 @@ dict for {cluster cells} $record {
 item spare_places [expr {![llength $moved]}] \
   "[llength $moved] spare cells moved, resized or turned since the floorplan[expr {[llength $moved] ? " ([join [lrange $moved 0 4] {, }])" : ""}]"
 
+# Spares that a metal fix has taken, which must be off their ties
+set taken {}
+if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+  if {![file readable $::env(SPARE_TAKEN)]} {
+    unreadable "list of taken spares $::env(SPARE_TAKEN)"
+  }
+  set handle [open $::env(SPARE_TAKEN)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set taken $name 1
+  }
+  close $handle
+  if {![dict size $taken]} {
+    unreadable "no spare in $::env(SPARE_TAKEN)"
+  }
+}
+
 # Every spare input on its cluster's low tie, no load on any spare output, each flop clocked from a port
 set loose {}
 set flop_clocks {}
+set still_tied {}
+set taken_found 0
 dict for {cluster cells} $record {
   set low_net [$block findNet spare_${cluster}_low]
   dict for {name placed} $cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
+    if {[dict exists $taken $name]} {
+      incr taken_found
+      set output_loaded 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set output_loaded 1
+        }
+      }
+      if {!$output_loaded} {
+        lappend still_tied $name
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -653,9 +685,9 @@ dict for {cluster cells} $record {
   }
 }
 set clocked [expr {![dict exists $flop_clocks none] && [dict size $flop_clocks] > 0}]
-item spare_ties [expr {![llength $loose] && $clocked}] \
+item spare_ties [expr {![llength $loose] && $clocked && ![llength $still_tied] && $taken_found == [dict size $taken]}] \
   "[llength $loose] spare pins off their tie or loaded[expr {[llength $loose] ? " ([join [lrange $loose 0 4] {, }])" : ""}],\
- flops clocked by {$flop_clocks}"
+ flops clocked by {$flop_clocks}, [dict size $taken] taken by a fix[expr {[llength $still_tied] ? ", [join $still_tied {, }] driving nothing" : ""}]"
 
 # Every row site within reach of a whole cluster's center
 # A center covers a diamond, which meets a row in one interval, so a row is covered where the union

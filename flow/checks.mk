@@ -177,11 +177,12 @@ sram-clocks-partition: $(PART_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	  grep "^sram clocks" $(CHECK_DIR_partition)/sram_clocks_$$corner.log; \
 	done; exit $$failed
 
-sram-clocks-top: $(TOP_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
+SRAM_TOP_RESULTS ?= $(TOP_RESULTS)
+sram-clocks-top: $(SRAM_TOP_RESULTS)/9_finish.odb $(CHECKS)/sram_clocks.tcl
 	@mkdir -p $(CHECK_DIR_top)
 	@failed=0; for corner in slow fast; do \
 	  ( $(TOP_ENV) SRAM_CHECK_DB=$< SRAM_CHECK_MASTERS=fakeram_256x64 SRAM_CHECK_CORNER=$$corner \
-	    SRAM_CHECK_SPEF=$(TOP_RESULTS)/$(TOP_DESIGN).spef \
+	    SRAM_CHECK_SPEF=$(SRAM_TOP_RESULTS)/$(TOP_DESIGN).spef \
 	    $(call place_route,$(CHECKS)/sram_clocks.tcl,$(CHECK_DIR_top)/sram_clocks_$$corner.log) ) || failed=1; \
 	  grep "^sram clocks" $(CHECK_DIR_top)/sram_clocks_$$corner.log; \
 	done; exit $$failed

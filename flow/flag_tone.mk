@@ -77,18 +77,51 @@ flag-tone-core-flag: $(CHECK_BUILD)/cells.v
 	  echo "flag tone: the core's flagged bit was not caught with the FLAG_TONE[15] message, FAIL"; exit 1; \
 	fi
 
-# ECO stage
-# The stage script flow/top/eco_flag_tone.tcl opens release 1.4's finished top and writes
-# $(FLAG_TONE_RESULTS)/eco_flag_tone.odb and .def with the netlist and GDS beside them. Its rule comes with
-# that script and stands here, between these lines and the hand-off copies.
+# ECO stage on release 1.4's finished top, run again when the content of its inputs changes
+FLAG_TONE_REPORTS = $(FLAG_TONE_BUILD)/reports
+FLAG_TONE_LOGS = $(FLAG_TONE_BUILD)/logs
+FLAG_TONE_ENV = $(TOP_ENV) RESULTS_DIR=$(FLAG_TONE_RESULTS) REPORTS_DIR=$(FLAG_TONE_REPORTS) ECO_START_RESULTS=$(TOP_RESULTS)
+FLAG_TONE_STAGE_INPUTS = $(TOP_RESULTS)/9_finish.odb $(TOP_RESULTS)/9_finish.def $(TOP_FLOW)/eco_flag_tone.tcl \
+  $(TOP_FLOW)/eco_route_held.tcl $(TOP_FLOW)/merge_gds.py $(TOP_COMMON) $(FLAG_TONE_ROOT)/scripts/splice_routes.py \
+  $(FLAG_TONE_ROOT)/scripts/count_rerouted.py $(PARTITION_VIEWS)/join_partition.gds
+$(FLAG_TONE_BUILD)/hash/eco_flag_tone.sum: $(FLAG_TONE_STAGE_INPUTS) FORCE
+	$(call top_record_hash,$(filter-out FORCE,$^),$(FLAG_TONE_ENV))
+$(FLAG_TONE_RESULTS)/eco_flag_tone.odb: $(FLAG_TONE_BUILD)/hash/eco_flag_tone.sum
+	@mkdir -p $(FLAG_TONE_RESULTS) $(FLAG_TONE_REPORTS) $(FLAG_TONE_LOGS)
+	@echo "stage top eco_flag_tone"
+	@$(FLAG_TONE_ENV) $(call place_route,$(TOP_FLOW)/eco_flag_tone.tcl,$(FLAG_TONE_LOGS)/eco_flag_tone.log)
+	@grep -E "^eco: " $(FLAG_TONE_LOGS)/eco_flag_tone.log
 
 # Hand-off copies under the names that sign-off reads
 flag-tone-eco: $(FLAG_TONE_BUILD)/final.def
 $(FLAG_TONE_BUILD)/final.def: $(FLAG_TONE_RESULTS)/eco_flag_tone.odb
-	@cp $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).gds $(FLAG_TONE_BUILD)/final.gds
-	@cp $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).v $(FLAG_TONE_BUILD)/final.v
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.gds $(FLAG_TONE_BUILD)/final.gds
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.v $(FLAG_TONE_BUILD)/final.v
 	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.def $@
 	@echo "hand-off: $(FLAG_TONE_BUILD)/final.def, final.gds, final.v"
+
+# The ECO's database under the stage and design names that the view and hand-off scripts read
+$(FLAG_TONE_RESULTS)/9_finish.odb: $(FLAG_TONE_RESULTS)/eco_flag_tone.odb
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.odb $@
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.def $(FLAG_TONE_RESULTS)/9_finish.def
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.gds $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).gds
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.v $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).v
+	@cp $(FLAG_TONE_RESULTS)/eco_flag_tone.spef $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).spef
+$(FLAG_TONE_RESULTS)/9_finish.def $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).gds $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).v \
+  $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).spef: \
+  $(FLAG_TONE_RESULTS)/9_finish.odb
+	@test -f $@
+
+# Abstract and timing views of release 1.4.1's top, one session a corner
+.PHONY: flag-tone-views
+flag-tone-views: $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).lef $(foreach corner,slow typical fast,$(FLAG_TONE_RESULTS)/$(TOP_DESIGN)_$(corner).lib)
+$(FLAG_TONE_RESULTS)/$(TOP_DESIGN).lef: $(FLAG_TONE_RESULTS)/9_finish.odb $(TOP_FLOW)/write_abstract.tcl
+	@echo "abstract: $(TOP_DESIGN), release 1.4.1"
+	@$(FLAG_TONE_ENV) $(call place_route,$(TOP_FLOW)/write_abstract.tcl,$(FLAG_TONE_LOGS)/abstract.log)
+$(FLAG_TONE_RESULTS)/$(TOP_DESIGN)_%.lib: $(FLAG_TONE_RESULTS)/9_finish.odb $(TOP_FLOW)/write_views.tcl $(TOP_SDC_FUNC) \
+  $(PARTITION_VIEWS)/$(PART_DESIGN)_%.lib
+	@echo "views top, release 1.4.1: $*"
+	@$(FLAG_TONE_ENV) VIEW_CORNER=$* $(call place_route,$(TOP_FLOW)/write_views.tcl,$(FLAG_TONE_LOGS)/views_$*.log)
 
 # Project checks on the ECO's netlist: scan shift through every chain, the four-state reset check on the
 # netlist and on the patched RTL, and the netlist's equivalence with the patched RTL
@@ -103,4 +136,21 @@ flag-tone-checks: $(FLAG_TONE_BUILD)/final.def $(FLAG_TONE_SRC)/applied
 	done; \
 	echo "flag tone: equivalence"; \
 	$(MAKE) --no-print-directory equiv-flag-tone || { echo "flag tone: equivalence FAILED"; failed=1; }; \
+	exit $$failed
+
+# The project's scripts on release 1.4.1's top: the floorplan and spare checks with the spares that the fix
+# took, the checks above, flat timing with the clock trees and the SRAM clocks on the ECO's layout, and the
+# flag-rise test's failure on the core's flagged bit
+.PHONY: flag-tone-own-checks
+flag-tone-own-checks: $(FLAG_TONE_RESULTS)/9_finish.odb $(FLAG_TONE_RESULTS)/$(TOP_DESIGN).spef
+	@failed=0; \
+	echo "flag tone: floorplan and spares"; \
+	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(FLAG_TONE_BUILD)/final.def \
+	  SPARE_TAKEN=$(FLAG_TONE_RESULTS)/eco_flag_tone.spares TOP_LOGS=$(FLAG_TONE_LOGS) || failed=1; \
+	$(MAKE) --no-print-directory flag-tone-checks || failed=1; \
+	echo "flag tone: flat timing and SRAM clocks"; \
+	$(MAKE) --no-print-directory flat-timing sram-clocks-top CHECK_BUILD=$(FLAG_TONE_CHECKS) \
+	  CHECK_TOP_NETLIST=$(FLAG_TONE_BUILD)/final.v FLAT_TOP_SPEF=$(FLAG_TONE_RESULTS)/$(TOP_DESIGN).spef \
+	  FLAT_TOP_DEF=$(FLAG_TONE_BUILD)/final.def SRAM_TOP_RESULTS=$(FLAG_TONE_RESULTS) || failed=1; \
+	$(MAKE) --no-print-directory flag-tone-core-flag || failed=1; \
 	exit $$failed

@@ -41,11 +41,12 @@ testbench() {
   step function_top signoff_only signoff/join_initializer.toml lock,design,bench,coverage,mutants build/ci/function_top
 }
 
-# Model group: cases, the partition's mutants and the targets, on four jobs
+# Model group: cases, the partition's mutants, the targets and release 1.4.1's testbench, on four jobs
 model() {
   step cases make cases-check
   step function_partition signoff_only signoff/join_partition.toml lock,design,mutants build/ci/function_partition
   step targets make targets
+  step function_flag_tone make flag-tone-bench
 }
 
 # Abort group: the model's abort self-test and the abort sweeps, on two threads
@@ -54,10 +55,12 @@ abort_checks() {
   step abort_tests make abort-tests
 }
 
-# Layout group: both levels at full size through detailed routing, and the checks on them, on four threads
+# Layout group: both levels at full size through detailed routing, release 1.4.1's ECO on the top, and the checks
+# on them, on four threads
 layout() {
   step layout_partition make part-finish part-views
   step layout_top make top-finish
+  step eco_flag_tone make flag-tone-eco
   step withdrawn withdrawn
   step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/5_place.def \
     --out build/ci/early_partition
@@ -67,7 +70,11 @@ layout() {
   step routed make check-routed
   step equiv_partition make equiv-partition
   step equiv_top make equiv-top
+  step equiv_flag_tone make flag-tone-synth equiv-flag-tone
 }
+
+# Patch release 1.4.1's sources once, ahead of the groups that read them
+step flag_tone_source make flag-tone-source
 
 # Run the four groups side by side
 testbench &
@@ -84,7 +91,7 @@ wait $testbench_pid $model_pid $abort_pid $layout_pid
 passed=$(grep -l passed "$out"/*.status 2>/dev/null | wc -l)
 failures=$(grep -l failed "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 failed=$(echo $failures | wc -w)
-expected=15
+expected=19
 if [ $((passed + failed)) -ne $expected ]; then
   echo "ci: $((passed + failed)) of $expected steps reported an outcome"
   failed=$((failed + 1))

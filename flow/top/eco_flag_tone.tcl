@@ -2,10 +2,13 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
+# Open release 1.4's finished top from its own folder, and write into the ECO's
+set results $::env(ECO_START_RESULTS)
 open_stage 9_finish
+set start_def $results/9_finish.def
+set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set start_def $results/9_finish.def
 set stage_start [clock seconds]
 
 # Record every cell's master and place, and every net's pins
@@ -464,6 +467,11 @@ set new_bit [drive_new_net $oai_cell eco_flag_tone_bit]
 $data_pin disconnect
 $data_pin connect $new_bit
 lappend used_cells $or_cell $oai_cell
+
+# List the spares that the fix took, for the floorplan check and the integration notes
+set handle [open $results/eco_flag_tone.spares w]
+puts $handle [join [lmap inst $used_cells {$inst getName}] "\n"]
+close $handle
 
 set spares_used {}
 foreach inst $used_cells {
