@@ -559,3 +559,90 @@ Nothing was run for the review. The plan carries every fix below.
        together.
      - The sign-off's power and sdc checks at both levels (runs r060 and
        r062).
+
+Release 1.4 and 1.4.1
+---------------------
+
+Release 1.4 places spare cells at both levels, and release 1.4.1 changes
+FLAG_TONE by a metal-only ECO of release 1.4's top. One reviewer who had no
+part in the plan read the requirements, the plan with its release 1.4 section
+and the sign-off command's notes on logic, project, closing and layout.
+Nothing was run for the review. The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - A 6 x 4 grid breaks the 30 um spread rule. In the 215.8 x 144.7 um
+       partition its pitches are 36.0 and 36.2 um, so a row site midway
+       between four points lies 36.1 um from each, at 15 places inside the
+       grid alone. At the top a 20.5 um margin needs a cluster every 39.5 um
+       and the channels about 16 more, before either strip has one.
+     - serious
+     - The grid follows from the rule, with half pitches adding to 30 um at
+       most: 8 x 5 in the partition and lines counted region by region at
+       the top.
+     - The floorplan check's spread item on the final DEF of both levels,
+       which passes on every row (40 and 72 clusters, r069 and r070), and
+       ``make spare-check-selftest``, which fails it on the partition
+       without cluster 00 (96 rows out of reach).
+   * - 43
+     - A spare flop clocked from TIELO fails the timing check, whose
+       check_setup reports a register clock pin that no clock reaches, about
+       40 in the partition and 65 at the top.
+     - serious
+     - Each spare flop's clock pin joins the clock net of its nearest
+       registers before the tree stage, without dont_touch, so that the tree
+       builder balances it.
+     - The sign-off's timing checks at both levels (run r070). Joined before
+       the tree stage, the top's spare flops in the margins and channels got
+       34 leaves of their own in r063, whose branches read up to 97.6 ps of
+       slew at SS, so the flops now join the leaf of their nearest ungated
+       registers after the tree is built, through BUFx12f chains where they
+       stand far from it (runs r064 to r066). The floorplan check holds each
+       flop clocked from a port.
+   * - 44
+     - A plain incremental route does not hold the other wires. The fix sits
+       in the south margin, where both clocks enter and u_partition3's link
+       buses run east, and the router moves neighbours and clock trunks
+       whatever their wire type, while the frozen clock-tree check reads only
+       cells, places and sinks.
+     - serious
+     - Only the touched nets are routed, with every other net held as special
+       wiring from the finished DEF, and their wiring is spliced into the
+       ECO's DEF.
+     - The ECO stage's count of rerouted nets against the start DEF and its
+       check that no clock net moved (8 nets, none a clock, run r071), the
+       ECO configuration's frozen check (6 of 6 on r071), and flat timing
+       and the SRAM clocks on the ECO's top in ``make flag-tone-own-checks``
+       (80.5 ps clock slew at worst, unchanged). The ECO configuration's
+       whole sign-off has not been run yet.
+   * - 45
+     - A non-scan spare flop breaks full scan once a fix takes it, since a
+       DFFHQNx1 has no scan input.
+     - minor
+     - The spare flop is an SDFHx1 with D, SI and SE tied low, kept out of
+       the stitching by its prefix.
+     - The floorplan check's cluster content, and its scan coverage item,
+       which holds every other scan flop in a chain and every spare flop
+       outside them (r069, r070).
+   * - 46
+     - The flag-rise read cannot catch a mixed snapshot in a join that flags
+       store tone 0, since a new flag with the old tone and an old flag with a
+       new tone read 0x8000 and 0x0000. The plan also left out the top's LEF
+       and Liberty from the hand-off.
+     - minor
+     - The reads around the flag's rise are taken in a join whose lowest
+       flagged tone is not 0, and every hand-off view of the top is written
+       from the ECO's database.
+     - The patched testbench's flag_rise test (lowest flagged tone 37), which
+       fails on a patch that takes the core's flagged bit (``make
+       flag-tone-core-flag``, three reads of 0x8000 around the rise), and the
+       ECO configuration's bench and mutants (16 of 16 and 30 of 30 on the
+       patched RTL). The hand-off of release 1.4.1 has not been built yet.

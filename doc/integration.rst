@@ -207,6 +207,16 @@ clock, and the specification (section Spare cells) gives the rules. A fix
 takes a cell off its tie net, wires it with new metal and vias, and leaves
 every cell, fill and tap in its place.
 
+Release 1.4.1 takes three spares of one cluster at the top for FLAG_TONE[15]:
+an INVx2, the OR2x2 and the OAI22x1 of the cluster that needs the least new
+wire. On release 1.4's top from run r070 these are ``spare_29_inv_0``,
+``spare_29_or`` and ``spare_29_oai`` at about (15 to 19, 55) um. The ECO
+stage lists the cells that it took in
+``build/join_initializer_flag_tone/results/eco_flag_tone.spares``, and the
+floorplan check holds them off their ties and every other spare on its tie.
+The top's hand-off views are written from the ECO's database, with the
+partition's views of release 1.4.
+
 Supplies
 --------
 

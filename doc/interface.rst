@@ -313,20 +313,20 @@ Release 1.1 adds the join abort (see Join abort), and release 1.4.1 adds the
 flag to FLAG_TONE. They change the registers in the fields below and nowhere
 else. Each field resets to 0.
 
-=======  ========  ====  ======  ===================================================  =======
-address  name      bits  access  field                                                release
-=======  ========  ====  ======  ===================================================  =======
-0x01     CONTROL   [8]   R       start pending, 1 only while a start crosses to the   1.1
-                                 core (0 while an abort crosses)
-0x01     CONTROL   [9]   W       abort: write 1 with [8] at 0 to abort the join       1.1
-0x01     CONTROL   [9]   R       abort pending, 1 while an abort crosses to the core  1.1
-0x02     STATUS    [4]   R       start refused, also set when the ring side refuses   1.1
-                                 an abort
-0x02     STATUS    [6]   R       aborted, the core accepted an abort                  1.1
-0x02     STATUS    [7]   R       abort refused, the core refused an abort             1.1
-0x03     FLAG_TONE [15]  R       flagged, the same bit as STATUS[3] of the copy that  1.4.1
-                                 gives [7:0]
-=======  ========  ====  ======  ===================================================  =======
+=======  =========  ====  ======  ===================================================  =======
+address  name       bits  access  field                                                release
+=======  =========  ====  ======  ===================================================  =======
+0x01     CONTROL    [8]   R       start pending, 1 only while a start crosses to the   1.1
+                                  core (0 while an abort crosses)
+0x01     CONTROL    [9]   W       abort: write 1 with [8] at 0 to abort the join       1.1
+0x01     CONTROL    [9]   R       abort pending, 1 while an abort crosses to the core  1.1
+0x02     STATUS     [4]   R       start refused, also set when the ring side refuses   1.1
+                                  an abort
+0x02     STATUS     [6]   R       aborted, the core accepted an abort                  1.1
+0x02     STATUS     [7]   R       abort refused, the core refused an abort             1.1
+0x03     FLAG_TONE  [15]  R       flagged, the same bit as STATUS[3] of the copy that  1.4.1
+                                  gives [7:0]
+=======  =========  ====  ======  ===================================================  =======
 
 Unused bits read 0. The counters saturate at 0xFFFF and are cleared by an
 accepted start and by the core reset. The lowest flagged store tone is the

@@ -414,6 +414,123 @@ other runs) and at commit dd5a2eb, which declares release 1.2, in 22 minutes
 (12:45 to 13:07). The longest steps were the abort sweeps (1,313 s) and the
 top's testbench with coverage and mutants (1,181 s).
 
+Release 1.3
+-----------
+
+Release 1.3 moves both levels from 909 ps to 833 ps (1.2 GHz) and keeps the
+function, cycle counts, ports, outlines, pins and floorplans of release 1.2.
+Both levels are rebuilt from the RTL, and each level's own sign-off
+configuration holds ``period_ns`` to at most 0.833 as a goal, while the locked
+limits keep 909 ps as the ceiling. Release 1.3 is commit c6f6151. One ``make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` from a clean checkout of that
+commit (run r062, record ``runs/20261225_speed_grade.rst``) gave::
+
+   SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and every project script passed. The top's post-route ECO stage buffered the
+ring_clk wire that run r060 had read at 135.8 ps of slew at SS.
+
+.. list-table:: Release 1.3 targets and results
+   :header-rows: 1
+   :widths: 20 36 32 12
+
+   * - target
+     - required
+     - measured
+     - run
+   * - core clock at SS (0.63 V, 100 C), partition
+     - 833 ps, setup and hold in both modes at SS and FF, 25 ps setup and 10 ps hold uncertainty, 5% OCV
+     - setup +32.0 ps, hold +11.5 ps, SIGNOFF PASS
+     - r062
+   * - core clock, top
+     - 833 ps, as for the partition
+     - setup +21.8 ps, hold +12.6 ps, SIGNOFF PASS
+     - r062
+   * - core clock, flat over both levels
+     - 833 ps, setup at SS and hold at FF in both modes (``make flat-timing``)
+     - setup +14.6 ps, hold +15.4 ps (func) and +11.8 ps (shift)
+     - r062
+   * - power at TT on the workload, partition
+     - at most 66 mW
+     - 60.1 mW (estimate)
+     - r062
+   * - power at TT on the workload, top
+     - at most 290 mW
+     - 262.9 mW (estimate)
+     - r062
+   * - clock-tree pin slew at SS
+     - at most 90 ps at every pin, both levels and flat
+     - 72.0 ps at worst (flat, in both modes)
+     - r062
+   * - clock slew at TT
+     - at most 60 ps (sign-off)
+     - partition 46.5 ps, top 43.5 ps
+     - r062
+   * - SRAM clock pins
+     - lead the registers' mean by 5 ps or more at FF and 125 ps or less at SS
+     - partition 14.3 to 41.8 ps at FF, 19.0 to 63.0 ps at SS; top 7.4 to 23.2 ps at FF, 1.4 to 26.8 ps at SS
+     - r062
+   * - SLVT cells
+     - at most 25% at each level
+     - partition 18.9%, top 1.7%
+     - r062
+   * - port budgets
+     - ``ef_`` 360 ps, ``cs_`` 450 ps, ``ring_`` 3.2 ns
+     - met in the top's sign-off
+     - r062
+   * - scan shift and ring clocks
+     - 100 MHz in shift mode, ring 125 MHz
+     - met; scan shift simulated through all chains
+     - r062
+   * - partition outline and utilization
+     - at most 31,240 um2, 63%
+     - 31,236 um2, 62.6%
+     - r062
+   * - top outline
+     - at most 175,820 um2, 3:2
+     - 175,816 um2, 513.54 x 342.36 um
+     - r062
+   * - top channels between partitions
+     - at most 12 um
+     - 11.97 and 11.98 um
+     - r062
+   * - routing layers
+     - partition M1-M6, top M1-M7, supply M8-M9
+     - as required
+     - r062
+   * - static IR drop
+     - 0.5% in a partition, 2.5% at the top, 3% in all
+     - 0.28% and 1.16%
+     - r062
+   * - Schur chain
+     - at most 28 cycles
+     - 23
+     - r062
+   * - tone period and per-tone counts
+     - 768 lane cycles a tone (at most 775), per-tone counts equal to the model's
+     - 768, 252 intervals equal
+     - r062
+   * - buffer latencies
+     - inverse read to the lane operand registers in the macro's read cycle, estimate read-modify-write in two cycles
+     - +200.4 ps and +145.0 ps at SS (``make rebank-paths``)
+     - r062
+   * - macros as placed
+     - 52
+     - 52
+     - r062
+   * - scan chains
+     - every chain whole, on one clock
+     - 9 of 9 at the top, 8 of 8 in the partition
+     - r062
+   * - mutants
+     - 85% and 70% (sign-off bars)
+     - passed at both levels
+     - r062
+
+Release 1.3 left open ``bench_time``: the twelve testbench runs took 104 s
+under each level's sign-off command, against the advised 40 s.
+
 Mutant survivors
 ----------------
 

@@ -707,8 +707,7 @@ its own, 0.05 um inside the rows or just clear of the regular pair in the
 halo, unless a regular pair over the rows stands within 0.8 um. In run r063
 two BUFx12f clock buffers stacked at one such row end read 0.57% of drop on
 VSS, over the partition's 0.5%. With the extra pairs (seven, from
-``flow/partition/grid.tcl``) the sign-off read 0.23% and 0.31% on the layout
-before r069.
+``flow/partition/grid.tcl``) the sign-off read 0.23% and 0.31% in run r070.
 
 Top
 ~~~
@@ -790,18 +789,18 @@ A cluster is 15 cells in the level's primary threshold flavour (RVT at both
 levels, never SLVT), in two rows of about 3.9 um, two sites apart, so that it
 fits the 8 um of rows between the halos of a channel:
 
-======================================  =====  =================================
-cell                                    count  instance suffix
-======================================  =====  =================================
-TIELOx1, TIEHIx1                        1, 1   ``tielo``, ``tiehi``
-INVx2                                   2      ``inv_0``, ``inv_1``
-BUFx4f                                  1      ``buf``
-NAND2x1, NOR2x1                         2, 2   ``nand_0``, ``nand_1``, ``nor_0``,
+======================================  ======  =================================
+cell                                    count   instance suffix
+======================================  ======  =================================
+TIELOx1, TIEHIx1                        1, 1    ``tielo``, ``tiehi``
+INVx2                                   2       ``inv_0``, ``inv_1``
+BUFx4f                                  1       ``buf``
+NAND2x1, NOR2x1                         2, 2    ``nand_0``, ``nand_1``, ``nor_0``,
                                                 ``nor_1``
-AND2x2, OR2x2, XOR2x1                   1 each ``and``, ``or``, ``xor``
-AOI22x1, OAI22x1                        1 each ``aoi``, ``oai``
-SDFHx1                                  1      ``flop``
-======================================  =====  =================================
+AND2x2, OR2x2, XOR2x1                   1 each  ``and``, ``or``, ``xor``
+AOI22x1, OAI22x1                        1 each  ``aoi``, ``oai``
+SDFHx1                                  1       ``flop``
+======================================  ======  =================================
 
 The drives are the smallest that the layout stages' dont_use list allows. The
 cells are named ``spare_<cluster>_<suffix>``, and the tie nets
@@ -846,8 +845,8 @@ flop, with others between at most 150 um apart. A buffer whose place falls
 on a partition is legalized off it, so the chain's ends stand where there are
 rows and the strong buffer drives the wire across the partition. In the
 partition one flop needs a chain. At the top, where the margins and channels
-hold few registers, 41 flops are chained through 60 buffers (r069), and four
-flops in the south margin are clocked by ring_clk. The plan joined the flops
+hold few registers, 39 flops are chained through 58 buffers (run r070), and
+four flops in the south margin are clocked by ring_clk. The plan joined the flops
 to their ports before the tree stage, so that the builder would balance them.
 In run r063 that gave the top's tree 34 leaves with only spares on them, and
 its branches across the partitions read up to 97.6 ps at SS. Hung straight
@@ -857,7 +856,7 @@ it where it stands. ``doc/spare_clusters.rst`` lists each flop's leaf net and
 chain.
 
 The spares add 600 cells and about 67 um2 to the partition and 1,080 cells
-and about 121 um2 to the top, beside the top's 60 chain buffers. The floorplan
+and about 121 um2 to the top, beside the top's 58 chain buffers. The floorplan
 check (``make check-floorplan``) holds every cluster whole and of these
 cells, each spare at its floorplan place, every spare input on its low tie
 and no output loaded, each flop clocked from a port, and the 30 um rule on
@@ -1656,8 +1655,49 @@ stages where the spares showed a weakness:
 
 In release 1.3 the top's staging bank 0 led its registers by 1.4 ps at SS in
 r062, under the tree stage's own aim of 15 ps. In release 1.4 the four
-staging banks lead by 24.6 to 35.9 ps at SS and 14.4 to 28.3 ps at FF on
-r069's layout, so the aim is met and is kept as it stands.
+staging banks lead by 68.5 to 86.0 ps at SS and 44.3 to 59.3 ps at FF in run
+r070, so the aim of 15 ps is met and kept. They are over the stage's upper
+aim of 60 ps at SS, which the tree stage read on its placement estimate, but
+inside the window of 125 ps that the staging banks' write data allow (section
+SRAM clocks), and the top's setup at SS kept +30.2 ps. On the working layout
+r069 the same banks led by 24.6 to 35.9 ps, so the routed lead moves by tens
+of ps with the tree, and the window, not the stage's aim, is what the
+release holds.
+
+Release 1.4 is commit b2a7e66. One ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` from a clean checkout of that commit, with ``build/`` linked
+to an empty folder and an empty HOME (run r070, record
+``runs/20261226_spare_cells.rst``), gave::
+
+   SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and every project script passed, the spare checks and their self-test among
+them. Power rests on the SRAMs' typical-only views and is an estimate.
+
+=======================================  ============  ===============  =========
+figure                                   target        measured         run
+=======================================  ============  ===============  =========
+partition WNS at SS, func                >= 0 ps       +37.5 ps         r070
+top WNS at SS, func                      >= 0 ps       +30.2 ps         r070
+hold at FF, partition and top            >= 0 ps       +11.3, +7.4 ps   r070
+flat setup at SS, func                   >= 0 ps       +24.1 ps         r070
+flat hold at FF, func and shift          >= 0 ps       +11.4, +6.6 ps   r070
+clock-tree pin slew at SS, flat          <= 90 ps      85.7 ps          r070
+clock slew at TT, partition and top      <= 60 ps      33.6, 56.2 ps    r070
+partition power at TT, workload          <= 66 mW      60.4 mW          r070
+top power at TT, workload                <= 290 mW     265.6 mW         r070
+partition SRAM leads at FF, SS           >= 5, <= 125  13.2, 64.1 ps    r070
+top SRAM leads at FF, SS                 >= 5, <= 125  44.3, 86.0 ps    r070
+estimate read-modify-write at SS         >= 0 ps       +170.2 ps        r070
+partition static IR drop                 <= 0.5%       0.31%            r070
+top static IR drop                       <= 2.5%       1.17%            r070
+partition utilization                    63% +-3       62.9%            r070
+SLVT share, partition and top            <= 25%        19.2%, 2.3%      r070
+spare clusters, partition and top        30 um reach   40, 72           r070
+Schur chain, longest in any run          <= 28         23               r070
+macros as placed                         52            52               r070
+=======================================  ============  ===============  =========
 
 Release 1.4.1: FLAG_TONE[15]
 ----------------------------
@@ -1718,10 +1758,13 @@ the clock trees, the SRAM clocks, and the flag-rise test on a patch that takes
 the core's flagged bit, which must fail. The top's hand-off views are written
 from the ECO's database.
 
-On run r069's release 1.4 top, the stage (run r071) took ``spare_01_inv_0``,
+On the working layout r069 the stage (run r071) took ``spare_01_inv_0``,
 ``spare_01_or`` and ``spare_01_oai`` at about (53 to 56, 10) um in the south
-margin, rerouted 8 nets, changed no cell, and left the changed path at
-+7297.6 ps of setup and +111.1 ps of hold at SS and +44.3 ps of hold at FF,
-with the whole top unchanged at +38.1 ps and +8.0 ps. The frozen check of the
-ECO's configuration passed 6 of 6 items, and its other checks have not been
-run as a whole sign-off.
+margin, rerouted 8 nets and changed no cell. On release 1.4's own top from
+r070 (run r072, by hand in a scratch folder) it took ``spare_29_inv_0``,
+``spare_29_or`` and ``spare_29_oai`` at about (15 to 19, 55) um, rerouted 8
+nets, changed no cell, and left the changed path at +7279.7 ps of setup and
++128.5 ps of hold at SS and +54.8 ps of hold at FF, with the whole top
+unchanged at +31.0 ps and +6.6 ps. On r071 the frozen check of the ECO's
+configuration passed 6 of 6 items and ``make flag-tone-own-checks`` passed.
+Release 1.4.1 has not yet had its clean ``make signoff``.

@@ -142,7 +142,7 @@ SPARE_LIST := $(TOP_ROOT)/doc/spare_clusters.rst
 .PHONY: spare-list
 spare-list: $(PART_RESULTS)/9_finish.def $(TOP_RESULTS)/9_finish.def
 	python3 $(TOP_ROOT)/scripts/spare_list.py --partition $(PART_RESULTS)/2_floorplan.spares $(PART_RESULTS)/9_finish.def \
-	  --top $(TOP_RESULTS)/2_floorplan.spares $(TOP_RESULTS)/9_finish.def --out $(SPARE_LIST)
+	  --top $(TOP_RESULTS)/2_floorplan.spares $(TOP_RESULTS)/9_finish.def --out $(SPARE_LIST) $(if $(SPARE_LIST_RUN),--run $(SPARE_LIST_RUN))
 
 # Bump feed points of the supply mesh, as signoff power.sources in a file that the configuration includes
 TOP_SOURCES_FILE ?= $(TOP_ROOT)/signoff/join_initializer.power.toml

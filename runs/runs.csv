@@ -66,3 +66,16 @@ r060,2026-12-25,join_initializer,signoff,23.7,0.0,10.4,0,0,9222,27adda9,20261225
 r061,2026-12-25,join_initializer,signoff,21.8,0.0,12.6,0,0,,27adda9+,20261225_speed_grade.rst
 r062,2026-12-25,join_partition,signoff,32.0,0.0,11.5,0,0,13236,c6f6151,20261225_speed_grade.rst
 r062,2026-12-25,join_initializer,signoff,21.8,0.0,12.6,0,0,9220,c6f6151,20261225_speed_grade.rst
+r063,2026-12-26,join_partition,signoff,34.0,0.0,11.8,0,0,,60bd029+,20261226_spare_cells.rst
+r063,2026-12-26,join_initializer,final,33.8,0.0,10.0,0,0,,60bd029+,20261226_spare_cells.rst
+r064,2026-12-26,join_initializer,final,-51.3,-11991.5,-18.4,0,,,60bd029+,20261226_spare_cells.rst
+r065,2026-12-26,join_initializer,final,32.6,0.0,5.5,0,,,60bd029+,20261226_spare_cells.rst
+r066,2026-12-26,join_initializer,final,33.3,0.0,0.9,0,,,60bd029+,20261226_spare_cells.rst
+r067,2026-12-26,join_initializer,final,-1.6,-2.6,10.7,0,,,60bd029+,20261226_spare_cells.rst
+r068,2026-12-26,join_initializer,final,18.7,0.0,12.6,0,,,60bd029+,20261226_spare_cells.rst
+r069,2026-12-26,join_partition,final,26.4,0.0,11.8,0,0,,60bd029+,20261226_spare_cells.rst
+r069,2026-12-26,join_initializer,final,38.1,0.0,8.0,0,0,,60bd029+,20261226_spare_cells.rst
+r070,2026-12-26,join_partition,signoff,37.5,0.0,11.3,0,0,13331,b2a7e66,20261226_spare_cells.rst
+r070,2026-12-26,join_initializer,signoff,30.2,0.0,7.4,0,0,8936,b2a7e66,20261226_spare_cells.rst
+r071,2026-12-26,join_initializer,eco,38.1,0.0,8.0,0,0,,67ebc40+,20261226_spare_cells.rst
+r072,2026-12-26,join_initializer,eco,31.0,0.0,6.6,0,0,,67ebc40+,20261226_spare_cells.rst
