@@ -48,10 +48,12 @@ targets:
 bench:
 	$(SIGNOFF) run signoff/join_initializer.toml --only lock,design,bench --out build/bench
 
-# Constraints and taps of each level on its placed layout
-early: $(PART_RESULTS)/5_place.def $(TOP_RESULTS)/5_place.def
-	$(SIGNOFF) run signoff/join_partition.toml --early $(PART_RESULTS)/5_place.def --out build/early/join_partition
-	$(SIGNOFF) run signoff/join_initializer.toml --early $(TOP_RESULTS)/5_place.def --out build/early/join_initializer
+# Constraints and taps of each level on its placed layout with its clock trees
+# The spare flops join the clock trees in the tree stage, so the placed layout before it has them
+# unclocked, which the early check reports as registers clocked in no mode.
+early: $(PART_RESULTS)/6_cts.def $(TOP_RESULTS)/6_cts.def
+	$(SIGNOFF) run signoff/join_partition.toml --early $(PART_RESULTS)/6_cts.def --out build/early/join_partition
+	$(SIGNOFF) run signoff/join_initializer.toml --early $(TOP_RESULTS)/6_cts.def --out build/early/join_initializer
 
 # Continuous integration: every step runs, and the summary line counts them
 ci:

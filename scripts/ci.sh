@@ -62,9 +62,9 @@ layout() {
   step layout_top make top-finish
   step eco_flag_tone make flag-tone-eco
   step withdrawn withdrawn
-  step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/5_place.def \
+  step early_partition signoff run signoff/join_partition.toml --early build/join_partition/results/6_cts.def \
     --out build/ci/early_partition
-  step early_top signoff run signoff/join_initializer.toml --early build/join_initializer/results/5_place.def \
+  step early_top signoff run signoff/join_initializer.toml --early build/join_initializer/results/6_cts.def \
     --out build/ci/early_top
   step floorplan make check-floorplan
   step routed make check-routed

@@ -54,7 +54,7 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, by defa
 | `make layout` | both levels from synthesis through routing, the post-route ECO stage and finish to GDS, the partition's LEF and per-corner Liberty views, and release 1.4.1's ECO on the finished top |
 | `make signoff` | `make layout`, a whole sign-off run of the partition, then of the top and of release 1.4.1's ECO, and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make ci` | the checks of a landing, described below |
-| `make bench`, `make early` | the testbench on the RTL under the sign-off command, and the early sign-off of each placed level |
+| `make bench`, `make early` | the testbench on the RTL under the sign-off command, and the early sign-off of each level placed with its clock trees |
 | `make targets` | tone period, per-tone counts, Schur chain and memory bench on the RTL |
 | `make unit` | the unit benches: memory models, partition memories, ring, and the reciprocal's range over every `qn` |
 | `make checks-partition`, `make checks-top` | scan shift through every chain, four-state reset check on netlists and RTL, rebanked read paths, flat timing with clock trees, drop estimate, SRAM clock gates and their arrivals at SS and FF with the gate check's self-test, and the SRAM gate enables' slack at placement and routed |
