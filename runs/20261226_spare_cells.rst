@@ -155,3 +155,25 @@ the west strip, 8 nets rerouted, no cell changed, the changed path at
 +7279.7 ps setup and +128.5 ps hold at SS and +54.8 ps hold at FF.
 
 Not run yet: the clean ``make signoff`` of release 1.4.1 and its hand-off.
+
+CI rehearsals
+-------------
+
+A rehearsal of ``.ci/run`` on a fresh clone of ac581d5 with an empty HOME
+failed two kinds of step. The early sign-off read the placed layouts, in which
+the spare flops are not yet on a clock::
+
+   fail registers: 72 registers are clocked in no mode: spare_00_flop/CLK, spare_01_flop/CLK, ...
+
+It now reads each level's layout after the tree stage, on which both levels
+pass (4 of 4 items each on that rehearsal's layouts). The rehearsal also put
+``/usr/bin`` first on the path, and the sign-off command then compiled the
+testbench with the system's Verilator 5.032 instead of the installed 5.046.
+Built so, the locked testbench's ``abort`` and ``abort_settle`` tests fail at
+both levels and in release 1.4.1's bench::
+
+   ERROR 10909.374 ns: last beat in t-4: STATUS.busy reads 0 6679.9 ns before the end of the wait
+
+while the binary built by 5.046 passes the same test from either clone. The
+cause was not found. The RTL and the testbench are those that every sign-off
+run of releases 1.2 to 1.4 passed, and CI uses the installed Verilator.
