@@ -231,6 +231,7 @@ module join_normalizer
   end
 
   // Rounding stage, mantissa = sat16((u + 1) >> 1)
+  // A part one exponent step above the clamp leaves stage_high clear, so both ends are bounded here too.
   logic [7:0][31:0] mantissa;
   always_comb begin
     for (int position = 0; position < 8; position++) begin
@@ -241,6 +242,8 @@ module join_normalizer
           mantissa[position][16 * part +: 16] = stage_sign[position][part] ? 16'h8000 : 16'h7FFF;
         end else if (rounded > 19'sd32767) begin
           mantissa[position][16 * part +: 16] = 16'h7FFF;
+        end else if (rounded < -19'sd32768) begin
+          mantissa[position][16 * part +: 16] = 16'h8000;
         end else begin
           mantissa[position][16 * part +: 16] = rounded[15:0];
         end

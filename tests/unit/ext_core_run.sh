@@ -18,6 +18,7 @@ j0_c0 0 0 10
 j7_c1 7 1 17
 j9_c3 9 3 19
 plain 5 4 3 --plain
+clamp 15 0 31 --clamp
 CASES
 
 failures=0
@@ -37,7 +38,7 @@ for lanes in $lanes_list; do
   } > "$work/files.f"
 
   # Run every case, and one with slow loads and drains
-  for name in j3_c4 j15_c2 j0_c0 j7_c1 j9_c3 plain; do
+  for name in j3_c4 j15_c2 j0_c0 j7_c1 j9_c3 plain clamp; do
     for delays in "+load_delay=8 +drain_delay=40" "+load_delay=150 +drain_delay=500"; do
       log="$work/$name.$(echo "$delays" | tr -cd '0-9').log"
       make --no-print-directory -C "$root" simulate-list LIST="$work/files.f" TOP=ext_core_tb \

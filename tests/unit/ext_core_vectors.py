@@ -21,7 +21,27 @@ def pack_word(row, pair):
     return (pack_entry(row[2 * pair + 1]) << 32) | pack_entry(row[2 * pair])
 
 
-def tone_case(rng, index, join_line, pilot_code, plain=False):
+def clamp_case(rng, join_line):
+    # Row 0 at exponent 15 whose update needs exponent 16, rows 1 to 14 the identity at exponent 1,
+    # and equal column accumulators on the other lines, so that row 0's entry j saturates low
+    others = [k for k in range(16) if k != join_line]
+    first = others[0]
+    mant = [[(0, 0)] * 16 for _ in range(16)]
+    exp = [-16] * 16
+    for column in others:
+        mant[first][column] = (int(rng.integers(16000, 32768)), int(rng.integers(-2000, 2001)))
+    exp[first] = 15
+    for k in others[1:]:
+        mant[k][k] = (16384, 0)
+        exp[k] = 1
+    column_word = int(rng.integers(160, 272))
+    words = [(column_word, 0, 0, 0) if k != join_line else (0, 0, 0, 0) for k in range(16)]
+    return mant, exp, words
+
+
+def tone_case(rng, index, join_line, pilot_code, plain=False, clamp=False):
+    if clamp and index % 2 == 0:
+        return clamp_case(rng, join_line)
     crosstalk = [0.01, 0.05, 0.15, 0.3][index % 4] if not plain else [0.01, 0.03, 0.1][index % 3]
     channel, inverse = extension_error.random_case(rng, crosstalk, join_line)
     if index % 5 == 1:
@@ -56,6 +76,7 @@ def main():
     parser.add_argument("--pilot-code", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plain", action="store_true", help="moderate crosstalk only, no out-of-range tones")
+    parser.add_argument("--clamp", action="store_true", help="every even tone has a row clamped at exponent 15")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     rng = np.random.default_rng(args.seed)
@@ -67,7 +88,7 @@ def main():
     out_exp_lines = []
     flag_tone = None
     for tone in range(64):
-        mant, exp, words = tone_case(rng, tone, j, args.pilot_code, args.plain)
+        mant, exp, words = tone_case(rng, tone, j, args.pilot_code, args.plain, args.clamp)
         rows, flag = extension.extend(mant, exp, words, j, args.pilot_code)
         if flag and flag_tone is None:
             flag_tone = tone
