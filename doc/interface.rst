@@ -199,7 +199,10 @@ map is cleared after each decision. A symbol is decided 4 cycles after its
 last beat was taken. ``ef_ready`` is low from the cycle after the last beat,
 for exactly 5 cycles after a skipped symbol (high again in the sixth), and
 after an accepted symbol until its distribution has ended (about 2,050
-cycles while all four ``sample_ready`` stay high). A symbol of one beat with a
+cycles while all four ``sample_ready`` stay high). It is also low for one
+cycle after the core accepts a start, and high in every other cycle outside
+reset and the cases above. A beat outside estimation never lowers
+``ef_ready``. A symbol of one beat with a
 new pilot index counts twice, once for the symbol that it ends and once for
 itself. The staging buffer is written only while ``ef_ready`` is high and read
 only while it is low, so an ingest write never meets a distributor read.
@@ -251,7 +254,10 @@ inputs, link down           ``cs_rd_req_credit``, ``cs_wr_credit`` and
                             reset and link-up. A pulse in the first cycle with
                             ``cs_link_up`` high is taken.
 read request                sent only with a read credit and a free response entry for
-                            the partition, counting the requests still outstanding
+                            the partition, counting the requests still outstanding. The
+                            first request of a join is sent 8 cycles after the cycle of
+                            ``ctl_start`` when read credits are free (c+2080 in the
+                            count of Join abort).
 read response               in request order, routed to its partition by an in-order
                             tag queue. A response with no request outstanding is an
                             error (an assertion fails) and is ignored.
@@ -344,6 +350,25 @@ ring_clk cycles (one round trip of the handshake takes about 6 ring_clk and
 Once CONTROL.start reads 0 again, STATUS shows the result of that start
 within 12 ring_clk cycles.
 
+The start handshake gives the bounds below with clk at 1.1 GHz or faster and
+ring_clk at 125 MHz. Edge n is the ring_clk edge at which the node samples the
+data word of the CONTROL write.
+
+==========================================  ==========================================
+event                                       timing
+==========================================  ==========================================
+CONTROL[8], or [9] for an abort             reads 1 in a read whose data word is
+                                            sampled at edges n+1 to n+7, and 0 from
+                                            edge n+8
+the core takes the command (cycle t of      the clk cycle that begins at the 3rd or
+Join abort)                                 4th rising clk edge after ring_clk edge
+                                            n+2, as the request meets the synchronizer
+==========================================  ==========================================
+
+These hold while neither domain is in reset. The acknowledge changes 2 to 4
+clk cycles after the ring_clk edge that changes the request, well inside the
+ring_clk period, so only the core side of the handshake varies by a cycle.
+
 From release 1.4.1, FLAG_TONE[15] reads the flagged bit of the same copy as
 FLAG_TONE[7:0], so one read of FLAG_TONE gives the flag and its tone
 together. Before it, a flag on store tone 0 and no flag both read 0x0000, and
@@ -368,8 +393,9 @@ Ring frames
 A frame is two 16-bit words on consecutive ring_clk cycles, both with
 ``ring_in_valid`` high: a header and then a data word. Frames may follow each
 other without idle cycles. A valid word is a header unless it directly
-follows a header, and a header followed by an idle cycle is forwarded alone
-and ignored.
+follows a header. A lone header, followed by an idle cycle, leaves as any
+header does (served set at hops 0, hops - 1 otherwise) and accesses no
+register.
 
 =====  =======  ===============================================================
 bits   field    meaning

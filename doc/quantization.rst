@@ -101,7 +101,8 @@ complement.
    * - Sn
      - 18
      - s = Sn 2^es
-     - s' shifted so that its leading bit (ones' complement) is bit 16
+     - s' with both parts shifted by one amount, so that the leading one of the OR of their
+       ones' complement magnitudes is bit 16
    * - q, qn
      - 37, 20
      - qn in Q1.19
@@ -121,7 +122,8 @@ complement.
    * - Rn
      - 18
      - s^-1 = Rn 2^er
-     - G shifted so that its leading bit is bit 16
+     - G with both parts shifted by one amount, so that the leading one of the OR of their
+       ones' complement magnitudes is bit 16
    * - x_k
      - 18
      - 2^(er+1), row units
@@ -169,9 +171,9 @@ Report* (section 4.3), in which a normalized magnitude addresses a 1/X table
 and one multiplication completes the division. Here the magnitude is
 \|Sn\|^2, normalized to [1, 2), and the 8 bits after its leading one address a
 table of 256 seeds of 11 bits. Each seed is the reciprocal of the midpoint of
-its interval, which bounds the relative seed error to 2^-8.9 (evaluated at 50
-points in every interval). One Newton step r1 = r0 (2 - q r0) squares that
-error to 2^-17.8, always from below, and s^-1 = conj(s) r1 / \|s\|^2 is taken
+its interval, which bounds the relative seed error over each whole interval
+to 2^-8.88 (at the lower end of interval 3). One Newton step r1 = r0 (2 - q r0)
+squares that error to 2^-17.7, always from below, and s^-1 = conj(s) r1 / \|s\|^2 is taken
 as conj(Sn) r0 (2 - q r0) with one multiplication in each factor. The result
 is normalized to 18 bits (Rn), whose truncation adds at most 2^-16 relative.
 On the entry s^-1 of row j this systematic error stays under a sixteenth of
@@ -200,7 +202,8 @@ which rounding carries past 2^15 - 1 saturates. Row j is written before its
 entries are complete, so its exponent comes from the bound
 max(\|Re x_j\|, \|Im x_j\|) x max over l of (\|Re y_l\| + \|Im y_l\|), which can be
 one step above the tight exponent and then doubles the rounding error of that
-row. A row whose OR is zero is written with exponent -16.
+row. The exponent is e_j = msb(X Y) - rs - 18, with X = max(\|Re x_j\|, \|Im x_j\|)
+and Y = max over l of (\|Re y_l\| + \|Im y_l\|) as codes, clamped to -16 to 15. A row whose OR is zero is written with exponent -16.
 
 Range and the flag
 ------------------
@@ -216,7 +219,8 @@ the first such tone in ctl_flag_tone):
    * - Condition
      - Result
    * - max(\|Re s\|, \|Im s\|) < 2^-6, or s = 0 (the Schur complement below the
-       reciprocal's range)
+       reciprocal's range), tested on s as computed (s = s' 2^E in Formats), so an
+       exact s within a few LSB of s' of the limit can fall either way
      - the tone is extended with s = 2^-6 in place of s
    * - x_k or y_l (k, l other than j) beyond 18 bits, that is \|u\| or \|w\| of
        about 2 and more

@@ -48,9 +48,8 @@ adding to them. A sample is sign-extended before it is negated, because the
 negative of -128 does not fit in 8 bits. The joining line's sample of a tone
 is held from its arrival, so each later sample needs exactly one
 read-modify-write of one word. Estimation ends when each pilot index from 0
-to L-1 has been accumulated once. A 16-bit accumulator holds any
-sum of up to 256 products of at most 128 in magnitude, except 256 products
-of +128, which wraps (see Limits).
+to L-1 has been accumulated once. A sum of L products stays within -128 L
+and 127.5 L, so a 16-bit accumulator never wraps in a join (see Limits).
 
 The estimates of a tone follow from the accumulators by one normalization, a
 division by L and by the sample scale of 128:
@@ -508,8 +507,10 @@ reset. No flop has an asynchronous reset, because no ASAP7 scan flop has one.
 
 No port accepts a transfer while the logic behind it is in reset. Both
 clocks must run during either reset, because the flops are reset
-synchronously and the synchronizers need edges. Each reset must stay low at
-its pin for at least the length below.
+synchronously and the synchronizers need edges. ring_clk may stop outside a
+reset. A join goes on and commits, and the status copy is renewed once
+ring_clk runs again. Each reset must stay low at its pin for at least the
+length below.
 
 ==============  ===================================  =========  =========
 reset           minimum low time                     func       shift
@@ -532,7 +533,9 @@ cycles in which the core sees the start request fall.
 ===========  ================================================================
 reset        effect
 ===========  ================================================================
-core alone   Any join in progress is aborted and never commits.
+core alone   Any join in progress is aborted. A join whose REPORT cycle comes
+             before the 5th rising clk edge after ``rst_n`` falls still
+             commits, and from that edge none does.
              ``cs_link_up`` falls. The credits, tag queue, response and drain
              buffers, beat map, accumulated pilot indices, counters and status
              are cleared, and the staging contents are not. The ring side sees
@@ -611,13 +614,15 @@ pilot length                   L = 16 << code, with code 0 to 4 (16, 32, 64, 128
                                commit.
 pilot index at or above L      the complete symbol is skipped and counted as out of range
 sample at -128                 sign-extended before it is negated, so -(-128) = +128. The
-                               accumulators wrap at 16 bits, in the RTL and in the model. This
-                               is reachable only at L = 256 with all 256 products of one
-                               accumulator at +128.
-Schur complement below range   max(\|Re s\|, \|Im s\|) below 2^-6, or s = 0. The tone
-                               is computed with s = 2^-6 and written, ``ctl_flag`` is set
-                               and the first flagged tone is kept. The join is not
-                               committed.
+                               accumulators wrap at 16 bits, in the RTL and in the model. The
+                               wrap is never reached: a sum of L products stays within -128 L
+                               and 127.5 L (-32,768 to 32,640 at L = 256).
+Schur complement below range   max(\|Re s\|, \|Im s\|) below 2^-6, or s = 0, tested on s as
+                               computed (s = s' 2^E in the quantization's Formats table),
+                               so an exact s within a few LSB of s' of the limit can fall
+                               either way. The tone is computed with s = 2^-6 and written,
+                               ``ctl_flag`` is set and the first flagged tone is kept. The
+                               join is not committed.
 x or y out of range            a saturated x_k or y_l (k, l != j) sets ``ctl_flag``, and the
                                tone is written with the saturated values
 row exponent above 15          clamped to 15 with saturated mantissas, and the tone is
@@ -877,18 +882,17 @@ top ports                                   edge                                
 
 The top routes signals on M1 to M7 and crosses the partitions on M7. Its grid
 is M1 and M2 rails, M5 and M6 straps at 5.4 um in the strips, channels and
-margins, M7 straps of 0.544 um at 10.8 um over everything (joined to the
-partitions' M6 straps), and M8 and M9 straps of 1.6 um at 10.8 um. The
-sources model a bump array with a pitch below 45 um on each rail (10 x 7
-bumps a rail at the estimate, the other rail half a pitch away), each bump a
-16 um pad of points on the M9 straps.
+margins, M7 straps of 0.544 um at 3.6 um over everything (joined to the
+partitions' M6 straps), and M8 and M9 straps of 1.6 um at 5.4 um. The drop
+analysis models 12 x 8 bumps a rail at a pitch of 42.795 um, the other rail
+half a pitch away, each bump a 16 um pad of points on the M9 straps.
 
 The drops of the two levels add, so the 3% static IR limit is divided into
 0.5% (3.15 mV at 0.63 V) inside a partition and 2.5% (15.75 mV) at the top. The
 IR analysis counts 2 mW for each fakeram7_128x64 and 3 mW for each
 fakeram_256x64, which is 28 mW of macros in a partition and 12 mW in the top.
-The partitions' own power in the top's analysis is open (design review,
-case 23).
+The top's analysis counts each partition copy at its own run's power, fed in
+at the copy's M6 pins.
 
 Clocking
 ~~~~~~~~
