@@ -42,7 +42,11 @@ folder.
 
 The Liberty views are written one corner to a session, from the functional
 SDC without its ``set_driving_cell`` line, so that the port driver is not
-counted into every arc. The top's views leave out the SDC's bounds and hold
+counted into every arc. ``scan_en`` is left free and the scan flops' SI check
+is kept, so each corner's view serves both modes. It carries setup and hold
+arcs at every ``scan_in`` pin for the shift mode, and your functional
+constraints may disable them as the block's own do for its scan flops. The
+top's views leave out the SDC's bounds and hold
 exceptions between clk and ring_clk, because the model writer drops every
 exception given with -to or -through. A path from a port across the two clocks can
 therefore read tighter in the view than the SDC asks. Both SDC files source
@@ -112,7 +116,9 @@ GDS            KLayout         one top cell of the level's name. In the top,
 Liberty, SDC   OpenSTA         each corner's view is linked in a wrapper with
                                the netlist's ports, all of which it must have,
                                and timed in each mode's SDC, which must give
-                               constrained setup and hold paths
+                               constrained setup and hold paths, and in the
+                               shift SDC a setup and a hold path into every
+                               ``scan_in`` pin
 netlist, SPEF  the router's    the netlist is linked, each corner's SPEF is
                timer           read at its corner, and setup and hold are timed
                                at each corner in the functional SDC

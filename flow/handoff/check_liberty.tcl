@@ -69,4 +69,26 @@ foreach delay {max min} {
     puts [format "PASS: %s_%s.lib in %s mode, worst %s slack %.1f ps" $design $corner $mode $delay [sta::time_sta_ui $slack]]
   }
 }
+
+# Time every scan input in shift mode
+if {$mode eq "shift"} {
+  set scan_pins [get_pins u_block/scan_in*]
+  if {[llength $scan_pins] == 0} {
+    puts "FAIL: ${design}_$corner.lib has no scan_in pin"
+    incr failures
+  }
+  set untimed 0
+  foreach pin $scan_pins {
+    foreach delay {max min} {
+      if {[llength [find_timing_paths -to $pin -path_delay $delay]] == 0} {
+        puts "FAIL: ${design}_$corner.lib times no $delay path into [get_full_name $pin] in shift mode"
+        incr untimed
+      }
+    }
+  }
+  if {$untimed == 0 && [llength $scan_pins]} {
+    puts "PASS: ${design}_$corner.lib times setup and hold at all [llength $scan_pins] scan inputs in shift mode"
+  }
+  incr failures $untimed
+}
 exit [expr {$failures > 0}]

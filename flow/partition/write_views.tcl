@@ -23,6 +23,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_wires
 
+# Free the scan enable and keep the scan flops' SI check, so that one view times both modes
+# The functional constraints alone would leave every scan_in pin without a setup or hold arc.
+unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+
 # Extract as sign-off times, so that the view's clock tree and arcs agree with a flat analysis
 set extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
