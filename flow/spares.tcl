@@ -357,7 +357,10 @@ proc write_spare_record {file clusters} {
 # placed on a partition is legalized off it, so the ends of a chain stand where rows are, and the
 # strong buffer drives the wire across a partition (BUFx4 buffers between them read 87.9 ps in r066).
 # The flop carries no dont_touch, and the timer sees it clocked.
-proc attach_spare_flops {} {
+# With leaf_limit above 0, a leaf takes at most that many spares and the next nearest register's leaf
+# takes the rest. Most of the top's margin spares found the same few ungated leaves, and in r073 a
+# BUFx4 leaf with 7 of them read 110.5 ps at its registers' clock pins at SS.
+proc attach_spare_flops {{leaf_limit 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ungated {}
@@ -382,19 +385,33 @@ proc attach_spare_flops {} {
   set joined {}
   set chained 0
   set buffers 0
+  set taken {}
   foreach inst [$block getInsts] {
     if {![string match spare_*_flop [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set leaf NULL
     set best 1e18
+    set nearest NULL
+    set nearest_distance 1e18
     foreach register $registers {
       lassign $register rx ry net
       set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $net
+      }
+      if {$leaf_limit > 0 && [dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $leaf_limit} {
+        continue
+      }
       if {$distance < $best} {
         set best $distance
         set leaf $net
       }
     }
+    if {$leaf eq "NULL"} {
+      set leaf $nearest
+    }
+    dict incr taken [$leaf getName]
     set pin [$inst findITerm CLK]
     if {[$pin getNet] ne "NULL"} {
       $pin disconnect
@@ -429,8 +446,8 @@ proc attach_spare_flops {} {
     $pin connect $net
     dict incr joined [spare_clock_port $pin]
   }
-  puts [format "spares: flops hung on their nearest registers' leaves, by port %s, %d through chains of %d buffers" \
-    [join [lmap {port count} $joined { string cat $port " " $count }] {, }] $chained $buffers]
+  puts [format "spares: flops hung on %d leaves of their nearest registers, by port %s, %d through chains of %d buffers" \
+    [dict size $taken] [join [lmap {port count} $joined { string cat $port " " $count }] {, }] $chained $buffers]
 }
 
 # Threshold flavour tag of a cell

@@ -18,9 +18,9 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag -buf_list [list BUFx4_ASAP7_75t_$primary_tag \
   BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
-# Hang the spare flops on the leaves of their nearest registers
+# Hang the spare flops on the leaves of their nearest registers, at most two on a leaf
 source [file dirname $::env(FLOW_DIR)]/spares.tcl
-attach_spare_flops
+attach_spare_flops 2
 
 # Split the tree's wires whose far pins read over 70 ps at SS on the placement estimate
 # A tree cell whose place fell on a partition is legalized into a channel or margin, up to 175 um from

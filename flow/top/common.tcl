@@ -414,11 +414,13 @@ proc clock_slew_pins {bound} {
 # point near another branch, and the buffer's input read 135.8 ps at SS against the 90 ps bound, while
 # both estimates read it under 80 ps. Each such pin leaves its net for a chain of buffers on the straight
 # line from the net's driver, with segments of at most 75 um; the SRAM gates' chains at 70 um and the
-# tree's single-load trunks of up to 125 um read under the bound at SS.
+# tree's single-load trunks of up to 125 um read under the bound at SS. A pin over the bound within one
+# segment of its driver is slow from the driver's load, so a buffer weaker than the master takes it.
 proc repair_clock_slew {bound master {tag ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set repaired 0
+  set resized {}
   foreach entry [clock_slew_pins $bound] {
     lassign $entry name slew
     set pin [$block findITerm $name]
@@ -436,6 +438,19 @@ proc repair_clock_slew {bound master {tag ""}} {
     set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
     set count [expr {int(ceil($distance / 75.0)) - 1}]
     if {$count < 1} {
+      set inst [$driver getInst]
+      if {[dict exists $resized [$inst getName]]} continue
+      set drive 0
+      regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive
+      regexp {^BUFx([0-9]+)} [$master getName] -> strongest
+      if {$drive > 0 && $drive < $strongest} {
+        puts [format "clock slew: %.1f ps at %s, %.1f um from %s, which takes %s for %s" $slew $name $distance \
+          [$inst getName] [$master getName] [[$inst getMaster] getName]]
+        $inst swapMaster $master
+        dict set resized [$inst getName] 1
+        incr repaired
+        continue
+      }
       puts [format "clock slew: %.1f ps at %s, %.1f um from its driver, left as it is" $slew $name $distance]
       continue
     }
