@@ -1,8 +1,9 @@
 # Post-route ECO
 
 # The level's own script opens the routed database with its constraints, and defines eco_repair and
-# the variables eco_top_layer and eco_slvt_limit before it sources this one. It may set eco_hold_floor,
-# the hold slack in ps under which the database counts as violating (0 by default).
+# the variables eco_top_layer and eco_slvt_limit before it sources this one. It may set eco_hold_floor
+# and eco_setup_floor, the hold and setup slack in ps under which the database counts as violating
+# (0 by default).
 set block [ord::get_db_block]
 set eco_rules $platform/rcx_patterns.rules
 set eco_extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
@@ -60,8 +61,11 @@ report_stage_timing 8_eco_before
 if {![info exists eco_hold_floor]} {
   set eco_hold_floor 0.0
 }
+if {![info exists eco_setup_floor]} {
+  set eco_setup_floor 0.0
+}
 set clean [dict with before {
-  expr {$setup >= 0 && $hold >= $eco_hold_floor && $slew == 0 && $capacitance == 0 && $fanout == 0}
+  expr {$setup >= $eco_setup_floor && $hold >= $eco_hold_floor && $slew == 0 && $capacitance == 0 && $fanout == 0}
 }]
 
 if {$clean} {

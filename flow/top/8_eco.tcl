@@ -24,7 +24,7 @@ proc eco_repair {} {
   global clock_slew_bound primary_tag
   repair_clock_slew $clock_slew_bound [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_tag]
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $::eco_setup_floor
   repair_timing -hold -hold_margin 10
 }
 set eco_top_layer M7
@@ -34,6 +34,11 @@ set eco_slvt_limit 25.0
 # The routing stage repairs hold with 10 ps in hand on its global routes, and the routed scan paths of
 # the top's link buffers then read 1.0 ps in r066, where flat timing in shift mode read 0.9 ps.
 set eco_hold_floor 5.0
+
+# Repair setup that routing left under 10 ps
+# The port registers' paths carry hold buffers and OCV on a tree of about 585 ps at SS, and routed
+# slack of the same flow moved between -1.7 and +5.7 ps in r073 to r075 with the layout.
+set eco_setup_floor 10.0
 
 source $::env(FLOW_DIR)/../eco.tcl
 foreach entry [clock_slew_pins $clock_slew_bound] {
