@@ -22,7 +22,7 @@ SIGNOFF_JOBS ?= 4
 
 all: layout
 
-# Both levels to GDS, the partition's views, and release 1.4.1's metal-only ECO of the top
+# Both levels to GDS, the partition's views, and the FLAG_TONE metal-only ECO of the top
 layout: part-finish part-views top-finish flag-tone-eco
 
 # Unit benches of the project's own, one simulator run each
@@ -59,7 +59,7 @@ early: $(PART_RESULTS)/6_cts.def $(TOP_RESULTS)/6_cts.def
 ci:
 	@bash scripts/ci.sh
 
-# Whole sign-off of both levels from this checkout: the partition first, then the top and release 1.4.1's ECO
+# Whole sign-off of both levels from this checkout: the partition first, then the top and its FLAG_TONE ECO
 # beside the project's own scripts, which read no sign-off output but the partition's
 # Every step runs, and the target fails if any failed. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 # The sign-off runs stay on lines without a sub-make, so that make -n only prints them.

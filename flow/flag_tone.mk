@@ -1,4 +1,4 @@
-# Release 1.4.1: FLAG_TONE[15], a metal-only ECO on release 1.4's finished top
+# FLAG_TONE[15] of release 1.4.1, a metal-only ECO on the finished top
 
 FLAG_TONE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLAG_TONE_BUILD ?= $(FLAG_TONE_ROOT)/build/join_initializer_flag_tone
@@ -77,7 +77,7 @@ flag-tone-core-flag: $(CHECK_BUILD)/cells.v
 	  echo "flag tone: the core's flagged bit was not caught with the FLAG_TONE[15] message, FAIL"; exit 1; \
 	fi
 
-# ECO stage on release 1.4's finished top, run again when the content of its inputs changes
+# ECO stage on the finished top, run again when the content of its inputs changes
 FLAG_TONE_REPORTS = $(FLAG_TONE_BUILD)/reports
 FLAG_TONE_LOGS = $(FLAG_TONE_BUILD)/logs
 FLAG_TONE_ENV = $(TOP_ENV) RESULTS_DIR=$(FLAG_TONE_RESULTS) REPORTS_DIR=$(FLAG_TONE_REPORTS) ECO_START_RESULTS=$(TOP_RESULTS)

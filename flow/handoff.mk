@@ -58,7 +58,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_typical.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef: $(HAND
 	@test -f $$@
 endef
 $(eval $(call handoff_level,$(PART_DESIGN),$(PART_RESULTS),$(PART_LOGS)))
-# The top's views come from release 1.4.1's metal-only ECO of release 1.4's finished top
+# The top's views come from the FLAG_TONE metal-only ECO of the finished top
 $(eval $(call handoff_level,$(TOP_DESIGN),$(FLAG_TONE_RESULTS),$(FLAG_TONE_LOGS)))
 
 # Read every view back in the tool that consumes it

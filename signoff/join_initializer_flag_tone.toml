@@ -17,7 +17,7 @@ reason = "start or abort command, held in the ring clock from the request until 
 [frozen]
 start = "build/join_initializer/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.4.1 changes FLAG_TONE[15] by rewiring spare cells of release 1.4 on the metal layers alone, so every cell, fill and tap keeps its master and place, the clock tree keeps its cells and sinks, and the ports, pins, pin order and outline stay as the partitions and chip integration see them"
+reason = "the ECO changes FLAG_TONE[15] by rewiring spare cells of the finished top on the metal layers alone, so every cell, fill and tap keeps its master and place, the clock tree keeps its cells and sinks, and the ports, pins, pin order and outline stay as the partitions and chip integration see them"
 
 # Release 1.3's power and speed grade
 [[goal]]

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-# Open release 1.4's finished top from its own folder, and write into the ECO's
+# Open the finished top from its own folder, and write into the ECO's
 set results $::env(ECO_START_RESULTS)
 open_stage 9_finish
 set start_def $results/9_finish.def
