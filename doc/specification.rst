@@ -844,7 +844,11 @@ steps, and the floorplan stage writes each spare's place to
 Once the tree is built, each spare flop's clock pin joins the leaf net of the
 register placed nearest it whose leaf reaches its clock port through buffers
 alone, so no spare stands behind a clock gate and the timer sees no unclocked
-register. A flop more than 25 um from that leaf's driver is fed through BUFx12f
+register. At the top a leaf takes at most two spare flops, and a flop whose
+nearest leaf has two already joins the leaf of the next nearest register,
+because most margin spares found the same few ungated leaves and a BUFx4 leaf
+with seven of them read 110.5 ps at SS (run r073). A flop more than 25 um
+from its leaf's driver is fed through BUFx12f
 buffers, one 8 um from the driver and, past 60 um, a second 8 um before the
 flop, with others between at most 150 um apart. A buffer whose place falls
 on a partition is legalized off it, so the chain's ends stand where there are
@@ -940,7 +944,9 @@ from the driver. A tree cell whose place fell on a partition is legalized into
 a channel or margin up to 175 um from its driver, and the router takes such a
 wire round the partition on M6 and M7. In runs r063 to r067 these wires read
 80 to 111 ps at SS once routed, while the estimate read them up to 35 ps
-lower, so the split is set 20 ps under the SDCs' 90 ps. Split after the
+lower, so the split is set 20 ps under the SDCs' 90 ps. A pin over it within
+75 um of its driver is slow from the driver's load rather than from the wire,
+and a driver weaker than BUFx12f takes a BUFx12f instead. Split after the
 balancing, in the ECO stage, the same wires moved a partition's clock and cost
 thousands of hold buffers. In release 1.2 the builder
 balanced the pins by their views' tree delay itself, and from one placement
@@ -1275,7 +1281,11 @@ nets that read 80.1 and 86.2 ps, which moved partition 3's clock by two
 buffers, and the hold repair that followed added 4,132 buffers and left
 setup at -16.0 ps, so the stage now holds the pins to the bound itself. The top's ECO stage also repairs hold that routing left under 5 ps, since
 the routing stage repairs with 10 ps in hand on its global routes and the
-routed scan paths of the link buffers read 1.0 ps in run r066.
+routed scan paths of the link buffers read 1.0 ps in run r066. It repairs
+setup that routing left under 10 ps with 10 ps in hand, because the input and
+output registers of the store links carry hold buffers and OCV on a tree of
+about 585 ps at SS, and the routed top's setup moved between -1.7 and +5.7 ps
+from one layout to the next (runs r073 to r075).
 
 Sign-off
 ~~~~~~~~
