@@ -3,7 +3,7 @@
 # The level's own script opens the routed database with its constraints, and defines eco_repair and
 # the variables eco_top_layer and eco_slvt_limit before it sources this one. It may set eco_hold_floor
 # and eco_setup_floor, the hold and setup slack in ps under which the database counts as violating
-# (0 by default).
+# (0 by default), and define eco_own_violations, which counts violations of a check of its own.
 set block [ord::get_db_block]
 set eco_rules $platform/rcx_patterns.rules
 set eco_extract_args [expr {[info exists ::env(EXTRACT_TIMING_ARGS)] ? $::env(EXTRACT_TIMING_ARGS) : ""}]
@@ -67,6 +67,11 @@ if {![info exists eco_setup_floor]} {
 set clean [dict with before {
   expr {$setup >= $eco_setup_floor && $hold >= $eco_hold_floor && $slew == 0 && $capacitance == 0 && $fanout == 0}
 }]
+
+# Count the violations of the level's own check, if it has one, which its repairs also mend
+if {[llength [info procs eco_own_violations]] && [eco_own_violations] > 0} {
+  set clean 0
+}
 
 if {$clean} {
   # Pass a clean database through unchanged

@@ -21,13 +21,24 @@ set_max_transition -clock_path $clock_slew_bound [all_clocks]
 # at the fast one
 # The top's cells stay far under the SLVT cap, which the shared script checks after the repair.
 proc eco_repair {} {
-  global clock_slew_bound primary_tag
+  global clock_slew_bound primary_tag port_skew_window
+  balance_port_registers $port_skew_window BUFx2_ASAP7_75t_$primary_tag BUFx12f ICGx4
   repair_clock_slew $clock_slew_bound [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_tag]
   repair_design
   repair_timing -setup -setup_margin $::eco_setup_floor
   repair_timing -hold -hold_margin 10
 }
 set eco_top_layer M7
+
+# Hold the port registers' clocks within 30 ps of their mean
+# The sign-off holds them within 41.65 ps, 5% of the period, of the mean of their arrivals without
+# derate. In r080 the ingest's ef_pilot and ef_last registers read 47.2 ps early and the read link's
+# cs_rd_req_half register 44.2 ps late at SS on the routed top.
+# The window counts arrivals with the late derate, about 5% more than the sign-off's figures.
+set port_skew_window 30.0
+proc eco_own_violations {} {
+  port_registers_off $::port_skew_window
+}
 set eco_slvt_limit 25.0
 
 # Repair hold that routing left under 5 ps
@@ -44,3 +55,4 @@ source $::env(FLOW_DIR)/../eco.tcl
 foreach entry [clock_slew_pins $clock_slew_bound] {
   puts [format "eco: after, clock slew %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]]
 }
+port_registers_off $port_skew_window

@@ -474,3 +474,159 @@ proc repair_clock_slew {bound master {tag ""}} {
   }
   return $repaired
 }
+
+# Registers on the top's data ports, found through the logic between them and the ports
+# The clocks, the ring's ports and the scan ports are left out, as is every register of ring_clk, so
+# the list is that of the core clock's port budgets. The search stops at clock gates and clock pins.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match ring_* $name] || [string match scan_* $name] || $name eq "clk"} continue
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set queue [list [list $net [$bterm getIoType]]]
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net direction
+      if {[dict exists $seen [$net getName]/$direction]} continue
+      dict set seen [$net getName]/$direction 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        if {$direction eq "INPUT" && ![$iterm isInputSignal]} continue
+        if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+        if {[string match ICG* [$master getName]] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} continue
+          if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+            lappend queue [list $next $direction]
+          }
+        }
+      }
+    }
+  }
+  set clocked {}
+  foreach name [dict keys $registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] && [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+      lappend clocked $name
+    }
+  }
+  return $clocked
+}
+
+# Clock arrival of each port register at its clock pin, and their mean, in ps
+proc port_register_arrivals {registers} {
+  set arrivals {}
+  foreach name $registers {
+    dict set arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  list $arrivals [expr {[tcl::mathop::+ {*}$values] / max([llength $values], 1)}]
+}
+
+# Bring every port register's clock within a window of the port registers' mean
+# The port budgets assume that these registers are clocked together, and the sign-off holds them within
+# 5% of the period of their mean. An early register gets delay buffers in front of its clock pin, about
+# 12 ps each at SS, and a late one the strongest buffer and clock gate on its last three tree cells.
+# Returns the number of registers that were over the window.
+proc balance_port_registers {window delay_master fast_buffer fast_gate} {
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  lassign [port_register_arrivals $registers] arrivals mean
+  set values [dict values $arrivals]
+  puts [format "port skew: %d port registers, mean %.1f ps, %.1f to %.1f ps, window %.1f ps" [llength $registers] \
+    $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $window]
+  set early {}
+  set over 0
+  dict for {name arrival} $arrivals {
+    if {$arrival < $mean - $window} {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      dict lappend early [$net getName] [list $name $arrival]
+      incr over
+    } elseif {$arrival > $mean + $window} {
+      incr over
+      puts [format "port skew: %s late at %.1f ps, %+.1f ps from the mean" $name $arrival [expr {$arrival - $mean}]]
+      set pin [[$block findInst $name] findITerm CLK]
+      for {set step 0} {$step < 3} {incr step} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        set flavour [lindex [split $cell _] end]
+        set faster ""
+        if {[regexp {^BUFx[0-9]+f?_} $cell] && ![string match ${fast_buffer}_* $cell]} {
+          set faster ${fast_buffer}_ASAP7_75t_$flavour
+        } elseif {[regexp {^ICGx[0-9]+_} $cell] && ![string match ${fast_gate}_* $cell]} {
+          set faster ${fast_gate}_ASAP7_75t_$flavour
+        }
+        if {$faster ne ""} {
+          set master [[ord::get_db] findMaster $faster]
+          if {$master eq "NULL"} {
+            error "port skew: no cell $faster"
+          }
+          $inst swapMaster $master
+          puts "port skew: [$inst getName] takes $faster for $cell"
+        }
+        set pin [$inst findITerm [expr {[string match ICG* $cell] ? "CLK" : "A"}]]
+        if {$pin eq "NULL"} break
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $delay_master]
+  set index 0
+  dict for {net entries} $early {
+    set deficit [expr {$mean - $window - [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]}]
+    set count [expr {int(ceil($deficit / 12.0))}]
+    set pins [lmap entry $entries {[$block findInst [lindex $entry 0]] findITerm CLK}]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $pins])}]
+      set y [expr {$y + $pin_y / double([llength $pins])}]
+    }
+    set feed [$block findNet $net]
+    for {set buffer 1} {$buffer <= $count} {incr buffer} {
+      set inst [odb::dbInst_create $block $master clkbuf_portskew_${index}_$buffer]
+      set output [odb::dbNet_create $block clknet_portskew_${index}_$buffer]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $feed
+      [$inst findITerm Y] connect $output
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setPlacementStatus PLACED
+      set feed $output
+    }
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $feed
+    }
+    puts [format "port skew: %d registers on %s at least %.1f ps early, %d buffers" [llength $entries] $net $deficit $count]
+    incr index
+  }
+  return $over
+}
+
+# Number of port registers clocked outside a window of their mean
+proc port_registers_off {window} {
+  lassign [port_register_arrivals [port_registers]] arrivals mean
+  set off 0
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) > $window} {
+      puts [format "port skew: %s at %.1f ps, %+.1f ps from the mean" $name $arrival [expr {$arrival - $mean}]]
+      incr off
+    }
+  }
+  puts [format "port skew: %d port registers more than %.1f ps from their mean of %.1f ps" $off $window $mean]
+  return $off
+}
