@@ -618,11 +618,11 @@ Nothing was run for the review. The plan carries every fix below.
        wiring from the finished DEF, and their wiring is spliced into the
        ECO's DEF.
      - The ECO stage's count of rerouted nets against the start DEF and its
-       check that no clock net moved (8 nets, none a clock, run r071), the
-       ECO configuration's frozen check (6 of 6 on r071), and flat timing
-       and the SRAM clocks on the ECO's top in ``make flag-tone-own-checks``
-       (80.5 ps clock slew at worst, unchanged). The ECO configuration's
-       whole sign-off has not been run yet.
+       check that no clock net moved (8 nets, none a clock, runs r071 and
+       r081), the ECO configuration's whole sign-off with its frozen check
+       (SIGNOFF PASS in the clean run r081), and flat timing and the SRAM
+       clocks on the ECO's top in ``make flag-tone-own-checks`` (75.7 ps
+       clock slew at worst in r081, as on the top before the ECO).
    * - 45
      - A non-scan spare flop breaks full scan once a fix takes it, since a
        DFFHQNx1 has no scan input.
@@ -645,4 +645,7 @@ Nothing was run for the review. The plan carries every fix below.
        fails on a patch that takes the core's flagged bit (``make
        flag-tone-core-flag``, three reads of 0x8000 around the rise), and the
        ECO configuration's bench and mutants (16 of 16 and 30 of 30 on the
-       patched RTL). The hand-off of release 1.4.1 has not been built yet.
+       patched RTL). The top's hand-off views of release 1.5 were written
+       from the ECO's database and read back by ``make handoff-check`` (12
+       of 12), on a second clean build of ea0977f whose final DEFs equal
+       run r081's.

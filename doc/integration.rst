@@ -89,6 +89,17 @@ register map and function are those of release 1.1, so you replace release
 not kept over a scan shift. The power on the workload at TT is given in the
 README with the run that measured it.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 rebuilds both levels. The ports, pins, outlines, supply pins and
+register map are those of release 1.4.1, whose FLAG_TONE[15] is made by a
+metal-only ECO of the top in both releases. The partition's normalizer now
+saturates negative parts of a clamped row, which changes only the data
+written for such a row. Each Liberty view now carries setup and hold arcs at
+the ``scan_in`` pins. You replace the views of both levels with release
+1.5's as one set.
+
 Reading the views back
 ----------------------
 
@@ -132,7 +143,11 @@ full-adder outputs (CON, and SN twice in the partition) that drive no load,
 so they have no routed metal. A copy of the folder with the
 partition's LEF cut short after 20,000 bytes and the top's fast SPEF removed
 failed 5 of the 12 checks (the file list, the checksums, both abstract reads,
-which stop on the LEF parser's error, and the top's netlist read).
+which stop on the LEF parser's error, and the top's netlist read). The
+partition's slow view of run r080 passed the Liberty check in shift mode with
+setup and hold at all 8 ``scan_in`` pins. A copy of it without the 16 arcs at
+those pins, as the views before release 1.5 were written, failed it with no
+setup and no hold path into each of the 8 pins.
 
 Macros and the kit set-up
 -------------------------
@@ -213,15 +228,15 @@ clock, and the specification (section Spare cells) gives the rules. A fix
 takes a cell off its tie net, wires it with new metal and vias, and leaves
 every cell, fill and tap in its place.
 
-Release 1.4.1 takes three spares of one cluster at the top for FLAG_TONE[15]:
-an INVx2, the OR2x2 and the OAI22x1 of the cluster that needs the least new
-wire. On release 1.4's top from run r070 these are ``spare_29_inv_0``,
-``spare_29_or`` and ``spare_29_oai`` at about (15 to 19, 55) um. The ECO
+The FLAG_TONE fix takes three spares of one cluster at the top: an INVx2,
+the OR2x2 and the OAI22x1 of the cluster that needs the least new wire. On
+release 1.5's top from run r081 these are ``spare_02_inv_0``, ``spare_02_or``
+and ``spare_02_oai`` at about (90 to 93, 10) um in the south margin. The ECO
 stage lists the cells that it took in
 ``build/join_initializer_flag_tone/results/eco_flag_tone.spares``, and the
 floorplan check holds them off their ties and every other spare on its tie.
 The top's hand-off views are written from the ECO's database, with the
-partition's views of release 1.4.
+partition's views of the same run.
 
 Supplies
 --------

@@ -1,8 +1,8 @@
 Release history
 ===============
 
-Each release of the joining initializer was signed off at its own commit by
-one ``make signoff`` from a clean checkout. You rebuild a release in a clean
+Each release of the joining initializer but release 1.4.1 was signed off at
+its own commit by one ``make signoff`` from a clean checkout. You rebuild a release in a clean
 checkout of its commit with ``build/`` linked to an empty folder, and you find
 the current release in the `README <../README.md>`_. Every figure below stays
 with the run that gave it. Timing and power figures that touch the SRAMs rest
@@ -530,6 +530,75 @@ ring_clk wire that run r060 had read at 135.8 ps of slew at SS.
 
 Release 1.3 left open ``bench_time``: the twelve testbench runs took 104 s
 under each level's sign-off command, against the advised 40 s.
+
+Release 1.4 and 1.4.1
+---------------------
+
+Release 1.4 places clusters of spare cells at both levels and keeps the RTL,
+function, cycle counts, ports, outlines, pins, floorplans and targets of
+release 1.3. In release 1.3 the top's staging bank 0 led its registers by 1.4
+ps at SS in r062, under the tree stage's own aim of 15 ps. In release 1.4 the
+four staging banks lead by 68.5 to 86.0 ps at SS and 44.3 to 59.3 ps at FF in
+run r070, so the aim of 15 ps is met and kept. They are over the stage's upper
+aim of 60 ps at SS, which the tree stage read on its placement estimate, but
+inside the window of 125 ps that the staging banks' write data allow
+(specification, section SRAM clocks), and the top's setup at SS kept +30.2 ps.
+On the working layout r069 the same banks led by 24.6 to 35.9 ps, so the
+routed lead moves by tens of ps with the tree, and the window, not the stage's
+aim, is what the release holds.
+
+Release 1.4 is commit b2a7e66. One ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` from a clean checkout of that commit, with ``build/`` linked
+to an empty folder and an empty HOME (run r070, record
+``runs/20261226_spare_cells.rst``), gave::
+
+   SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and every project script passed, the spare checks and their self-test among
+them. Power rests on the SRAMs' typical-only views and is an estimate.
+
+=======================================  ============  ===============  =========
+figure                                   target        measured         run
+=======================================  ============  ===============  =========
+partition WNS at SS, func                >= 0 ps       +37.5 ps         r070
+top WNS at SS, func                      >= 0 ps       +30.2 ps         r070
+hold at FF, partition and top            >= 0 ps       +11.3, +7.4 ps   r070
+flat setup at SS, func                   >= 0 ps       +24.1 ps         r070
+flat hold at FF, func and shift          >= 0 ps       +11.4, +6.6 ps   r070
+clock-tree pin slew at SS, flat          <= 90 ps      85.7 ps          r070
+clock slew at TT, partition and top      <= 60 ps      33.6, 56.2 ps    r070
+partition power at TT, workload          <= 66 mW      60.4 mW          r070
+top power at TT, workload                <= 290 mW     265.6 mW         r070
+partition SRAM leads at FF, SS           >= 5, <= 125  13.2, 64.1 ps    r070
+top SRAM leads at FF, SS                 >= 5, <= 125  44.3, 86.0 ps    r070
+estimate read-modify-write at SS         >= 0 ps       +170.2 ps        r070
+partition static IR drop                 <= 0.5%       0.31%            r070
+top static IR drop                       <= 2.5%       1.17%            r070
+partition utilization                    63% +-3       62.9%            r070
+SLVT share, partition and top            <= 25%        19.2%, 2.3%      r070
+spare clusters, partition and top        30 um reach   40, 72           r070
+Schur chain, longest in any run          <= 28         23               r070
+macros as placed                         52            52               r070
+=======================================  ============  ===============  =========
+
+Release 1.4.1 makes FLAG_TONE[15] read the flagged bit by a metal-only ECO of
+release 1.4's finished top. It was built and tested on working layouts and
+never had a clean ``make signoff`` of its own. Release 1.5 makes the same ECO
+on its own top and signs it off. On the working layout r069 the stage (run
+r071) took ``spare_01_inv_0``, ``spare_01_or`` and ``spare_01_oai`` at about
+(53 to 56, 10) um in the south margin, rerouted 8 nets and changed no cell. On
+release 1.4's own top from r070 (run r072, by hand in a scratch folder) it
+took ``spare_29_inv_0``, ``spare_29_or`` and ``spare_29_oai`` at about (15 to
+19, 55) um, rerouted 8 nets, changed no cell, and left the changed path at
++7279.7 ps of setup and +128.5 ps of hold at SS and +54.8 ps of hold at FF,
+with the whole top unchanged at +31.0 ps and +6.6 ps. On r071 the frozen check
+of the ECO's configuration passed 6 of 6 items and ``make
+flag-tone-own-checks`` passed. Release 1.4.1 is commit 5b68b6a.
+
+Release 1.4 left open ``bench_time``: the twelve testbench runs took 100 s
+under the partition's sign-off command and 101 s under the top's, against the
+advised 40 s.
 
 Mutant survivors
 ----------------

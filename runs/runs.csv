@@ -79,3 +79,15 @@ r070,2026-12-26,join_partition,signoff,37.5,0.0,11.3,0,0,13331,b2a7e66,20261226_
 r070,2026-12-26,join_initializer,signoff,30.2,0.0,7.4,0,0,8936,b2a7e66,20261226_spare_cells.rst
 r071,2026-12-26,join_initializer,eco,38.1,0.0,8.0,0,0,,67ebc40+,20261226_spare_cells.rst
 r072,2026-12-26,join_initializer,eco,31.0,0.0,6.6,0,0,,67ebc40+,20261226_spare_cells.rst
+r073,2026-12-26,join_partition,final,23.7,0.0,11.9,,,,9785149+,20261226_release_1_5.rst
+r073,2026-12-26,join_initializer,final,-1.7,,10.4,,,,9785149+,20261226_release_1_5.rst
+r074,2026-12-26,join_initializer,final,5.7,0.0,6.0,,,,b7ee7b9+,20261226_release_1_5.rst
+r075,2026-12-26,join_initializer,final,0.7,0.0,11.7,,,,9785149,20261226_release_1_5.rst
+r076,2026-12-26,join_initializer,final,0.7,0.0,11.7,,,,9785149,20261226_release_1_5.rst
+r077,2026-12-26,join_initializer,final,5.7,0.0,6.0,,,,01354eb,20261226_release_1_5.rst
+r078,2026-12-26,join_initializer,final,9.7,0.0,10.9,,0,,52a70f8,20261226_release_1_5.rst
+r079,2026-12-26,join_initializer,final,9.7,0.0,10.9,,0,,97e29a4,20261226_release_1_5.rst
+r080,2026-12-26,join_partition,signoff,30.2,0.0,11.0,0,0,13139,97e29a4,20261226_release_1_5.rst
+r080,2026-12-26,join_initializer,signoff,13.4,0.0,10.7,0,0,9805,97e29a4,20261226_release_1_5.rst
+r081,2026-12-26,join_partition,signoff,30.2,0.0,11.0,0,0,13139,ea0977f,20261226_release_1_5.rst
+r081,2026-12-26,join_initializer,signoff,11.8,0.0,10.8,0,0,9807,ea0977f,20261226_release_1_5.rst
