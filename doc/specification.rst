@@ -427,13 +427,13 @@ four to twelve, and keeps both cycle latencies:
 
 The batches keep four tones each. The input batch is read by both passes and
 written only by the load engine. Pass reads have priority, and a load word
-waits in a two-word queue for its bank. Pass 1 reads at most two words a
-cycle and pass 2 at most three (at five lanes). Each bank is read in 62
-cycles of a tone period and takes 32 load words, so the queues drain within
-the period, which is at least 154 cycles. The output batch is written only by the normalizer (a row of
-eight words over two cycles) and read only by the drain (a half row, one
-word from each bank, in one cycle), which is 32 write and 32 read cycles a
-tone.
+waits in a two-word queue for its bank. Pass 1 reads at most two words a cycle
+and pass 2 at most three (at five lanes). Each bank is read in 62 cycles of a
+tone period and takes 32 load words, so the queues drain within the period,
+which is at least 154 cycles. The output batch is written only by the
+normalizer (a row of eight words over two cycles) and read only by the drain
+(a half row, one word from each bank, in one cycle), which is 32 write and 32
+read cycles a tone.
 
 The platform ships no model of fakeram7_128x64, and its model of
 fakeram_256x64 ORs each write into the old word. The project's own models in
@@ -712,7 +712,7 @@ its own, 0.05 um inside the rows or just clear of the regular pair in the
 halo, unless a regular pair over the rows stands within 0.8 um. In run r063
 two BUFx12f clock buffers stacked at one such row end read 0.57% of drop on
 VSS, over the partition's 0.5%. With the extra pairs (seven, from
-``flow/partition/grid.tcl``) the sign-off read 0.23% and 0.31% in run r070.
+``flow/partition/grid.tcl``) the sign-off read 0.18% and 0.32% in run r081.
 
 Top
 ~~~
@@ -847,28 +847,27 @@ alone, so no spare stands behind a clock gate and the timer sees no unclocked
 register. At the top a leaf takes at most two spare flops, and a flop whose
 nearest leaf has two already joins the leaf of the next nearest register,
 because most margin spares found the same few ungated leaves and a BUFx4 leaf
-with seven of them read 110.5 ps at SS (run r073). A flop more than 25 um
-from its leaf's driver is fed through BUFx12f
-buffers, one 8 um from the driver and, past 60 um, a second 8 um before the
-flop, with others between at most 150 um apart. A buffer whose place falls
-on a partition is legalized off it, so the chain's ends stand where there are
-rows and the strong buffer drives the wire across the partition. In the
-partition one flop needs a chain. At the top, where the margins and channels
-hold few registers, 39 flops are chained through 58 buffers (run r070), and
-four flops in the south margin are clocked by ring_clk. The plan joined the flops
-to their ports before the tree stage, so that the builder would balance them.
-In run r063 that gave the top's tree 34 leaves with only spares on them, and
-its branches across the partitions read up to 97.6 ps at SS. Hung straight
-on their nearest leaves in r064, the farthest flops read 130.4 ps. The spare
-flops are not balanced with the registers, so a fix that takes one must time
-it where it stands. ``doc/spare_clusters.rst`` lists each flop's leaf net and
-chain.
+with seven of them read 110.5 ps at SS (run r073). A flop more than 25 um from
+its leaf's driver is fed through BUFx12f buffers, one 8 um from the driver
+and, past 60 um, a second 8 um before the flop, with others between at most
+150 um apart. A buffer whose place falls on a partition is legalized off it,
+so the chain's ends stand where there are rows and the strong buffer drives
+the wire across the partition. In the partition one flop needs a chain. At the
+top, where the margins and channels hold few registers, 58 flops are chained
+through 105 buffers (run r081), and one flop in the south margin is clocked
+by ring_clk. The plan joined the flops to their ports before the tree stage,
+so that the builder would balance them. In run r063 that gave the top's tree
+34 leaves with only spares on them, and its branches across the partitions
+read up to 97.6 ps at SS. Hung straight on their nearest leaves in r064, the
+farthest flops read 130.4 ps. The spare flops are not balanced with the
+registers, so a fix that takes one must time it where it stands.
+``doc/spare_clusters.rst`` lists each flop's leaf net and chain.
 
 The spares add 600 cells and about 67 um2 to the partition and 1,080 cells
-and about 121 um2 to the top, beside the top's 58 chain buffers. The floorplan
-check (``make check-floorplan``) holds every cluster whole and of these
-cells, each spare at its floorplan place, every spare input on its low tie
-and no output loaded, each flop clocked from a port, and the 30 um rule on
+and about 121 um2 to the top, beside the top's 105 chain buffers. The
+floorplan check (``make check-floorplan``) holds every cluster whole and of
+these cells, each spare at its floorplan place, every spare input on its low
+tie and no output loaded, each flop clocked from a port, and the 30 um rule on
 the layout's own rows and clusters. ``make spare-check-selftest`` removes the
 partition's cluster 00 and sees the check fail. The clusters with their
 places are listed in the integration notes.
@@ -1028,20 +1027,20 @@ outside that window. Both macro shapes ask for 50 ps of setup and of hold on
 every input and give read data 218 ps after the clock, 239.8 ps with the 10%
 derate of a typical-only view. The lower bound comes from the hold window. A
 register clocked at the mean changes a macro input no earlier than its
-clock-to-output plus the one cell in front of every macro input, 48.3 ps at
-FF for the slowest flavour (an RVT SDFHx1 and an INVx1) with the 5% early
-derate. The window closes 50 + 10 ps after the macro's edge, and the derates
-on the register's branch add about 6 ps. A hold buffer (BUFx2) adds 12.2 to
-13.6 ps at FF, so with one of them an input closes its window once the lead
-reaches 60 + 6 - 48.3 - 13.6, about 4 ps, and a lead of 5 ps keeps every
-input to at most one buffer. The tree stage aims at 8 ps or more. The upper bound comes from the estimate banks' write data, the
-register-to-macro paths with the most logic. Their operand leaves its
-register 105.4 ps after the mean at SS and the setup check takes the macro's
-clock about 9 ps early, so while the lead stays within 239.8 - 105.4 - 9,
-about 125 ps, the operand reaches the adder no later than the macro's own
-read data, and an adder that closes the read-modify-write also closes the
-register path. The other buffers' write data and addresses leave more
-room.
+clock-to-output plus the one cell in front of every macro input, 48.3 ps at FF
+for the slowest flavour (an RVT SDFHx1 and an INVx1) with the 5% early derate.
+The window closes 50 + 10 ps after the macro's edge, and the derates on the
+register's branch add about 6 ps. A hold buffer (BUFx2) adds 12.2 to 13.6 ps
+at FF, so with one of them an input closes its window once the lead
+reaches 60 + 6 - 48.3 - 13.6, about 4 ps, and a lead of 5 ps keeps every input
+to at most one buffer. The tree stage aims at 8 ps or more. The upper bound comes from
+the estimate banks' write data, the register-to-macro paths with the most
+logic. Their operand leaves its register 105.4 ps after the mean at SS and the
+setup check takes the macro's clock about 9 ps early, so while the lead stays
+within 239.8 - 105.4 - 9, about 125 ps, the operand reaches the adder no later
+than the macro's own read data, and an adder that closes the read-modify-write
+also closes the register path. The other buffers' write data and addresses
+leave more room.
 
 The table gives the arrivals in ps on the final layouts of run r053, read
 with extracted parasitics by ``make sram-clocks-partition`` and ``make
@@ -1135,16 +1134,16 @@ Verification
 Reference model
 ~~~~~~~~~~~~~~~
 
-The reference model in ``model/`` is written in Python from this
-specification and is bit exact to the RTL at the ports. It covers ingest and
-the symbol decisions (``ingest.py``), the sample order and the accumulators
+The reference model in ``model/`` is written in Python from this specification
+and is bit exact to the RTL at the ports. It covers ingest and the symbol
+decisions (``ingest.py``), the sample order and the accumulators
 (``correlator.py``), the extension arithmetic (``extension.py``), the whole
 join at the ports (``initializer.py``), the lane schedule and the per-tone
 counts (``schedule.py``), and the port formats (``formats.py``).
-``model/README.rst`` lists every file. ``model/generate_cases.py`` writes the cases in
-``tests/cases/`` from fixed seeds, ``make cases`` regenerates them and ``make
-cases-check`` checks that a clean checkout reproduces them exactly. The case
-files are described in ``tests/cases/README.rst``.
+``model/README.rst`` lists every file. ``model/generate_cases.py`` writes the
+cases in ``tests/cases/`` from fixed seeds, ``make cases`` regenerates them
+and ``make cases-check`` checks that a clean checkout reproduces them exactly.
+The case files are described in ``tests/cases/README.rst``.
 
 =================  ====================================================================
 case               what it exercises
@@ -1271,39 +1270,54 @@ bound of 90 ps at SS on the extracted wires, which flat timing reads the same
 way. A pin over it leaves its net for a chain of BUFx12f buffers on the
 straight line from the net's driver, at most 75 um apart, ahead of the other
 repairs, and the stage lists every pin still over it after routing. The tree
-stage and the global routes estimate a clock wire before the router has
-chosen it: in run r060 the router took a ring_clk net about 230 um to a tree
-buffer 141 um from its driver, and that buffer's input read 135.8 ps at SS,
-while both estimates read every clock pin under 80 ps. The stage's
-extraction read the same 135.8 ps as flat timing. Until run r063 the stage
-held the pins to 80 ps, 10 ps under the bound. In r063 that split two tree
-nets that read 80.1 and 86.2 ps, which moved partition 3's clock by two
-buffers, and the hold repair that followed added 4,132 buffers and left
-setup at -16.0 ps, so the stage now holds the pins to the bound itself. The top's ECO stage also repairs hold that routing left under 5 ps, since
-the routing stage repairs with 10 ps in hand on its global routes and the
-routed scan paths of the link buffers read 1.0 ps in run r066. It repairs
-setup that routing left under 10 ps with 10 ps in hand, because the input and
-output registers of the store links carry hold buffers and OCV on a tree of
-about 585 ps at SS, and the routed top's setup moved between -1.7 and +5.7 ps
-from one layout to the next (runs r073 to r075).
+stage and the global routes estimate a clock wire before the router has chosen
+it: in run r060 the router took a ring_clk net about 230 um to a tree buffer
+141 um from its driver, and that buffer's input read 135.8 ps at SS, while
+both estimates read every clock pin under 80 ps. The stage's extraction read
+the same 135.8 ps as flat timing. Until run r063 the stage held the pins to 80
+ps, 10 ps under the bound. In r063 that split two tree nets that read 80.1 and
+86.2 ps, which moved partition 3's clock by two buffers, and the hold repair
+that followed added 4,132 buffers and left setup at -16.0 ps, so the stage now
+holds the pins to the bound itself. The top's ECO stage also repairs hold that
+routing left under 5 ps, since the routing stage repairs with 10 ps in hand on
+its global routes and the routed scan paths of the link buffers read 1.0 ps in
+run r066. It repairs setup that routing left under 10 ps with 10 ps in hand,
+because the input and output registers of the store links carry hold buffers
+and OCV on a tree of about 585 ps at SS, and the routed top's setup moved
+between -1.7 and +5.7 ps from one layout to the next (runs r073 to r075).
+
+The top's ECO stage also brings the clocks of its port registers within 30
+ps of their mean arrival at SS, with the late derate. The port registers are
+those that an ``ef_`` or ``cs_`` port or ``rst_n`` reaches through logic
+alone, or that reach such a port, and the sign-off holds their arrivals within
+41.65 ps (5% of the period) of their mean. An early register's clock pin gets
+BUFx2 delay buffers, one for each 12 ps that it lacks, in front of it on its
+own net, and a late register's last three tree cells take BUFx12f buffers and
+an ICGx4 gate in place of weaker ones. In clean run r080 the top's tree clocked
+the ingest's ef_pilot and ef_last registers 47.2 ps before the mean at SS,
+and the read link's request registers up to 44.2 ps after it, so the top
+failed the sign-off's port skew check. On r080's routed top the stage took
+the 641 port registers from 577.0 to 662.7 ps, around a mean of 617.6 ps, to
+within 31.8 ps of a mean of 619.3 ps, and the sign-off then read 36.5 ps at
+SS.
 
 Sign-off
 ~~~~~~~~
 
 The sign-off command, ``signoff``, is configured in ``signoff/`` for the
-partition and for the top. On every landing CI runs four groups side by
-side. The first runs the top's ``signoff run --only
+partition and for the top. On every landing CI runs four groups side by side.
+The first runs the top's ``signoff run --only
 lock,design,bench,coverage,mutants``. The second runs the model's case check,
-the partition's mutants and ``make targets``. The third runs the model's
-abort check and the abort sweeps (``make abort-tests``). The fourth runs the
-flow at full size to GDS at both levels, the withdrawn macro check on every
-netlist and DEF, the floorplan check, the routed slack and router violations against
+the partition's mutants and ``make targets``. The third runs the model's abort
+check and the abort sweeps (``make abort-tests``). The fourth runs the flow at
+full size to GDS at both levels, the withdrawn macro check on every netlist
+and DEF, the floorplan check, the routed slack and router violations against
 ``tb/pending``, the equivalence check of the last netlist against the RTL and
 ``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
 from a clean checkout and runs the whole command and the checks above. The
 design is signed off only when that gives SIGNOFF PASS at both levels and the
-project's checks pass. Until then each miss stands in ``tb/pending``
-with its figure.
+project's checks pass. Until then each miss stands in ``tb/pending`` with its
+figure.
 
 Measured figures
 ----------------
@@ -1354,11 +1368,11 @@ Abort command
 
 You abort a join by writing CONTROL with bit 9 set and bit 8 clear. A CONTROL
 write with either bit set is a command for the start handshake, whose held
-command word gains an abort bit (``command_abort``). The bit is captured with the line and
-the code and, like them, has no reset. The core side registers it as
-``start_abort``, with ``start_line`` and ``start_code``, in the cycle in which
-it first sees the synchronized request. The ring side refuses a write with
-both bits set, any command written while the handshake is busy and any
+command word gains an abort bit (``command_abort``). The bit is captured with
+the line and the code and, like them, has no reset. The core side registers it
+as ``start_abort``, with ``start_line`` and ``start_code``, in the cycle in
+which it first sees the synchronized request. The ring side refuses a write
+with both bits set, any command written while the handshake is busy and any
 command written while it sees the core in reset, and reports each in
 STATUS[4]. A start and an abort therefore never reach the core in one cycle.
 
@@ -1667,52 +1681,6 @@ stages where the spares showed a weakness:
 - The gate balance of the SRAM clocks stands a feed chain's first buffer 8 um
   from its driver.
 
-In release 1.3 the top's staging bank 0 led its registers by 1.4 ps at SS in
-r062, under the tree stage's own aim of 15 ps. In release 1.4 the four
-staging banks lead by 68.5 to 86.0 ps at SS and 44.3 to 59.3 ps at FF in run
-r070, so the aim of 15 ps is met and kept. They are over the stage's upper
-aim of 60 ps at SS, which the tree stage read on its placement estimate, but
-inside the window of 125 ps that the staging banks' write data allow (section
-SRAM clocks), and the top's setup at SS kept +30.2 ps. On the working layout
-r069 the same banks led by 24.6 to 35.9 ps, so the routed lead moves by tens
-of ps with the tree, and the window, not the stage's aim, is what the
-release holds.
-
-Release 1.4 is commit b2a7e66. One ``make signoff SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=8`` from a clean checkout of that commit, with ``build/`` linked
-to an empty folder and an empty HOME (run r070, record
-``runs/20261226_spare_cells.rst``), gave::
-
-   SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
-and every project script passed, the spare checks and their self-test among
-them. Power rests on the SRAMs' typical-only views and is an estimate.
-
-=======================================  ============  ===============  =========
-figure                                   target        measured         run
-=======================================  ============  ===============  =========
-partition WNS at SS, func                >= 0 ps       +37.5 ps         r070
-top WNS at SS, func                      >= 0 ps       +30.2 ps         r070
-hold at FF, partition and top            >= 0 ps       +11.3, +7.4 ps   r070
-flat setup at SS, func                   >= 0 ps       +24.1 ps         r070
-flat hold at FF, func and shift          >= 0 ps       +11.4, +6.6 ps   r070
-clock-tree pin slew at SS, flat          <= 90 ps      85.7 ps          r070
-clock slew at TT, partition and top      <= 60 ps      33.6, 56.2 ps    r070
-partition power at TT, workload          <= 66 mW      60.4 mW          r070
-top power at TT, workload                <= 290 mW     265.6 mW         r070
-partition SRAM leads at FF, SS           >= 5, <= 125  13.2, 64.1 ps    r070
-top SRAM leads at FF, SS                 >= 5, <= 125  44.3, 86.0 ps    r070
-estimate read-modify-write at SS         >= 0 ps       +170.2 ps        r070
-partition static IR drop                 <= 0.5%       0.31%            r070
-top static IR drop                       <= 2.5%       1.17%            r070
-partition utilization                    63% +-3       62.9%            r070
-SLVT share, partition and top            <= 25%        19.2%, 2.3%      r070
-spare clusters, partition and top        30 um reach   40, 72           r070
-Schur chain, longest in any run          <= 28         23               r070
-macros as placed                         52            52               r070
-=======================================  ============  ===============  =========
-
 Release 1.4.1: FLAG_TONE[15]
 ----------------------------
 
@@ -1725,15 +1693,15 @@ ring registers' read of address 0x03 alone, in the ring_clk domain. It adds
 no register and changes no cycle count, and the core and the partitions are
 untouched.
 
-The change is made as a metal-only ECO of release 1.4's finished top. Release
-1.4's RTL, testbench and scripts stay as they are, so that make rebuilds its
-database. ``eco/flag_tone/rtl.patch`` and ``eco/flag_tone/tb.patch`` hold the
-change of the ring registers and of the testbench, and make applies them to a
-copy in ``build/join_initializer_flag_tone/src``. The synthesis of the patched
-top is the reference netlist of the ECO's sign-off.
+The change is made as a metal-only ECO of the finished top. The top's RTL,
+testbench and scripts stay as they are, so that make rebuilds its database.
+``eco/flag_tone/rtl.patch`` and ``eco/flag_tone/tb.patch`` hold the change of
+the ring registers and of the testbench, and make applies them to a copy in
+``build/join_initializer_flag_tone/src``. The synthesis of the patched top is
+the reference netlist of the ECO's sign-off.
 
-The ECO stage, ``flow/top/eco_flag_tone.tcl``, opens release 1.4's finished
-top and changes no cell:
+The ECO stage, ``flow/top/eco_flag_tone.tcl``, opens the finished top and
+changes no cell:
 
 1. It finds the read-data register of bit 15 in the ring node, the ring side's
    copy of the flagged bit, the read select and the decode of address 0x03 by
@@ -1761,7 +1729,7 @@ top and changes no cell:
 The ECO has its own sign-off configuration,
 ``signoff/join_initializer_flag_tone.toml``, with the top's locked limits, the
 same partition views, the patched synthesis as reference and a ``[frozen]``
-table whose start is release 1.4's finished top. It keeps base layers, clock
+table whose start is the finished top. It keeps base layers, clock
 tree, ports, pins, pin order and outline, and leaves the top's routing and
 via layers free. Its own goals allow no cell added, removed, moved or resized
 and at most 50 nets rerouted. ``make flag-tone-own-checks`` runs the
@@ -1772,13 +1740,73 @@ the clock trees, the SRAM clocks, and the flag-rise test on a patch that takes
 the core's flagged bit, which must fail. The top's hand-off views are written
 from the ECO's database.
 
-On the working layout r069 the stage (run r071) took ``spare_01_inv_0``,
-``spare_01_or`` and ``spare_01_oai`` at about (53 to 56, 10) um in the south
-margin, rerouted 8 nets and changed no cell. On release 1.4's own top from
-r070 (run r072, by hand in a scratch folder) it took ``spare_29_inv_0``,
-``spare_29_or`` and ``spare_29_oai`` at about (15 to 19, 55) um, rerouted 8
-nets, changed no cell, and left the changed path at +7279.7 ps of setup and
-+128.5 ps of hold at SS and +54.8 ps of hold at FF, with the whole top
-unchanged at +31.0 ps and +6.6 ps. On r071 the frozen check of the ECO's
-configuration passed 6 of 6 items and ``make flag-tone-own-checks`` passed.
-Release 1.4.1 has not yet had its clean ``make signoff``.
+Release 1.5 keeps this ECO on its own finished top. The top's RTL keeps
+release 1.4's FLAG_TONE, because the testbench's case ``schur_flag``, which
+every release keeps, reads FLAG_TONE as the tone alone (0x0025 where the fix
+reads 0x8025). On release 1.5's top the stage took ``spare_02_inv_0``,
+``spare_02_or`` and ``spare_02_oai`` at about (90 to 93, 10) um, rerouted 8
+nets, changed no cell, and left the changed path at +7322.0 ps of setup and
++106.6 ps of hold at SS and +46.6 ps of hold at FF (run r081).
+
+Release 1.5: normalizer saturation and scan arcs
+------------------------------------------------
+
+Release 1.5 mends two faults of release 1.4.1 in one new layout of both
+levels. Every cycle count, the ports, outlines, pins, floorplans and targets
+are those of release 1.4.1.
+
+- The normalizer saturates a part that rounds below -32768 to 0x8000, as the
+  output rule sat16 asks (Quantization, section Formats). A row clamped from
+  exponent 16 to 15 wrote the low 16 bits of its negative parts. The
+  extension core's unit bench has the case ``clamp``, which failed with 28
+  mismatching tones at two lanes on the old RTL.
+- Each level's Liberty views are written with scan_en free and the scan
+  flops' SI check kept, so every scan_in pin carries setup and hold arcs and
+  the top's shift-mode sign-off times the chain hops into and between the
+  partitions (Integration notes, section Hand-off views).
+- The top's tree stage hangs at most two spare flops on a leaf, and gives a
+  tree buffer whose near pins read over the slew bound a BUFx12f (section
+  Spare cells). The top's ECO stage repairs setup that routing left under
+  10 ps, and brings the port registers' clocks within 30 ps of their mean
+  (section Post-route ECO).
+
+The clean run r080 at commit 97e29a4, before the last change, passed the
+partition's sign-off and every project script, and failed the top's port
+skew check at SS and TT (47.2 ps against 41.65 ps), which the ECO stage now
+mends (section Post-route ECO). Release 1.5 is commit ea0977f. One ``make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` from a clean checkout of that
+commit, with ``build/`` linked to an empty folder and an empty HOME (run
+r081, record ``runs/20261226_release_1_5.rst``), gave::
+
+   SIGNOFF PASS join_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS join_initializer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS join_initializer-flag_tone: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+and every project script passed. Power rests on the SRAMs' typical-only
+views and is an estimate.
+
+=======================================  ============  ===============  =========
+figure                                   target        measured         run
+=======================================  ============  ===============  =========
+partition WNS at SS, func                >= 0 ps       +30.2 ps         r081
+top WNS at SS, func                      >= 0 ps       +11.8 ps         r081
+hold at FF, partition and top            >= 0 ps       +11.0, +10.8 ps  r081
+flat setup at SS, func                   >= 0 ps       +23.7 ps         r081
+flat hold at FF, func and shift          >= 0 ps       +15.6, +11.0 ps  r081
+clock-tree pin slew at SS, flat          <= 90 ps      75.7 ps          r081
+clock slew at TT, partition and top      <= 60 ps      33.7, 44.9 ps    r081
+port register skew, partition and top    <= 41.65 ps   7.5, 36.5 ps     r081
+partition power at TT, workload          <= 66 mW      59.2 mW          r081
+top power at TT, workload                <= 290 mW     262.0 mW         r081
+partition SRAM leads at FF, SS           >= 5, <= 125  14.7, 75.7 ps    r081
+top SRAM leads at FF, SS                 >= 5, <= 125  20.9, 57.1 ps    r081
+estimate read-modify-write at SS         >= 0 ps       +158.4 ps        r081
+partition static IR drop                 <= 0.5%       0.32%            r081
+top static IR drop                       <= 2.5%       1.14%            r081
+partition utilization                    63% +-3       62.3%            r081
+SLVT share, partition and top            <= 25%        17.1%, 4.2%      r081
+spare clusters, partition and top        30 um reach   40, 72           r081
+Schur chain, longest in any run          <= 28         23               r081
+macros as placed                         52            52               r081
+FLAG_TONE ECO cells, nets                0, <= 50      0, 8             r081
+=======================================  ============  ===============  =========
